@@ -1,0 +1,112 @@
+circle_lde design review
+========================
+
+The architecture plan was checked against the requirements before design work by working concrete cases through it,
+and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check and R10 to R12
+from a second reading of the plan. Every fix is part of the architecture specification,
+and the last column names the test or run that covers it. Whether that run passes is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The kit's model of fakeram7_256x256 ORs each write into the old word. At N = 16 with the column 1 to 16,
+       inverse layer 3 writes W0 word 0 over layer 1's results and keeps 39 (36 OR 3) where the answer is 36, so
+       every column fails in RTL simulation.
+     - serious
+     - Our own macro model, in which a write replaces the word, the array starts unknown and read data go unknown
+       after an idle edge. It is named as the macro's model for sign-off.
+     - bench run ``sizes`` (W0 and W1 rewritten every other layer, C every column, the tables at each reload),
+       ``fakeram_model_tb`` (zeros over ones)
+   * - DR2
+     - A core reset while the datapath gate is closed, in a stall or at power-up with the enable flop at 0, leaves
+       up to twelve valid words in the pipeline. When the next job opens the gate they reach the egress, and a
+       512-beat column comes out as 524 beats.
+     - serious
+     - Every clock gate is forced on while the core logic reset is asserted, and the minimum reset covers the
+       synchronizer, the gate enables and two datapath edges.
+     - ``core_reset`` (reset in a stall in a forward FFT's last layer, then an exact new job),
+       ``tb/reset_x_check.py`` from power-up
+   * - DR3
+     - C fills during the second forward FFT, but its clock sat behind the datapath gate. An output stall closed the
+       gate while the ingress kept taking beats, and their writes into C were never sampled.
+     - serious
+     - Each macro has its own gate on the ungated root, opened only in a cycle in which the macro is read or
+       written. C keeps filling through a stall and read data hold between accesses.
+     - ``stalls`` (output stall in the second forward FFT while the next column's tail arrives)
+   * - DR4
+     - ``s_axis_tready`` seemed to miss its 490 ps budget by 55 ps, on the assumption that the budget counts from
+       the clock port with about 300 ps of insertion delay.
+     - serious as reported, resolved without a design change
+     - None needed. The specification's port budgets count from the mean clock arrival at the registers, and port
+       registers lie within 44 ps of it, which leaves about 215 ps. A short clock branch for the port flops was
+       not taken because it would break the port-skew limit.
+     - setup slack and port register skew at SS, at placement and on the routed layout
+   * - DR5
+     - With two units the eight pairs of a cross-word read enter the units at edges 3 to 6, and the second write
+       is sampled at edge 14, over the bound of 13.
+     - minor
+     - ``BUTTERFLY_UNITS`` is 4. The value 2 would be built only with its own latency table, which merges the two
+       result-shuffle edges, and 3 is not built.
+     - ``latency_tb`` at the built unit count
+   * - DR6
+     - A started job whose source pauses counts as idle, but the datapath gate stayed on. About 9,400 flops and the
+       datapath tree were clocked, roughly a third of full load against the 15% limit.
+     - minor
+     - The datapath gate is on only while a column or a load is being transformed or sent.
+     - ``workload`` (idle window in a started job that waits), idle ratio on the routed design
+   * - DR7
+     - The text gave the multiply two stages and the latency table three, and the 730 ps stage budget left out the
+       SDFHx1 overhead. The multiply and reduction are about 1,400 ps of logic at SS.
+     - minor
+     - Three stages (two of compression, one of wrapped fold and end-around-carry add) against a stage budget of
+       707 ps.
+     - placed timing at SS with scan flops, gates, OCV and uncertainty, within 5% of the period, and routed timing
+       later
+   * - DR8
+     - With a synchronous clear, ``s_axis_tready`` fell only at the first edge after ``core_rst_n`` fell, and that
+       edge completed a transfer that the reset then threw away.
+     - minor
+     - Handshake outputs are gated by their domain's synchronizer output. R11 refines this.
+     - ``core_reset`` and ``apb_reset`` (each reset asserted in mid-transfer)
+   * - DR9
+     - The second forward FFT starts without a turnaround, so coset 0's last twelve words (stride 1, bound for the
+       egress) are in flight while coset 1's first words (stride N/2, bound for W0) enter. A layer-mode register
+       that switches at that boundary misroutes them.
+     - minor
+     - Every word carries its tag (stride class, form, rotation, destination, last) with its valid bit.
+     - ``sizes`` (both cosets bit-exact at every size), ``stalls`` (a stall across the boundary)
+   * - R10
+     - At N = 16 a layer is two words. With coset 1's first layer in the units and the output blocked, the gate
+       closed for 50 cycles while a free-running turnaround expired, and layer 2 read W0 before layer 1's results
+       were written. The output was canonical but wrong. At 2^11 the 256-cycle layers hide the case.
+     - serious
+     - The advance rule. Sequencer counters, the turnaround count, macro access requests and pushes into the skid
+       buffer act only at edges at which the datapath moves.
+     - ``stalls`` at N = 16 with stalls long enough to stop the datapath (about 200 cycles) at every offset
+   * - R11
+     - With asynchronous assertion, ``core_rst_n`` falling 100 ps before an edge dropped ``m_axis_tvalid`` inside
+       the hash engine's 355 ps budget, so some of its flops saw a beat and others none. The trace fabric could
+       count a beat as delivered that the ingress, already in reset, dropped. Neither zero-delay simulation nor
+       static timing shows it.
+     - serious
+     - Reset assertion is synchronized as well as release. The handshake outputs come from flops that fall one edge
+       before the logic behind them is reset, in both domains, and the minimum reset counts these edges.
+     - ``core_reset``, ``apb_reset``, ``min_resets``
+   * - R12
+     - A START written just after ``core_rst_n`` rose, while the APB side still saw the core in reset, was dropped,
+       so no job ran and ``irq_done`` never rose. A start could also be replayed. A request that was high when a 21 ns
+       core reset began was still high when the core ran again at about 23 ns, before the APB side cleared it at
+       30 ns, so the core ran a job that the APB side had cancelled.
+     - serious
+     - A START stays pending until the core is seen out of reset. After its reset the core waits for ``job_req``
+       low before it takes a request. An issued job whose core is reset ends with CORE_RESET. The minimum core
+       reset is 50 ns, so that a request raised on the APB side's late view of the reset is withdrawn before the
+       core runs again. A 20 ns reset would let the core take such a request while the APB side ends the job.
+     - ``core_reset``, ``min_resets``
