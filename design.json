@@ -55,6 +55,7 @@
       "+test=sizes",
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=stall_sweep",
       "+test=apb",
       "+test=core_reset",

@@ -18,3 +18,13 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[extra_bench]]
+top = "latency_tb"
+files = ["tb/latency_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "butterfly_unit_tb"
+files = ["tb/butterfly_unit_tb.sv"]
+plusargs = ["+seed=1"]

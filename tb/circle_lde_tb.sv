@@ -174,7 +174,7 @@ module circle_lde_tb;
     return 3 * (1 << (log_size - 3));
   endfunction
 
-  // Helper processes: each long sequence below is run by one process on request, so that the simulator
+  // Request processes: each long sequence below is run by one process on request, so that the simulator
   // compiles it once instead of at every call
   int case_request = 0;
 
@@ -209,7 +209,7 @@ module circle_lde_tb;
       fail($sformatf("test vectors %s_*.hex missing or short", prefix));
   endtask
 
-  // Source, sink and job bookkeeping shared with the core-side process
+  // Source, sink and job state, used by the core-side process
   logic [255:0] source_data [$];
   bit source_last [$];
   int source_wait [$];
@@ -243,7 +243,7 @@ module circle_lde_tb;
   bit job_open = 1'b0;
   int tail_in_stall = 0;
 
-  // Reset bookkeeping: edges counted since each reset pin last fell and rose
+  // Reset bookkeeping in edges since each reset pin last fell and rose
   longint core_cycle = 0;
   longint apb_cycle = 0;
   int core_fall_edges = 0;
@@ -512,7 +512,7 @@ module circle_lde_tb;
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
   end
 
-  // Timing helpers
+  // Waits
   task automatic core_edges(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -560,6 +560,11 @@ module circle_lde_tb;
   // sequence is compiled once rather than at each call.
   localparam real APB_DRIVE_NS = 1.0;
 
+  function automatic string access_name(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   bit apb_request = 1'b0;
   bit request_write;
   logic [11:0] request_address;
@@ -593,8 +598,8 @@ module circle_lde_tb;
     aborted = response_aborted;
   endtask
 
-  // A held access stays open across an APB reset; response_fall_index then gives the edge, counted from the reset's
-  // fall, at which it completed
+  // A held access stays open across an APB reset, and response_fall_index gives the edge after the reset's fall at
+  // which it completed
   initial begin : apb_server
     int waits;
     int resets_before;
@@ -631,18 +636,18 @@ module circle_lde_tb;
         end
         waits++;
         if (waits > request_waits)
-          fail($sformatf("APB %s of 0x%03h: no apb_pready after %0d wait states", request_write ? "write" : "read",
+          fail($sformatf("APB %s of 0x%03h: no apb_pready after %0d wait states", access_name(request_write),
                          request_address, waits));
       end
       if (!response_aborted) begin
         if (request_waits == 1 && waits != 1 && !request_hold)
           fail($sformatf("APB %s of 0x%03h took %0d wait states, the specification gives exactly one",
-                         request_write ? "write" : "read", request_address, waits));
+                         access_name(request_write), request_address, waits));
         response_data = apb_prdata;
         response_error = apb_pslverr;
         if (request_check && response_error !== request_expect_error)
           fail($sformatf("APB %s 0x%03h (data 0x%08h, strobe %b): PSLVERR %b, expected %b",
-                         request_write ? "write to" : "read of", request_address, request_data, request_strobe,
+                         request_write ? "write to" : "read of ", request_address, request_data, request_strobe,
                          response_error, request_expect_error));
       end
       #(APB_DRIVE_NS);
@@ -1040,10 +1045,9 @@ module circle_lde_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
-  // stall_sweep: at N = 16 a 50-cycle output stall starts at every cycle offset of a column
+  // stall_sweep: at N = 16 output stalls of three lengths start at every cycle offset of a column
   task automatic test_stall_sweep();
     longint period;
-    int count;
     enable_irq();
     run_load(4);
 
@@ -1125,6 +1129,69 @@ module circle_lde_tb;
     logic [31:0] status;
     read_status(status);
     if (status[0]) fail($sformatf("%s: STATUS.BUSY set", what));
+  endtask
+
+  // A START written in the APB cycles right after a job end, while that end's handshake may still be finishing
+  task automatic back_to_back_starts();
+    int irq_mark;
+    read_case(5);
+    configure(1'b0, 5, 1);
+    queue_column(0);
+    expect_output(0);
+    open_job();
+    apb_write(ADDR_CONTROL, 32'h1);
+    for (int job = 1; job <= 8; job++) begin
+      irq_mark = irq_rises;
+      wait_done(job_timeout_ns(5, 1), "back-to-back jobs");
+      if (expect_data.size() != 0 || source_accepted != beats_in(5))
+        fail($sformatf("back-to-back job %0d: %0d beats taken, %0d output beats missing", job - 1, source_accepted,
+                       expect_data.size()));
+      if (job == 8) break;
+      apb_edges(job % 4);
+      queue_column(job);
+      expect_output(job);
+      open_job();
+      apb_write(ADDR_CONTROL, 32'h1);
+      apb_write(ADDR_IRQ_STATUS, 32'h1);
+      if (irq_rises != irq_mark + 1)
+        fail($sformatf("back-to-back job %0d: %0d interrupts", job - 1, irq_rises - irq_mark));
+    end
+    finish_job(ERROR_NONE, 1, 5, beats_in(5), "back-to-back jobs");
+    $display("apb: 8 jobs, each START written 0 to 3 APB cycles after the previous job end");
+  endtask
+
+  // A START written around the moment the APB side sees a job end is either refused, or accepted and run once
+  task automatic start_at_job_end();
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    int accepted_starts;
+    accepted_starts = 0;
+    read_case(5);
+    configure(1'b0, 5, 1);
+    for (int delay = 0; delay < 64; delay++) begin
+      queue_column(delay);
+      expect_output(delay);
+      open_job();
+      apb_write(ADDR_CONTROL, 32'h1);
+      while (column_end_time.size() == 0) core_edges(1);
+      core_edges(delay);
+      apb_transfer(1'b1, ADDR_CONTROL, 32'h1, 4'hF, 1'b1, 1, read_data, slave_error, aborted);
+      wait_done(job_timeout_ns(5, 1), "START at a job end");
+      if (!slave_error) begin
+        accepted_starts++;
+        if (expect_data.size() != 0 || source_accepted != beats_in(5))
+          fail($sformatf("START %0d cycles after the last beat was accepted before the job ended", delay));
+        apb_write(ADDR_IRQ_STATUS, 32'h1);
+        open_job();
+        queue_column(delay + 1);
+        expect_output(delay + 1);
+        wait_done(job_timeout_ns(5, 1), "START at a job end");
+      end
+      finish_job(ERROR_NONE, 1, 5, beats_in(5), $sformatf("START %0d cycles after the last output beat", delay));
+    end
+    $display("apb: START written 0 to 63 cycles after a job's last output beat, %0d accepted and run once, %0d refused",
+             accepted_starts, 64 - accepted_starts);
   endtask
 
   task automatic test_apb();
@@ -1292,6 +1359,8 @@ module circle_lde_tb;
     wait_done(job_timeout_ns(5, 2), "busy job");
     finish_job(ERROR_NONE, 2, 5, 2 * beats_in(5), "job with writes while busy");
     $display("apb: START, CONFIG and COUNT while busy");
+    back_to_back_starts();
+    start_at_job_end();
 
     // Column errors at every beat of a column, in the first, a middle and the last column of a job
     for (int beat = 0; beat < 3; beat++)
@@ -1495,7 +1564,6 @@ module circle_lde_tb;
 
   // A core reset leaves an unread DONE in place
   task automatic core_reset_keeps_done();
-    logic [31:0] status;
     read_case(4);
     queue_twiddles();
     start_job(1'b1, 4, 0);
@@ -1583,7 +1651,7 @@ module circle_lde_tb;
     run_columns(log_size, 2, 0, {what, ": new job"});
   endtask
 
-  // An APB reset around an access in flight; the access either completes before the logic is reset or is dropped
+  // An APB reset around an access in flight. The access completes before the logic is reset, or the master drops it.
   task automatic apb_reset_in_access(input int offset_ns);
     logic [31:0] read_data;
     bit slave_error;
@@ -1837,7 +1905,7 @@ module circle_lde_tb;
   task automatic test_min_resets();
     int first;
     int last;
-    int transfer;
+    bit transfer;
     enable_irq();
 
     // Resets with no job, alone and together
@@ -1852,15 +1920,15 @@ module circle_lde_tb;
     // Seed 1 sweeps the request transfer, seed 2 the done transfer, over every core cycle they span
     transfer = (seed % 2 == 0);
     first = 0;
-    last = transfer ? 90 : 70;
+    last = transfer ? 110 : 100;
     for (int kind = 0; kind < 3; kind++) begin
       for (int delay = first; delay <= last; delay++) sweep_case(kind, transfer, delay);
       $display("%s swept over %s: %0d cases", kind_name(kind), transfer ? "the done transfer" : "the request transfer",
                last - first + 1);
     end
 
-    for (int index = 0; index < 30; index++) random_case(index);
-    $display("30 random cases");
+    for (int index = 0; index < 60; index++) random_case(index);
+    $display("60 random cases");
     run_load(4);
     run_columns(4, 2, 0, "final job");
   endtask

@@ -211,6 +211,35 @@ module latency_tb;
 
   int worst_latency = 0;
 
+  // A load writes each table exactly once per word, in address order, and touches no tile buffer
+  function automatic void check_load_writes(input int log_size);
+    string tables [3];
+    int expected_address [3];
+    int words;
+    words = 1 << (log_size - 3);
+    tables = '{"u_twiddle_inv", "u_twiddle_fwd0", "u_twiddle_fwd1"};
+    expected_address = '{0, 0, 0};
+    foreach (log_stamp[i]) begin
+      int table_index;
+      table_index = -1;
+      foreach (tables[t]) if (has_text(log_name[i], tables[t])) table_index = t;
+      if (!log_write[i]) continue;
+      if (table_index < 0) begin
+        fail($sformatf("n=%0d: load wrote %s", log_size, log_name[i]));
+        return;
+      end
+      if (log_addr[i] != expected_address[table_index])
+        fail($sformatf("n=%0d: load wrote %s word %0d, expected word %0d", log_size, tables[table_index],
+                       log_addr[i], expected_address[table_index]));
+      expected_address[table_index]++;
+    end
+    foreach (tables[t])
+      if (expected_address[t] != words)
+        fail($sformatf("n=%0d: load wrote %0d words of %s, expected %0d", log_size, expected_address[t], tables[t],
+                       words));
+    $display("n=%0d: load wrote %0d words into each table", log_size, words);
+  endfunction
+
   task automatic measure(input int log_size);
     int words;
     int layers;
@@ -225,6 +254,7 @@ module latency_tb;
     int best_by_class [4];
     int pairs_by_class [4];
     string class_names [4];
+    string group_names [4];
 
     words = 1 << (log_size - 3);
     layers = 3 * log_size;
@@ -237,7 +267,14 @@ module latency_tb;
       source_data.push_back(twiddle_words[beat]);
       source_last.push_back(beat == 3 * words - 1);
     end
+    log_stamp.delete();
+    log_name.delete();
+    log_write.delete();
+    log_addr.delete();
+    enable = 1'b1;
     run_job(1'b1, log_size);
+    enable = 1'b0;
+    check_load_writes(log_size);
     for (int beat = 0; beat < words; beat++) begin
       source_data.push_back(input_words[beat]);
       source_last.push_back(beat == words - 1);
@@ -283,6 +320,7 @@ module latency_tb;
                      (layers - 2) * words));
 
     class_names = '{"1", "2", "4", "8 and up"};
+    group_names = '{"words", "words", "words", "word pairs"};
     foreach (worst_by_class[i]) begin
       worst_by_class[i] = 0;
       best_by_class[i] = 1 << 30;
@@ -355,8 +393,8 @@ module latency_tb;
     foreach (worst_by_class[i]) begin
       if (pairs_by_class[i] == 0) fail($sformatf("n=%0d: no butterfly of stride %s measured", log_size,
                                                  class_names[i]));
-      $display("n=%0d stride %s: read-to-write latency %0d to %0d cycles over %0d butterflies", log_size,
-               class_names[i], best_by_class[i], worst_by_class[i], pairs_by_class[i]);
+      $display("n=%0d stride %s: read-to-write latency %0d to %0d cycles over %0d %s", log_size, class_names[i],
+               best_by_class[i], worst_by_class[i], pairs_by_class[i], group_names[i]);
       if (worst_by_class[i] > worst_latency) worst_latency = worst_by_class[i];
     end
   endtask

@@ -22,7 +22,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder (default rtl/)")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "reset_x"), help="work folder")
-    parser.add_argument("--reset-ns", type=float, help="reset length instead of the minimum (to see it fail)")
+    parser.add_argument("--core-reset-ns", type=float, help="core reset length instead of the minimum")
+    parser.add_argument("--apb-reset-ns", type=float, help="APB reset length instead of the minimum")
     args = parser.parse_args()
 
     os.makedirs(args.build, exist_ok=True)
@@ -35,8 +36,10 @@ def main():
         return 1
 
     run_command = ["vvp", "-n", image]
-    if args.reset_ns is not None:
-        run_command.append("+reset_ns=%g" % args.reset_ns)
+    if args.core_reset_ns is not None:
+        run_command.append("+core_reset_ns=%g" % args.core_reset_ns)
+    if args.apb_reset_ns is not None:
+        run_command.append("+apb_reset_ns=%g" % args.apb_reset_ns)
     try:
         result = subprocess.run(run_command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:

@@ -121,19 +121,29 @@ module reset_x_tb;
     check_outputs();
   end
 
-  initial begin
-    real reset_ns;
-    int core_cycles;
-    logic [31:0] read_data;
+  // Each reset at the specification's minimum (five APB periods for the core, two for APB) unless a run asks for
+  // another length
+  real core_reset_ns = 5.0 * APB_PERIOD_NS + 0.01;
+  real apb_reset_ns = 2.0 * APB_PERIOD_NS + 0.01;
 
-    // Both resets at the specification's minimum, two APB periods, unless a run asks for another length
-    reset_ns = 2.0 * APB_PERIOD_NS + 0.01;
-    if ($value$plusargs("reset_ns=%f", reset_ns)) $display("reset held for %0.3f ns", reset_ns);
-    #(reset_ns);
-    apb_presetn = 1'b1;
+  initial begin
+    if ($value$plusargs("core_reset_ns=%f", core_reset_ns)) $display("core reset held for %0.3f ns", core_reset_ns);
+    #(core_reset_ns);
     core_rst_n = 1'b1;
     core_edges_after = 0;
+  end
+
+  initial begin
+    if ($value$plusargs("apb_reset_ns=%f", apb_reset_ns)) $display("APB reset held for %0.3f ns", apb_reset_ns);
+    #(apb_reset_ns);
+    apb_presetn = 1'b1;
     apb_edges_after = 0;
+  end
+
+  initial begin
+    int core_cycles;
+    logic [31:0] read_data;
+    wait (core_rst_n && apb_presetn);
 
     // Some hundred cycles of both clocks with nothing to do
     core_cycles = 300;
