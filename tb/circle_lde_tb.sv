@@ -900,12 +900,38 @@ module circle_lde_tb;
 
   // ---------------------------------------------------------------------------------------------------------------
   // sizes: every size with a twiddle reload in between, back to the smallest after the largest
+  // A constant column extends to the same constant everywhere; zero makes every subtraction wrap through p
+  task automatic run_constant_columns(input int log_size);
+    logic [255:0] zero_word;
+    logic [255:0] top_word;
+    int count_in;
+    int count_out;
+    zero_word = '0;
+    top_word = {8{32'h7FFF_FFFE}};
+    count_in = beats_in(log_size);
+    count_out = beats_out(log_size);
+    for (int column = 0; column < 2; column++) begin
+      for (int beat = 0; beat < count_in; beat++) queue_beat(column == 0 ? zero_word : top_word, beat == count_in - 1);
+      for (int beat = 0; beat < count_out; beat++) begin
+        expect_data.push_back(column == 0 ? zero_word : top_word);
+        expect_last.push_back(beat == count_out - 1);
+        expect_column.push_back(column);
+        expect_beat.push_back(beat);
+      end
+    end
+    start_job(1'b0, log_size, 2);
+    wait_done(job_timeout_ns(log_size, 2), "constant columns");
+    finish_job(ERROR_NONE, 2, log_size, 2 * count_in, $sformatf("constant columns n=%0d", log_size));
+  endtask
+
   task automatic test_sizes();
     enable_irq();
     for (int log_size = 4; log_size <= 11; log_size++) begin
       run_load(log_size);
       run_columns(log_size, (log_size == 11) ? 4 : 2);
-      $display("size n=%0d: %0d columns bit-exact on both cosets", log_size, (log_size == 11) ? 4 : 2);
+      run_constant_columns(log_size);
+      $display("size n=%0d: %0d columns and two constant ones bit-exact on both cosets", log_size,
+               (log_size == 11) ? 4 : 2);
     end
     run_load(4);
     run_columns(4, 2);
