@@ -1,0 +1,120 @@
+# circle_lde: simulation, implementation and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= $(CURDIR)/build/flow
+BLOCK := flow/circle_lde
+RESULTS := $(BUILD)/results/asap7/circle_lde/base
+REPORTS := $(BUILD)/reports/asap7/circle_lde/base
+STAMPS := $(BUILD)/stamps
+
+OPENROAD := $(shell command -v openroad)
+YOSYS := $(shell command -v yosys)
+STA := $(shell command -v sta)
+PYTHON ?= python3
+export TMPDIR := /tmp
+
+# ORFS takes DONT_USE_CELLS from the command line only, since the platform overwrites it. DFFHQx4 has no scan
+# twin, and synthesis maps with LVT alone so that SLVT comes in only where timing repair needs it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/$(BLOCK)/setup.mk WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) OPENSTA_EXE=$(STA)
+ORFS_RUN = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+STAGE = $(PYTHON) flow/lib/stage.py --stamps $(STAMPS)
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(sort $(wildcard constraints/*.sdc))
+SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl
+
+.PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow \
+	model-check ci
+all: place report-place
+
+# Flow stages
+# Each stage runs again only when the content of its inputs has changed, and saves its database.
+synth:
+	$(STAGE) synth --inputs $(RTL) $(SDC) $(SETUP) $(BLOCK)/synth.mk flow/lib/count_cells.tcl \
+		--settings "$(SYNTH_DONT_USE)" --outputs $(RESULTS)/1_synth.odb -- $(MAKE) --no-print-directory do-synth
+
+floorplan: synth
+	$(STAGE) floorplan --inputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(SETUP) $(BLOCK)/floorplan.mk \
+		$(BLOCK)/outline.tcl $(BLOCK)/macros.tcl $(BLOCK)/pdn.tcl flow/lib/scan_swap.tcl \
+		--settings "$(DONT_USE)" --outputs $(RESULTS)/2_floorplan.odb -- $(MAKE) --no-print-directory do-floorplan
+
+global-place: floorplan
+	$(STAGE) global_place --inputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SETUP) $(BLOCK)/place.mk \
+		$(BLOCK)/pins.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE)" --outputs $(RESULTS)/3_3_place_gp.odb \
+		-- $(MAKE) --no-print-directory do-global-place
+
+place: global-place
+	$(STAGE) place --inputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(SETUP) $(BLOCK)/place.mk \
+		flow/lib/connect_supplies.tcl \
+		--settings "$(DONT_USE)" --outputs $(RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-place
+
+report-place: place
+	$(STAGE) report_place --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SETUP) flow/lib/report_place.tcl \
+		--outputs $(BUILD)/place_timing.txt $(BUILD)/place.png -- $(MAKE) --no-print-directory do-report-place
+
+do-synth:
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count \
+		COUNT_DB=1_synth.odb COUNT_FILE=$(BUILD)/synth_cells.txt
+
+do-floorplan:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-2_1_floorplan
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+		do-2_floorplan do-2_floorplan.sdc
+
+do-global-place:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Timing repair after detailed placement, and its database is the placed one
+do-place:
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+do-report-place:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
+		REPORT_DB=3_place.odb TIMING_FILE=$(BUILD)/place_timing.txt PICTURE_FILE=$(BUILD)/place.png
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=3_8_count \
+		COUNT_DB=3_place.odb COUNT_FILE=$(BUILD)/place_cells.txt
+
+# Checks for CI
+# The flow through global placement fails on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply.
+ci-place:
+	$(MAKE) --no-print-directory global-place
+	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory check-targets
+
+check-place:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
+		CHECK_DB=3_3_place_gp.odb CHECK_UNLEGALIZED=1 CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_VIEW=flow
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
+		CHECK_DB=3_3_place_gp.odb CHECK_UNLEGALIZED=1 CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_VIEW=signoff
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
+		CHECK_DB=3_3_place_gp.odb CHECK_UNLEGALIZED=1 CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_VIEW=signoff
+
+check-targets:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/check_targets.tcl RUN_LOG_NAME_STEM=check_targets \
+		FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
+		$(if $(wildcard $(RESULTS)/3_place.odb),PLACED_DB=$(RESULTS)/3_place.odb,PLACED_DB=$(RESULTS)/3_3_place_gp.odb CHECK_UNLEGALIZED=1)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Simulation and sign-off
+# CI runs the bench through sign-off, the flow through global placement with its own checks, and sign-off's early
+# checks on the placed database. Simulation and the whole sign-off run join here.
+model-check:
+	$(PYTHON) model/check_model.py
+
+ci:
+	signoff run signoff/circle_lde.toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-place
+	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
