@@ -30,7 +30,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl
 
 .PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow \
-	model-check ci
+	model-check sim-checks ci
 all: place report-place
 
 # Flow stages
@@ -114,7 +114,18 @@ clean-flow:
 model-check:
 	$(PYTHON) model/check_model.py
 
+# Directed test of the macro model and the four-state reset simulation, both in Icarus
+sim-checks:
+	mkdir -p build/sim
+	iverilog -g2012 -o build/sim/fakeram_model_tb.vvp -s fakeram_model_tb tb/models/sram_trace_pkg.sv \
+		tb/models/fakeram7_256x256.sv tb/fakeram_model_tb.sv
+	vvp -n build/sim/fakeram_model_tb.vvp | tee build/sim/fakeram_model_tb.log
+	grep -qx "BENCH PASS" build/sim/fakeram_model_tb.log && ! grep -q "BENCH FAIL" build/sim/fakeram_model_tb.log
+	$(PYTHON) tb/reset_x_check.py
+
 ci:
-	signoff run signoff/circle_lde.toml --only lock,design,bench
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory sim-checks
+	signoff run signoff/circle_lde.toml --only lock,design,bench,goals,mutants
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
