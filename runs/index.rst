@@ -1,0 +1,14 @@
+circle_lde runs
+===============
+
+Every run that decided something, newest last. Slack is at SS (0.63 V, 100 C) with the SDC's derates and
+uncertainty; "ideal" means before the clock tree. Figures come from the run's own reports under ``build/``.
+
+=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
+Run    RTL         Stage reached                WNS (ps)        TNS (ps)   Hold    Overflow   DRC       Area   Record
+=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
+R01    pre-commit  synthesis                    n/a             n/a        n/a     n/a        n/a       6,380  r01_first_synthesis
+R02    c8731b5     detailed placement, repair   +0.5 (ideal)    0          n/r     n/r        n/r       6,867  r02_first_placement
+=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
+
+Area is standard-cell area in um2 without taps. "n/r" means not run at that stage.
