@@ -8,8 +8,10 @@
     "rtl/apb_registers.sv",
     "rtl/job_control.sv",
     "rtl/butterfly_unit.sv",
+    "rtl/unit_tag.sv",
     "rtl/operand_shuffle.sv",
     "rtl/result_shuffle.sv",
+    "rtl/twiddle_port.sv",
     "rtl/twiddle_select.sv",
     "rtl/layer_sequencer.sv",
     "rtl/stream_ingress.sv",

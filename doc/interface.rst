@@ -230,8 +230,10 @@ The expected last beat is beat N/8 - 1 of each column, or beat 3N/8 - 1 of a loa
 * MISSING_LAST: ``s_axis_tlast`` is low on the expected last beat.
 * NONCANONICAL: a lane of the beat has bit 31 set or holds 0x7FFF_FFFF.
 
-A beat that fails any of these is a bad beat. It is taken, and it is the last beat that the job takes, so
-``s_axis_tready`` stays low until the next job. Every check that fails on it sets its bit. The column or load that
+A beat that fails any of these is a bad beat. It is taken, and the checks run on the registered beat, so
+``s_axis_tready`` is low from the second edge after the bad beat's transfer until the next job. A beat transferred at
+the edge right after the bad one is therefore also taken, without checks, and discarded. The job takes the bad beat
+and at most one more. Every check that fails on the bad beat sets its bit. The column or load that
 carried it is dropped and produces no output. Columns that came in before it are finished and sent, and the job
 ends after the last of their output beats has been taken.
 

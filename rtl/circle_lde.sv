@@ -2,7 +2,7 @@
 // Each column runs an inverse circle FFT, the 1/N scaling and two forward circle FFTs (coset 0, then coset 1) through
 // four butterfly units, with buffers C, W0 and W1 and twiddle tables I, F0 and F1 in six single-port macros.
 // The datapath moves only at edges of its clock gate, which the sequencer's `advance` opens. The macros, the ingress
-// capture registers and the egress buffer have gates of their own on the ungated root.
+// capture and table write registers and the egress buffer have gates of their own on the ungated root.
 module circle_lde #(
   parameter int BUTTERFLY_UNITS = 4
 ) (
@@ -82,6 +82,7 @@ module circle_lde #(
   // clocks
   logic         datapath_clk;
   logic         capture_clk;
+  logic         table_write_clk;
   logic         egress_clk;
   logic         advance;
   logic         egress_gate_enable;
@@ -141,10 +142,13 @@ module circle_lde #(
   logic         ingress_write_forward1;
   logic [7:0]   ingress_address;
   logic [247:0] ingress_data;
+  logic         table_gate_enable;
+  logic [247:0] table_data;
 
   // macro ports
   logic [255:0] datapath_wdata;
   logic [255:0] ingress_wdata;
+  logic [255:0] table_wdata;
   logic         c_read;
   logic         c_write;
   logic         c_enable;
@@ -163,16 +167,21 @@ module circle_lde #(
   logic [7:0]   w1_addr;
   logic [255:0] w1_rdata;
   logic         table_request;
+  logic         inverse_gate_enable;
   logic         inverse_enable;
+  logic         inverse_write;
   logic [7:0]   inverse_addr;
   logic [255:0] inverse_rdata;
+  logic         forward0_gate_enable;
   logic         forward0_enable;
+  logic         forward0_write;
   logic [7:0]   forward0_addr;
   logic [255:0] forward0_rdata;
+  logic         forward1_gate_enable;
   logic         forward1_enable;
+  logic         forward1_write;
   logic [7:0]   forward1_addr;
   logic [255:0] forward1_rdata;
-  logic [255:0] forward_rdata;
   logic         tile_c_clk;
   logic         tile_w0_clk;
   logic         tile_w1_clk;
@@ -275,6 +284,14 @@ module circle_lde #(
     .gated_clk   (capture_clk)
   );
 
+  clock_gate u_gate_table_write (
+    .clk         (core_clk),
+    .enable      (table_gate_enable),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (table_write_clk)
+  );
+
   clock_gate u_gate_egress (
     .clk         (core_clk),
     .enable      (egress_gate_enable),
@@ -285,30 +302,33 @@ module circle_lde #(
 
   // streams
   stream_ingress u_ingress (
-    .clk            (core_clk),
-    .capture_clk    (capture_clk),
-    .rst_n          (rst_n),
-    .port_enable    (port_enable),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tlast   (s_axis_tlast),
-    .job_start      (job_start),
-    .job_load       (job_load),
-    .job_log_size   (job_log_size),
-    .job_count      (job_count),
-    .job_end        (job_end),
-    .job_error      (job_error),
-    .table_log_size (table_log_size),
-    .columns_sent   (columns_sent),
-    .c_release      (c_release),
-    .column_ready   (column_ready),
-    .write_c        (ingress_write_c),
-    .write_inverse  (ingress_write_inverse),
-    .write_forward0 (ingress_write_forward0),
-    .write_forward1 (ingress_write_forward1),
-    .write_address  (ingress_address),
-    .write_data     (ingress_data)
+    .clk               (core_clk),
+    .capture_clk       (capture_clk),
+    .table_clk         (table_write_clk),
+    .rst_n             (rst_n),
+    .port_enable       (port_enable),
+    .s_axis_tvalid     (s_axis_tvalid),
+    .s_axis_tready     (s_axis_tready),
+    .s_axis_tdata      (s_axis_tdata),
+    .s_axis_tlast      (s_axis_tlast),
+    .job_start         (job_start),
+    .job_load          (job_load),
+    .job_log_size      (job_log_size),
+    .job_count         (job_count),
+    .job_end           (job_end),
+    .job_error         (job_error),
+    .table_log_size    (table_log_size),
+    .columns_sent      (columns_sent),
+    .c_release         (c_release),
+    .column_ready      (column_ready),
+    .write_c           (ingress_write_c),
+    .write_inverse     (ingress_write_inverse),
+    .write_forward0    (ingress_write_forward0),
+    .write_forward1    (ingress_write_forward1),
+    .write_address     (ingress_address),
+    .write_data        (ingress_data),
+    .table_gate_enable (table_gate_enable),
+    .table_data        (table_data)
   );
 
   stream_egress u_egress (
@@ -364,23 +384,24 @@ module circle_lde #(
     .word_lane        (word_lane)
   );
 
-  // F0 and F1 hold their read data between accesses, so the word's coset picks the one it read
-  assign forward_rdata = word_forward_one ? forward1_rdata : forward0_rdata;
-
   twiddle_select u_twiddle_select_inverse (
-    .clk         (datapath_clk),
-    .table_rdata (inverse_rdata),
-    .mode        (word_mode),
-    .lane        (word_lane),
-    .twiddle     (inverse_twiddle)
+    .clk          (datapath_clk),
+    .first_rdata  (inverse_rdata),
+    .second_rdata (inverse_rdata),
+    .second       (1'b0),
+    .mode         (word_mode),
+    .lane         (word_lane),
+    .twiddle      (inverse_twiddle)
   );
 
   twiddle_select u_twiddle_select_forward (
-    .clk         (datapath_clk),
-    .table_rdata (forward_rdata),
-    .mode        (word_mode),
-    .lane        (word_lane),
-    .twiddle     (forward_twiddle)
+    .clk          (datapath_clk),
+    .first_rdata  (forward0_rdata),
+    .second_rdata (forward1_rdata),
+    .second       (word_forward_one),
+    .mode         (word_mode),
+    .lane         (word_lane),
+    .twiddle      (forward_twiddle)
   );
 
   operand_shuffle u_operand_shuffle (
@@ -453,6 +474,7 @@ module circle_lde #(
   for (genvar l = 0; l < 8; l++) begin : g_lane
     assign datapath_wdata[32 * l +: 32] = {1'b0, write_data[31 * l +: 31]};
     assign ingress_wdata[32 * l +: 32] = {1'b0, ingress_data[31 * l +: 31]};
+    assign table_wdata[32 * l +: 32] = {1'b0, table_data[31 * l +: 31]};
   end
 
   // Buffer ports. The sequencer's schedule never reads and writes one macro at one edge, and the ingress writes C only
@@ -483,14 +505,57 @@ module circle_lde #(
     end
   end
 
-  // twiddle table ports
-  assign table_request = advance & read_valid & table_read;
-  assign inverse_enable = (table_request & (table_select == TABLE_INVERSE)) | ingress_write_inverse;
-  assign inverse_addr = ingress_write_inverse ? ingress_address : table_address;
-  assign forward0_enable = (table_request & (table_select == TABLE_FORWARD0)) | ingress_write_forward0;
-  assign forward0_addr = ingress_write_forward0 ? ingress_address : table_address;
-  assign forward1_enable = (table_request & (table_select == TABLE_FORWARD1)) | ingress_write_forward1;
-  assign forward1_addr = ingress_write_forward1 ? ingress_address : table_address;
+  // Twiddle table ports. Their registers sit beside each table, so the table samples a read one advance edge after
+  // the buffers, and an ingress write one edge after the C writes.
+  assign table_request = read_valid & table_read;
+
+  twiddle_port u_port_twiddle_inv (
+    .clk           (core_clk),
+    .datapath_clk  (datapath_clk),
+    .write_clk     (table_write_clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .read_request  (table_request & (table_select == TABLE_INVERSE)),
+    .read_address  (table_address),
+    .write_request (ingress_write_inverse),
+    .write_address (ingress_address),
+    .gate_enable   (inverse_gate_enable),
+    .enable        (inverse_enable),
+    .write         (inverse_write),
+    .address       (inverse_addr)
+  );
+
+  twiddle_port u_port_twiddle_fwd0 (
+    .clk           (core_clk),
+    .datapath_clk  (datapath_clk),
+    .write_clk     (table_write_clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .read_request  (table_request & (table_select == TABLE_FORWARD0)),
+    .read_address  (table_address),
+    .write_request (ingress_write_forward0),
+    .write_address (ingress_address),
+    .gate_enable   (forward0_gate_enable),
+    .enable        (forward0_enable),
+    .write         (forward0_write),
+    .address       (forward0_addr)
+  );
+
+  twiddle_port u_port_twiddle_fwd1 (
+    .clk           (core_clk),
+    .datapath_clk  (datapath_clk),
+    .write_clk     (table_write_clk),
+    .rst_n         (rst_n),
+    .advance       (advance),
+    .read_request  (table_request & (table_select == TABLE_FORWARD1)),
+    .read_address  (table_address),
+    .write_request (ingress_write_forward1),
+    .write_address (ingress_address),
+    .gate_enable   (forward1_gate_enable),
+    .enable        (forward1_enable),
+    .write         (forward1_write),
+    .address       (forward1_addr)
+  );
 
   // macro clock gates
   clock_gate u_gate_tile_c (
@@ -519,7 +584,7 @@ module circle_lde #(
 
   clock_gate u_gate_twiddle_inv (
     .clk         (core_clk),
-    .enable      (inverse_enable),
+    .enable      (inverse_gate_enable),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (twiddle_inv_clk)
@@ -527,7 +592,7 @@ module circle_lde #(
 
   clock_gate u_gate_twiddle_fwd0 (
     .clk         (core_clk),
-    .enable      (forward0_enable),
+    .enable      (forward0_gate_enable),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (twiddle_fwd0_clk)
@@ -535,7 +600,7 @@ module circle_lde #(
 
   clock_gate u_gate_twiddle_fwd1 (
     .clk         (core_clk),
-    .enable      (forward1_enable),
+    .enable      (forward1_gate_enable),
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .gated_clk   (twiddle_fwd1_clk)
@@ -572,27 +637,27 @@ module circle_lde #(
   sram_256x256 u_twiddle_inv (
     .clk   (twiddle_inv_clk),
     .ce    (inverse_enable),
-    .we    (ingress_write_inverse),
+    .we    (inverse_write),
     .addr  (inverse_addr),
-    .wdata (ingress_wdata),
+    .wdata (table_wdata),
     .rdata (inverse_rdata)
   );
 
   sram_256x256 u_twiddle_fwd0 (
     .clk   (twiddle_fwd0_clk),
     .ce    (forward0_enable),
-    .we    (ingress_write_forward0),
+    .we    (forward0_write),
     .addr  (forward0_addr),
-    .wdata (ingress_wdata),
+    .wdata (table_wdata),
     .rdata (forward0_rdata)
   );
 
   sram_256x256 u_twiddle_fwd1 (
     .clk   (twiddle_fwd1_clk),
     .ce    (forward1_enable),
-    .we    (ingress_write_forward1),
+    .we    (forward1_write),
     .addr  (forward1_addr),
-    .wdata (ingress_wdata),
+    .wdata (table_wdata),
     .rdata (forward1_rdata)
   );
 

@@ -64,8 +64,8 @@ module operand_shuffle (
   logic         fetched_last;
 
   // stage 2 tag, one copy for each unit
-  logic [1:0]   unit_mode [4];
-  logic         unit_half [4];
+  logic [7:0]   unit_mode;
+  logic [3:0]   unit_half;
 
   // read register
   always_comb begin
@@ -116,11 +116,19 @@ module operand_shuffle (
     pair_destination <= fetched_destination;
     pair_address <= fetched_address;
     pair_last <= fetched_last;
-    for (int u = 0; u < 4; u++) begin
-      unit_mode[u] <= fetched_mode;
-      unit_half[u] <= fetched_half;
-      unit_inverse[u] <= fetched_inverse;
-    end
+  end
+
+  // Each unit has an instance of its own, so that synthesis keeps the copies apart and each is placed at its unit
+  for (genvar u = 0; u < 4; u++) begin : g_unit
+    unit_tag u_tag (
+      .clk        (clk),
+      .mode_in    (fetched_mode),
+      .half_in    (fetched_half),
+      .inverse_in (fetched_inverse),
+      .mode       (unit_mode[2 * u +: 2]),
+      .half       (unit_half[u]),
+      .inverse    (unit_inverse[u])
+    );
   end
 
   assign busy = fetched_valid | pair_valid;
@@ -128,13 +136,13 @@ module operand_shuffle (
   // unit operands
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      if (unit_mode[u] == MODE_PAIR1) begin
+      if (unit_mode[2 * u +: 2] == MODE_PAIR1) begin
         unit_a[31 * u +: 31] = first_word[31 * (2 * u) +: 31];
         unit_b[31 * u +: 31] = first_word[31 * (2 * u + 1) +: 31];
-      end else if (unit_mode[u] == MODE_PAIR2) begin
+      end else if (unit_mode[2 * u +: 2] == MODE_PAIR2) begin
         unit_a[31 * u +: 31] = first_word[31 * (u + 2 * (u / 2)) +: 31];
         unit_b[31 * u +: 31] = first_word[31 * (u + 2 * (u / 2) + 2) +: 31];
-      end else if (unit_mode[u] == MODE_PAIR4) begin
+      end else if (unit_mode[2 * u +: 2] == MODE_PAIR4) begin
         unit_a[31 * u +: 31] = first_word[31 * u +: 31];
         unit_b[31 * u +: 31] = first_word[31 * (u + 4) +: 31];
       end else if (unit_half[u]) begin

@@ -1,10 +1,12 @@
 // Input stream, which writes column beats into buffer C and load beats into the twiddle tables, and ends the job.
-// The capture registers take the port on every edge at which s_axis_tready is high and write the beat to its macro at
-// the next edge. C is written only while the datapath has handed it back. A beat that is the expected last, carries
-// tlast or holds a non-canonical lane drops s_axis_tready at once, because an erroneous beat must be the job's last.
+// The capture registers take the port as it is on every edge at which s_axis_tready is high, and the lane and framing
+// checks look only at that registered copy. A column beat is written into C at the next edge, a load beat goes through
+// the table write registers and reaches its table one edge later. Since a bad beat is seen one edge late, the port may
+// take one more beat after it, which is discarded.
 module stream_ingress (
   input  logic         clk,
   input  logic         capture_clk,
+  input  logic         table_clk,
   input  logic         rst_n,
   input  logic         port_enable,
 
@@ -27,62 +29,65 @@ module stream_ingress (
   input  logic         c_release,
   output logic         column_ready,
 
-  // macro writes at the next edge
+  // writes of the captured beat
   output logic         write_c,
   output logic         write_inverse,
   output logic         write_forward0,
   output logic         write_forward1,
   output logic [7:0]   write_address,
-  output logic [247:0] write_data
+  output logic [247:0] write_data,
+
+  // table write data, one edge later
+  output logic         table_gate_enable,
+  output logic [247:0] table_data
 );
 
   logic         running;
   logic         accepting;
   logic         c_free;
   logic         failed;
-  logic [9:0]   beats;
+  logic         load_finished;
+  logic [7:0]   word;
+  logic [2:0]   table_turn;
   logic [15:0]  columns_received;
 
+  // per-size constants, registered at job start
+  logic [7:0]   last_word_index;
+  logic [7:0]   before_last_index;
+
   // capture registers
-  logic [247:0] capture_data;
+  logic [255:0] capture_data;
   logic         capture_valid;
   logic         capture_last;
-  logic         capture_bad;
   logic         captured;
 
-  logic [7:0]   last_word_index;
-  logic [9:0]   last_beat_index;
-  logic [9:0]   before_last_index;
+  logic [247:0] capture_lanes;
   logic         pending;
-  logic         pending_last;
-  logic         pending_early;
-  logic         pending_missing;
-  logic         pending_error;
-  logic         pending_complete;
-  logic         expect_last;
-  logic         port_bad;
-  logic         pending_stop;
-  logic         accept;
-  logic         stop_after_beat;
-  logic [1:0]   table_index;
+  logic         beat;
+  logic         lane_bad;
+  logic         final_table;
+  logic         word_end;
+  logic         beat_last;
+  logic         beat_early;
+  logic         beat_missing;
+  logic         beat_error;
+  logic         beat_complete;
+  logic         port_last;
+  logic         ready_hold;
   logic         end_condition;
 
-  // non-canonical lanes (bit 31 set, or p itself)
-  always_comb begin
-    port_bad = 1'b0;
-    for (int l = 0; l < 8; l++) begin
-      port_bad = port_bad | s_axis_tdata[32 * l + 31] | (&s_axis_tdata[32 * l +: 31]);
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      last_word_index <= 8'hff >> (4'd11 - job_log_size);
+      before_last_index <= (8'hff >> (4'd11 - job_log_size)) - 8'd1;
     end
   end
 
   // capture
   always_ff @(posedge capture_clk) begin
-    for (int l = 0; l < 8; l++) begin
-      capture_data[31 * l +: 31] <= s_axis_tdata[32 * l +: 31];
-    end
+    capture_data <= s_axis_tdata;
     capture_valid <= s_axis_tvalid;
     capture_last <= s_axis_tlast;
-    capture_bad <= port_bad;
   end
 
   always_ff @(posedge clk) begin
@@ -93,47 +98,57 @@ module stream_ingress (
     end
   end
 
-  // beat position, with the job's sizes registered
-  always_ff @(posedge clk) begin
-    last_word_index <= 8'hff >> (4'd11 - job_log_size);
-    if (job_load) begin
-      last_beat_index <= {1'b0, last_word_index, 1'b0} + {2'b00, last_word_index} + 10'd2;
-      before_last_index <= {1'b0, last_word_index, 1'b0} + {2'b00, last_word_index} + 10'd1;
-    end else begin
-      last_beat_index <= {2'b00, last_word_index};
-      before_last_index <= {2'b00, last_word_index} - 10'd1;
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    assign capture_lanes[31 * l +: 31] = capture_data[32 * l +: 31];
+  end
+
+  // non-canonical lanes (bit 31 set, or p itself)
+  always_comb begin
+    lane_bad = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      lane_bad = lane_bad | capture_data[32 * l + 31] | (&capture_data[32 * l +: 31]);
     end
   end
 
+  // checks on the captured beat
   assign pending = captured & capture_valid;
-  assign expect_last = pending ? (beats == before_last_index) : (beats == last_beat_index);
-  assign pending_last = beats == last_beat_index;
-  assign pending_early = capture_last & ~pending_last;
-  assign pending_missing = ~capture_last & pending_last;
-  assign pending_error = pending & (capture_bad | pending_early | pending_missing);
-  assign pending_complete = pending & pending_last & capture_last & ~capture_bad;
+  assign beat = pending & ~failed;
+  assign final_table = ~job_load | table_turn[2];
+  assign word_end = word == last_word_index;
+  assign beat_last = word_end & final_table;
+  assign beat_early = capture_last & ~beat_last;
+  assign beat_missing = ~capture_last & beat_last;
+  assign beat_error = beat & (lane_bad | beat_early | beat_missing);
+  assign beat_complete = beat & beat_last & capture_last & ~lane_bad;
+
+  // The expected last beat is known from the count alone, so tready can drop at the edge that takes it. A beat still
+  // waiting in the capture registers moves the port one position ahead.
+  assign port_last = final_table & (pending ? (word == before_last_index) : word_end);
 
   // ready
-  assign pending_stop = pending & (pending_last | capture_last | capture_bad);
-  assign accept = port_enable & running & accepting & (job_load | c_free) & ~pending_stop;
-  assign stop_after_beat = s_axis_tready & s_axis_tvalid & (expect_last | s_axis_tlast | port_bad);
+  assign ready_hold = port_enable & running & accepting & (job_load | c_free)
+                    & ~(pending & (beat_last | capture_last | lane_bad));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= accept & ~stop_after_beat;
+      s_axis_tready <= ready_hold & ~(s_axis_tready & s_axis_tvalid & port_last);
     end
   end
 
   // macro writes
-  assign table_index = 2'(beats >> (job_log_size - 4'd3));
-  assign write_c = pending & ~job_load;
-  assign write_inverse = pending & job_load & (table_index == 2'd0);
-  assign write_forward0 = pending & job_load & (table_index == 2'd1);
-  assign write_forward1 = pending & job_load & (table_index == 2'd2);
-  assign write_address = beats[7:0] & last_word_index;
-  assign write_data = capture_data;
+  assign write_c = beat & ~job_load;
+  assign write_inverse = beat & job_load & table_turn[0];
+  assign write_forward0 = beat & job_load & table_turn[1];
+  assign write_forward1 = beat & job_load & table_turn[2];
+  assign write_address = word;
+  assign write_data = capture_lanes;
+  assign table_gate_enable = pending & job_load;
+
+  always_ff @(posedge table_clk) begin
+    table_data <= capture_lanes;
+  end
 
   // job state
   always_ff @(posedge clk) begin
@@ -142,7 +157,9 @@ module stream_ingress (
       accepting <= 1'b0;
       c_free <= 1'b1;
       failed <= 1'b0;
-      beats <= 10'd0;
+      load_finished <= 1'b0;
+      word <= 8'd0;
+      table_turn <= 3'b001;
       columns_received <= 16'd0;
       job_error <= 3'd0;
       table_log_size <= 4'd0;
@@ -151,39 +168,45 @@ module stream_ingress (
     end else begin
       column_ready <= 1'b0;
       job_end <= 1'b0;
+      load_finished <= 1'b0;
       if (job_start) begin
         running <= 1'b1;
         accepting <= 1'b1;
         c_free <= 1'b1;
         failed <= 1'b0;
-        beats <= 10'd0;
+        word <= 8'd0;
+        table_turn <= 3'b001;
         columns_received <= 16'd0;
         job_error <= 3'd0;
         if (job_load) begin
           table_log_size <= 4'd0;
         end
       end else begin
-        if (pending) begin
-          if (pending_last) begin
-            beats <= 10'd0;
+        if (beat) begin
+          if (word_end) begin
+            word <= 8'd0;
+            table_turn <= {table_turn[1:0], table_turn[2]};
           end else begin
-            beats <= beats + 10'd1;
+            word <= word + 8'd1;
           end
         end
-        if (pending_error) begin
+        if (beat_error) begin
           accepting <= 1'b0;
           failed <= 1'b1;
-          job_error <= job_error | {capture_bad, pending_missing, pending_early};
-        end else if (pending_complete && job_load) begin
+          job_error <= job_error | {lane_bad, beat_missing, beat_early};
+        end else if (beat_complete && job_load) begin
           accepting <= 1'b0;
           table_log_size <= job_log_size;
-        end else if (pending_complete) begin
+        end else if (beat_complete) begin
           c_free <= 1'b0;
           column_ready <= 1'b1;
           columns_received <= columns_received + 16'd1;
           if (columns_received + 16'd1 == job_count) begin
             accepting <= 1'b0;
           end
+        end
+        if (beat && job_load && (beat_last || beat_error)) begin
+          load_finished <= 1'b1;
         end
         if (c_release) begin
           c_free <= 1'b1;
@@ -196,10 +219,11 @@ module stream_ingress (
     end
   end
 
-  // A load ends with its last write, a column job when every column handed to the datapath has been sent
+  // A load ends with the edge that writes its last table word, a column job when every column handed to the datapath
+  // has been sent
   always_comb begin
     if (job_load) begin
-      end_condition = pending & (pending_last | pending_error);
+      end_condition = load_finished;
     end else if (failed) begin
       end_condition = columns_sent == columns_received;
     end else begin

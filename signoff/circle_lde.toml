@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/circle_lde/results/1_synth.v"
-odb = "build/flow/circle_lde/results/6_final.odb"
-gds = "build/flow/circle_lde/results/6_final.gds"
+synth = "build/flow/results/asap7/circle_lde/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/circle_lde/base/6_final.odb"
+gds = "build/flow/results/asap7/circle_lde/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -28,3 +28,32 @@ plusargs = ["+seed=1"]
 top = "butterfly_unit_tb"
 files = ["tb/butterfly_unit_tb.sv"]
 plusargs = ["+seed=1"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout; the RTL ties scan_out low"
+
+# Crossings by scheme
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets are asserted and released without regard to the clocks and pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.apb_ready", "u_apb_registers.job_req", "u_apb_registers.done_ack",
+        "u_job_control.core_ready", "u_job_control.job_ack", "u_job_control.job_done"]
+reason = "handshake levels between core_clk and apb_pclk, each through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.job_cfg_*"]
+reason = "job configuration held stable while job_req is high, taken by the core after its job_req synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_control.job_done_*"]
+reason = "job status held stable while job_done is high, taken by the APB side after its job_done synchronizer"

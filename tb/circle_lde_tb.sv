@@ -776,6 +776,8 @@ module circle_lde_tb;
   int finish_columns;
   int finish_table;
   int finish_accepted;
+  // A bad beat may be followed by one more accepted beat, taken at the next edge and discarded
+  int accepted_slack = 0;
   string finish_what;
 
   task automatic finish_job(input logic [4:0] error, input int columns, input int table_log_size,
@@ -813,8 +815,10 @@ module circle_lde_tb;
     if (irq_done !== 1'b0) fail($sformatf("%s: irq_done still high after IRQ_STATUS.DONE was cleared", what));
     if (expect_data.size() != 0)
       fail($sformatf("%s: the job ended with %0d output beats still expected", what, expect_data.size()));
-    if (accepted != ANY && source_accepted != accepted)
-      fail($sformatf("%s: %0d input beats accepted, expected %0d", what, source_accepted, accepted));
+    if (accepted != ANY && (source_accepted < accepted || source_accepted > accepted + accepted_slack))
+      fail($sformatf("%s: %0d input beats accepted, expected %0d to %0d", what, source_accepted, accepted,
+                     accepted + accepted_slack));
+    accepted_slack = 0;
     job_open = 1'b0;
     flush_source();
   endtask
@@ -1125,6 +1129,7 @@ module circle_lde_tb;
     end
     queue_beat(input_words[0], 1'b1);
     accepted = bad_column * beats_in(log_size) + bad_beat + 1;
+    accepted_slack = 1;
     start_job(1'b0, log_size, count);
     wait_done(job_timeout_ns(log_size, count), what);
     finish_job(error, bad_column, log_size, accepted, what);
@@ -1136,6 +1141,7 @@ module circle_lde_tb;
     read_case(log_size);
     queue_twiddles(bad_beat, bad_kind);
     queue_beat(input_words[0], 1'b1);
+    accepted_slack = 1;
     start_job(1'b1, log_size, 0);
     wait_done(job_timeout_ns(log_size, 1), what);
     finish_job(error, 0, 0, bad_beat + 1, what);
