@@ -10,7 +10,7 @@ engine on the chip, and a QM31 column arrives as four M31 coordinate columns.
 Inside, every column runs through an inverse circle FFT, a scaling by 1/N and two forward circle FFTs, one per
 coset. Four butterfly units work out of three 256x256 tile buffers, and the twiddles sit in three more 256x256
 tables that the host loads over the input stream. The block is flat on ASAP7 at 1.125 GHz (889 ps), with six
-fakeram7_256x256 macros and about 50,000 standard cells (an estimate until synthesis). The top module and the
+fakeram7_256x256 macros and about 48,000 placed standard cells. The top module and the
 sign-off level are both ``circle_lde``. What is seen at the ports and registers is specified in the interface
 specification.
 
@@ -187,11 +187,34 @@ only in a load job, when nothing reads them.
 Twiddle reads
 ~~~~~~~~~~~~~
 
-A word of data at strides 1, 2 and 4 needs four, two and one twiddles, and a pair of words at stride 8 and up needs
-one. Table words are read ahead of the data they serve. Table I sits in the middle column facing the spine. F0 and
-F1 sit in the east column, their read register and lane select (a second ``twiddle_select``) are in the east
-channel, and only four twiddles (124 bits) cross to the spine. A forward table is read at most once every two
-cycles, since one table word holds the twiddles of two data words even at stride 1.
+A data word at strides 1, 2 and 4 needs four, two and one twiddles, and a pair of words at stride 8 and up needs one.
+The sequencer issues a table read with a data word at the first word of a layer and whenever the word's twiddles
+lie in another table word than the last one read. At stride 1 that is every second data word, and at wider strides
+it is less often.
+
+Each table has its own ``twiddle_port``. It registers the read flag and read address on the datapath clock, the
+write flag on the free-running clock and the write address on the table write clock. One mux picks the write
+address whenever the write flag is set, and it is the only logic in front of the macro's address pins. The macro's
+``ce`` is the OR of the two flags, and its gate opens for a write or for a registered read ahead of an advance
+edge. A table therefore samples its read one advance edge after the buffers (edge 1 below), and during a stall the
+read waits in the port.
+
+Between reads a table's gate stays closed, so its read data hold. The lane select of ``twiddle_select`` sits
+between the macro's ``rd_out`` and the four twiddle registers, which are loaded at edge 2 for every data word from
+the held table word. This is the one place where a macro's read data are used more than one edge after the read,
+and it relies on the gate giving the macro no edge in between. One ``twiddle_select`` serves table I. The other
+serves F0 and F1 from the east channel, picks the table by the word's coset (both hold their read data), and sends
+only 124 bits of twiddles to the spine.
+
+Loads
+~~~~~
+
+A load does not use the datapath. The ingress captures the beat and, one edge later, moves its 248 data bits into
+the table write register, while the write flag and word address are registered in the table's ``twiddle_port``.
+The table samples the write at the next edge, two edges after capture. The table write register has a gate of its
+own that opens while a load beat waits in the capture registers, and it drives the write data pins of I, F0 and F1
+with no logic between. A load's job end comes at the edge that writes its last word. A column beat takes the
+shorter path and is written into C straight from the capture registers, one edge after capture.
 
 Simulation model of the macro
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,9 +228,9 @@ has the kit's ports and is named as the macro's model for sign-off. The layout u
 * After a write, or after an edge with ``ce_in`` low, ``rd_out`` is unknown.
 * With the macro's clock gate closed there is no edge, so ``rd_out`` holds.
 
-Read data are registered at the first datapath edge after the read and never sampled later. The model also logs
-each access to ``sram_trace_pkg`` when its ``enable`` bit is set, which ``tb/latency_tb.sv`` uses to measure the
-read-to-write latency.
+Buffer read data are registered at the first datapath edge after the read and never sampled later. Table read data
+are used until the next table read, as described above. The model also logs each access to ``sram_trace_pkg``
+when its ``enable`` bit is set, which ``tb/latency_tb.sv`` uses to measure the read-to-write latency.
 
 
 Units and pipeline
@@ -216,13 +239,15 @@ Units and pipeline
 =====================  =====================  ======================================================================
 Unit                   Module                 Job
 =====================  =====================  ======================================================================
-stream ingress         ``stream_ingress``     input beats into C, or into the three tables in a load
-layer sequencer        ``layer_sequencer``    buffer and twiddle addresses, layer tags, turnaround, stall and gate enables
+stream ingress         ``stream_ingress``     captures and checks input beats, writes C or the table write register
+layer sequencer        ``layer_sequencer``    buffer and table addresses, layer tags, turnaround, ``advance``
+twiddle port (x3)      ``twiddle_port``       read and write registers of one twiddle table
+twiddle select (x2)    ``twiddle_select``     lane select of a table's read data into the four twiddle registers
 operand shuffle        ``operand_shuffle``    pairs lanes within a word (strides 1, 2, 4) and across two words (8 and up)
-twiddle select (x2)    ``twiddle_select``     table read register and lane select, one for I in the spine, one for F0 and F1 east
+unit tag (x4)          ``unit_tag``           stage-2 tag copy of one butterfly unit
 butterfly unit (x4)    ``butterfly_unit``     31x31 multiply, Mersenne reduction, add and subtract, both forms
 result shuffle         ``result_shuffle``     puts results back in place, applies the 1/N rotation, feeds C, W or the egress
-stream egress          ``stream_egress``      output beats, with a skid buffer for the stall
+stream egress          ``stream_egress``      four-word buffer and the ``m_axis`` output register
 APB registers          ``apb_registers``      configuration, status and interrupt, in the APB domain
 job control            ``job_control``        job handshake with the APB side, core reset, size check
 =====================  =====================  ======================================================================
@@ -236,72 +261,116 @@ goes through the four units at once. At strides of 8 and up, words w and w + s/8
 Lanes 0 to 3 of both words enter the units at one edge and lanes 4 to 7 at the next, and the result shuffle
 collects both halves of each word before it is written.
 
+Pipeline
+~~~~~~~~
+
+Edges are counted from the advance edge at which a buffer samples the read of word w. Every register in the table
+is on the datapath clock, so a stall holds the whole pipeline in place.
+
+======  ===========================================================================================================
+Edge    Stage
+======  ===========================================================================================================
+-1      sequencer issue register (buffer address, table address and read flag, tag)
+0       buffer samples the read of word w (w + s/8 follows at edge 1), tag at stage 0
+1       read register takes the buffer's read data, table samples its read if the table word changes
+2       second read register (both words of a pair are now present), twiddle registers loaded from the lane
+        select, per-unit tag copies
+3       unit operand registers (four pairs of one word, or lanes 0 to 3 of both words, lanes 4 to 7 at edge 4)
+4       a + b and a - b (inverse form), radix-4 Booth recoding of the twiddle
+5       rotated Booth partial products, compressed from 16 rows to 4 with wrapped carries
+6       compression from 4 rows to 2, the product in carry-save form
+7       end-around-carry add, canonical product
+8       a + bt and a - bt (forward form), unit outputs
+9       result register, results back in their lanes and rotated right by n on the last inverse layer
+10      write register (for a pair, word w takes the sums of both halves, and the differences go to the pair register)
+11      buffer samples the write of word w, or the egress buffer takes it
+12      buffer samples the write of word w + s/8 (strides 8 and up)
+======  ===========================================================================================================
+
+The multiplier is only 31 bits wide. Since 2^31 = 1 mod p, shifting a Booth partial product by 2i places becomes a
+rotation, a negative digit is a complement, and a compressor carry out of bit 30 re-enters at bit 0. The fold of
+the high half onto the low half thus happens inside the tree at edges 5 and 6, and edge 7 only adds the
+carry-save pair with an end-around carry, which gives a canonical result. In the forward form a and b pass edge 4
+unchanged, and in the inverse form a + b passes edges 5 to 8 beside the multiplier.
+
+The buffers' address, enable and write data come from the issue register and the write register through one mux,
+with no register beside the macro. Such a register would add an edge and make the wider strides take 13.
+
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The latency runs from the edge at which a macro samples the first read address of a butterfly's words to the edge
-at which a macro samples the write of its last result word. The bound is 13 edges, and the plan uses 12.
+The latency runs from the edge at which a buffer samples the first read of a butterfly's words to the edge at which
+a buffer samples the write of its last result word. The bound is 13 edges.
 
-======  =============================================================================================
-Edge    Stage
-======  =============================================================================================
-0       macro samples the read address of word w (w + s/8 follows at edge 1)
-1, 2    read data registered, both words held for pairing
-3       operand shuffle into the unit input registers (lanes 0 to 3, lanes 4 to 7 one edge later)
-4       a + b and a - b (inverse form)
-5, 6    multiply, partial products compressed to carry-save form
-7       wrapped fold of the high half onto the low half (2^31 = 1), end-around-carry add, canonical result
-8       a + bt and a - bt (forward form)
-9, 10   result shuffle collects both halves of each word, rotation by n on the last inverse layer
-11, 12  write registers, macro samples the two writes
-======  =============================================================================================
+==================  ===================  ===========================================
+Stride              Latency (edges)      Measured by ``latency_tb``
+==================  ===================  ===========================================
+1, 2, 4             11                   11 at n = 4 and n = 11
+8 up to N/2         12                   12 at n = 4 and n = 11
+==================  ===================  ===========================================
 
-.. note::
-
-   This is the plan's table. The as-built edges are to be entered here from the RTL, and ``latency_tb`` measures
-   the maximum at N = 16 and at a large size (to be measured).
-
-The multiply and reduction take about 1,400 ps of logic at SS, so they get three stages of about 470 ps. In the
-forward form b passes edge 4 unchanged, and in the inverse form a + b passes edge 8.
+``latency_tb`` takes the accesses from the macro models' log, measures every butterfly whose result is written to a
+buffer and reports ``FIGURE latency_cycles 12``, which leaves one edge of the bound in reserve.
 
 Tags and layer turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every word carries its tag (stride class, form, rotation, destination, last) down the pipeline with its valid bit.
 No stage takes its mode from a register that switches at a layer boundary, because words of two layers can be in
-flight together (DR9). The twiddle register and the first tag stage are replicated, one copy per unit, placed with
-the unit.
+flight together (DR9). The stage-2 tag sits in four ``unit_tag`` instances, one beside each unit, so that synthesis
+does not merge the copies. The twiddle registers differ per unit at strides 1 and 2 and stay four in any case.
 
-The next layer reads the tile that the current one is writing, so it waits for the pipeline to drain. This
-turnaround is at most 13 and counts advance edges only (see `Stalls and the advance rule`_). The second forward FFT
-starts without a turnaround, because it reads C, which the first forward FFT never writes. Its first words then
-share the pipeline with coset 0's last twelve.
+The next layer reads the tile that the current one is writing, so it waits for the last write. A layer's last
+write lands 11 edges after its last read at every stride, since the last read of a cross-word layer is the second
+word of a pair. The sequencer therefore leaves 11 empty issue slots, counted in advance edges (see `Stalls and the
+advance rule`_), and the next layer's first read follows the last write by one edge. Every layer gets this
+turnaround except the last layer of each forward FFT. Coset 1's first layer and the next column's first layer both
+read C, which neither forward FFT writes. The inverse FFT's last layer does get one, because coset 0's first layer
+reads the C that it has just written. Coset 1's first words then share the pipeline with coset 0's last eleven.
 
 Throughput
 ~~~~~~~~~~
 
-A layer of N/8 words takes N/8 cycles plus a turnaround of at most 13. A column is 3n layers, so with a full
-turnaround at every layer it takes at most 3n (N/8 + 13) cycles. At 2^11 that is 33 x (256 + 13) = 8,877 cycles
-against the limit of 40,000/4 = 10,000. The next column is written into C during the second forward FFT, so columns
-run back to back when the source keeps up.
+A layer of N/8 words takes N/8 cycles, and a column has 3n layers and 3n - 2 turnarounds of 11 cycles, so a column
+takes 3n N/8 + 11 (3n - 2) cycles. At 2^11 that is 33 x 256 + 31 x 11 = 8,789 cycles against the limit of
+40,000/4 = 10,000. The next column is written into C during the second forward FFT, so columns run back to back
+when the source keeps up and the output is not stalled.
 
-======  =====================  =========  ================
-n       words per layer        layers     cycles, at most
-======  =====================  =========  ================
-4       2                      12         180
-5       4                      15         255
-6       8                      18         378
-7       16                     21         609
-8       32                     24         1,080
-9       64                     27         2,079
-10      128                    30         4,230
-11      256                    33         8,877
-======  =====================  =========  ================
+======  =====================  =========  ============
+n       words per layer        layers     cycles
+======  =====================  =========  ============
+4       2                      12         134
+5       4                      15         203
+6       8                      18         320
+7       16                     21         545
+8       32                     24         1,010
+9       64                     27         2,003
+10      128                    30         4,148
+11      256                    33         8,789
+======  =====================  =========  ============
 
-The measured figure at 2^11 comes from the bench run ``workload`` (to be measured). Two units would take
-33 x (512 + 13) = 17,325 cycles against 20,000, but their cross-word pairs enter the units at edges 3 to 6 and the
-last write falls at edge 14 (DR5). They would need a latency table of their own that merges the two result-shuffle
-edges. Three units are not built, because a word holds four pairs.
+The bench run ``workload`` measures 8,789 cycles between the last output beats of consecutive 2^11 columns
+(``FIGURE column_cycles 8789``). The other rows follow from the schedule and are not measured. Two units would take
+at most 33 x (512 + 13) = 17,325 cycles against 20,000, but their cross-word pairs enter the units at edges 3 to 6
+and the last write falls at edge 14 (DR5). They would need a latency table of their own that merges the two
+result-shuffle edges. Three units are not built, because a word holds four pairs.
+
+
+Ingress
+-------
+
+The capture registers (256 data bits, ``s_axis_tlast`` and ``s_axis_tvalid``) take the port as it is at every edge
+at which ``s_axis_tready`` is high, on a clock gate enabled by ``s_axis_tready``. They sit in the west channel with
+only a buffer in front of them, and the lane and framing checks look at the registered copy. Only
+``s_axis_tvalid`` goes further, through a few gates into the ``s_axis_tready`` flop. The expected last beat is known
+from the beat counters alone, so ``s_axis_tready`` can fall at the edge that takes it.
+
+A bad beat is seen one edge after it is taken, so the port can take one more beat before ``s_axis_tready`` falls.
+That beat is discarded without checks. The exact rule at the port is in the interface specification, section
+Errors. The bad beat itself is written like any other, into a column or tables that the job then drops.
+
+Beats of a column are taken only while C is free. The sequencer hands C back at the advance edge that registers the
+last read data from C in coset 1's first layer, and ``s_axis_tready`` rises at the edge after it.
 
 
 Stalls and the advance rule
@@ -312,20 +381,19 @@ gate's registered enable, ``advance``, is the one signal that says at which edge
 registers see an edge exactly when ``advance`` was high in the cycle before it, and we call such an edge an advance
 edge.
 
-``m_axis_tready`` drives the load enable of the egress output register directly in the east channel, and it is
-registered there for the stall logic. The sequencer compares the skid buffer's free entries with the words that can
-still arrive before the gate closes, and drops the gate enable when they would not fit. The gate opens again once
-the output drains. Words that reach the egress in the few edges between ``m_axis_tready`` falling and the gate
-closing go into the skid buffer. As built, the egress holds five words (a four-word buffer and the output register)
-before the datapath stops. At N = 16 a column gives four output words in about 130 cycles, so an output stall has
-to last about 200 cycles before it stops the datapath in a layer turnaround, and tests of the stall must be that
-long.
+The egress keeps a four-word buffer in front of the ``m_axis`` output register. ``m_axis_tready`` drives only the
+output register's load enable and one flop beside it in the east channel, and the buffer learns of a taken word
+from that flop one edge later. The sequencer sees the buffer's fill and the egress-bound words at edges 9 and 10,
+and it drops ``advance`` when the next push could find the buffer full. A word at the write stage therefore never
+waits, and the buffer never overflows. With the output register the egress holds five words before the datapath
+stops. At N = 16 a column gives four output words every 134 cycles, so an output stall has to last about 200 cycles
+before it stops the datapath, and tests of the stall must be that long.
 
 Control that runs free beside the datapath acts only at advance edges. This covers the sequencer's counters, the
-turnaround count, the datapath's access requests to the macros and the pushes into the skid buffer. A stall of any
-length is then invisible to the pipeline. It matters most at N = 16, where a layer is two words long (R10). If the
-turnaround counted every cycle, a stall with a layer's results still in the units could let it expire, and the next
-layer would read W0 before those results were written.
+turnaround count, the datapath's access requests to the macros and the pushes into the egress buffer. A stall of
+any length is then invisible to the pipeline. It matters most at N = 16, where a layer is two words long (R10). If
+the turnaround counted every cycle, a stall with a layer's results still in the units could let it expire, and the
+next layer would read W0 before those results were written.
 
 The ingress is not behind the datapath gate. It writes C, or the tables in a load, through the macros' own gates,
 so C keeps filling through a stall (DR3). A macro's gate opens only in a cycle in which the macro is read or
@@ -343,23 +411,40 @@ shift       10 ns           10 ns, same tester edge    ``scan_en`` = 1, ``test_m
 ==========  ==============  =========================  ===============================
 
 SDC clock names equal the port names. ``core_clk`` enters at the south edge under the spine, and the clock root
-sits in the south band. Near the root one ``clock_gate`` feeds every datapath register (address, read and write
-registers, shuffles, units), with its enable flop beside it. Each macro and the ingress and egress register banks
-have gates of their own on the ungated root, at the same depth of the tree.
+sits in the south band. Near the root one ``clock_gate`` feeds every datapath register (issue, read, twiddle, unit,
+result and write registers), with its enable flop beside it. The other nine gates sit on the ungated root at the
+same depth of the tree.
 
-=====================  ===============================================================================
-Gate                   Enabled
-=====================  ===============================================================================
-datapath               ``advance``, high while a column or a load is in the datapath and no stall is asserted
-one per macro (six)    in a cycle in which that macro is read or written
-ingress bank           while the ingress takes or holds a beat
-egress bank            while the egress takes, holds or sends a word
-=====================  ===============================================================================
+========================  ===========================  =================================================
+Gate                      Instance                     Open for the next edge when
+========================  ===========================  =================================================
+datapath                  ``u_gate_datapath``          ``advance`` is high, while a column is in the
+                                                       sequencer, waiting in C or in the pipeline and
+                                                       the next egress push finds room
+ingress capture           ``u_gate_ingress``           ``s_axis_tready`` is high
+table write               ``u_gate_table_write``       a load beat waits in the capture registers
+egress                    ``u_gate_egress``            a word can be pushed or loaded into the output
+                                                       register
+tile C                    ``u_gate_tile_c``            the datapath reads or writes C at an advance
+                                                       edge, or the ingress writes it
+tiles W0 and W1           ``u_gate_tile_w0``,          the datapath reads or writes the tile at an
+                          ``u_gate_tile_w1``           advance edge
+tables I, F0 and F1       ``u_gate_twiddle_inv``,      a table write, or a registered read at an
+                          ``u_gate_twiddle_fwd0``,     advance edge
+                          ``u_gate_twiddle_fwd1``
+========================  ===========================  =================================================
 
-The test enable of every gate is ``scan_en``. Every gate is forced on while the core logic reset is asserted,
-because the valid bits behind a closed gate would otherwise never see the reset (DR2). A job that waits for its
-next column keeps the datapath gate closed (DR6). Only control state, gate enables and synchronizers run free, so
-an idle engine clocks a few hundred flops.
+A macro's ``ce`` is high whenever its gate is enabled for an access, and the reset force does not reach it. The
+test enable of every gate is ``scan_en``. Every gate is forced on while the core logic reset is asserted, because
+the valid bits behind a closed gate would otherwise never see the reset (DR2). A load never opens the datapath gate, and a job that waits for its next column keeps it
+closed (DR6).
+
+Synthesis gives about 6,200 flops. Of these about 4,100 sit behind the datapath gate, 1,240 behind the egress
+gate, 258 in the ingress capture bank and 256 in the table write register, while 222 core flops and the 97 APB
+flops run free. A job that waits for its next column clocks the free-running flops and, while ``s_axis_tready`` is
+high, the capture bank. With no job only the free-running flops are clocked. We expect idle standard-cell power
+well under 15% of full load. The figure is an estimate until it is measured on the routed design from the workload
+run's idle windows.
 
 The datapath gate's enable timing is the tight spot of the tree. The gate's clock pin is near the root while its
 enable flop is clocked at the leaves, so the enable path loses the insertion delay below the gate. With about
@@ -472,13 +557,17 @@ The end of a job comes back the same way. The core raises ``job_done`` with its 
 count, table size) and the APB side answers with ``done_ack``. The APB side captures the status, sets
 IRQ_STATUS.DONE and drops BUSY at one edge.
 
-Two rules keep a core reset from losing or replaying a job (R12). A START accepted while the APB side sees the core
+Three rules keep a core reset from losing or replaying a job (R12). A START accepted while the APB side sees the core
 in reset stays pending and is issued once the core is seen out of reset. After its own reset the core accepts a
 request only after it has seen ``job_req`` low, so a request raised before the reset is never taken as new. When
 the APB side sees ``core_ready`` fall while a job is issued, it drops ``job_req`` and ends the job with CORE_RESET.
 The minimum core reset then gives a request raised on the APB side's late view time to be withdrawn (see `Minimum
-lengths`_). After its own reset the APB side takes the core as ready only once it has seen ``core_ready`` low and
-then high, and the core has been reset as well, so no done of an old job arrives.
+lengths`_).
+
+An APB reset resets the core as well, so no done of an old job arrives afterwards. ``apb_ready`` falls at the edge
+that asserts the APB logic reset, and ``core_ready`` follows within four core periods. A START needs one edge to
+become pending after the APB logic runs again, and by then the APB side sees ``core_ready`` low, so no job is issued
+on its view from before the reset.
 
 
 Errors
@@ -491,7 +580,7 @@ ends early with an error bit and the interrupt.
 Case               Outcome
 =================  ==============================================================================================
 SIZE               a column job for a size other than the loaded tables ends at once, no beat accepted
-EARLY_LAST         tlast before the expected last beat, which becomes the job's last, and its column or load is dropped
+EARLY_LAST         tlast before the expected last beat, and its column or load is dropped
 MISSING_LAST       the expected last beat without tlast, with the same outcome
 NONCANONICAL       a lane with bit 31 set or holding 0x7FFF_FFFF, with the same outcome
 CORE_RESET         the APB side saw the core reset while a job was issued
@@ -499,17 +588,21 @@ bad START          LOG_SIZE outside 4 to 11, COUNT = 0 for columns, or BUSY, ref
 reserved address   PSLVERR, read data 0, no effect
 =================  ==============================================================================================
 
-After a bad beat, columns that are already being transformed are finished and sent before the job ends, and a
-failed load leaves no tables. The full rules are in the interface specification.
+After a bad beat the job takes at most one more beat, which it discards. Columns that are already being
+transformed are finished and sent before the job ends, and a failed load leaves no tables. The full rules are in
+the interface specification, section Errors.
 
 
 Floorplan
 ---------
 
-The core is 1.2 times as tall as wide and set to 54% utilization, counting cells, taps and macros. With about
-8,000 um2 of cells (the 50,000-cell estimate) and six macros of 33.25 x 84 um (16,758 um2), the core needs
-24,758 / 0.54 = 45,848 um2. A width W with height 1.2 W gives W = 195.5 um, so the core is about 196 um by 235 um.
-The outline is set again from the synthesized cell area at RTL freeze (to be measured).
+The core is 1.2 times as tall as wide and sized for 54% utilization, counting cells, taps and macros. The flow
+derives the outline from the synthesized cell area, with every flop counted at the size of its scan twin. In the
+placement run on the current RTL that area is 6,775 um2, the six macros of 33.25 x 84 um take 16,758 um2 and the
+5,332 taps and end caps take 156 um2, so the core needs 23,688 / 0.54 = 43,867 um2. A width W with height 1.2 W,
+rounded up to whole sites and rows, gives a core of 191.2 x 229.5 um (aspect 1.200) at 54.0% utilization. With a
+margin of 2.16 um on each side the die is 195.5 x 233.8 um. The outline follows the synthesized area until RTL
+freeze. Every figure in this section comes from that placement run.
 
 Each macro has all its pins on one long edge, on M4, and keeps the orientations R0 and MY only, because its M4
 supply stripes and pins assume them. In R0 the pins face west. Every pin edge faces logic.
@@ -517,27 +610,45 @@ supply stripes and pins assume them. In R0 the pins face west. Every pin edge fa
 ======================  ============  =======================================================================
 Region (west to east)   Width         Contents
 ======================  ============  =======================================================================
-west channel            12 um         port buffers, ingress registers
+west channel            18 um         port buffers, ingress capture registers
 west column             33.25 um      C and W0 (MY), pins east onto the spine
-spine                   about 64 um   read and write registers, shuffles, four units, sequencer
+spine                   49.4 um       read, write and table write registers, shuffles, four units,
+                                      sequencer, twiddle ports, table I's twiddle select
 middle column           33.25 um      W1 and table I (R0), pins west onto the spine
+gap                     4 um          the two columns' halos, no rows
 east column             33.25 um      F0 and F1 (MY), pins east
-east channel            about 20 um   twiddle read register and lane select, egress, port buffers
+east channel            20 um         forward twiddle select, egress output register and the
+                                      ``m_axis_tready`` flop, port buffers
 ======================  ============  =======================================================================
 
-Each column stacks two macros (168 um) and leaves a band of about 50 um at the south for the APB registers,
-synchronizers, job control, the clock root and the root gate. The remaining 17 um hold the macro halos and the rows
-at the north edge. The three tile buffers face the spine because each moves a full word each way every cycle. The
-forward tables sit further out because they are read at most once every two cycles and send only 124 bits inward.
-The middle and east columns stand back to back, with no pins between them.
+Each column stacks two macros 4 um apart over a south band of 50 um, which holds the APB registers, synchronizers,
+job control, the clock root and the root gate. About 7 um of rows remain at the north edge. The three tile buffers
+face the spine because each moves a full word each way every cycle. The forward tables sit further out because a
+table word serves at least two data words and only 124 bits of twiddles cross inward.
+
+A row segment shorter than 14 um beside a macro's 2 um halo gets no tap cell. The west channel is therefore 18 um
+wide and the east channel 20 um, more than their logic needs, and the middle and east columns stand just their two
+halos apart, so that no row lies between them. Along each pin edge a 3 um placement blockage starts just outside
+the halo. It keeps the pin escape routes clear and leaves the hold buffers of the macro inputs right beside it.
+
+Nothing but connectivity holds cells in their region yet. In the placement run part of the egress output register
+and the ``s_axis_tready`` flop lie in the spine, away from their edges.
 
 The input stream's 259 pins are on the west edge and the output stream's 259 on the east edge, both on M4, which
 runs horizontally. APB, ``irq_done``, scan, ``test_mode``, clocks and resets (127 pins) are on the south edge on
-M5, which runs vertically. Signals route on M2 to M7 and cross the macros on M5 to M7, since the macros'
-obstructions stop at M4.
+M5, which runs vertically, with ``core_clk`` under the middle of the spine. Signals route on M2 to M7 and cross the
+macros on M5 to M7, since the macros' obstructions stop at M4.
 
-The supply grid has M1 and M2 rails in the rows, M5 straps that also land on the macros' M4 stripes, and an M8 and
-M9 mesh. The M9 straps are the block's supply pins (VDD and VSS).
+==========  ==========  ==========  ======================================================================
+Supply      Width       Pitch       Use
+==========  ==========  ==========  ======================================================================
+M1, M2      0.018 um    0.54 um     rails along the rows
+M5          0.12 um     5.4 um      straps over cells and macros, landing on the macros' M4 stripes
+M8, M9      1.6 um      10.8 um     mesh, and the M9 straps are the block's supply pins (VDD and VSS)
+==========  ==========  ==========  ======================================================================
+
+The via arrays from M5 upwards use a cut pitch of 0.078 um (0.114 um between M8 and M9), because the tool's default
+breaks the deck's via spacing from V6 upwards.
 
 
 Budgets
@@ -548,10 +659,11 @@ Item                           Budget
 =============================  ==================================================================================
 stage logic at SS              889 - 27 uncertainty - 44 derate - 111 flop (SDFHx1 clock to Q and setup) = 707 ps
 macro read stage               240 ps access (218 ps typical view, derated 10%) plus an unbuffered wire of about
-                               20 um to the read register
+                               20 um to the read register, or the lane select into the twiddle registers for a table
 macro write stage              55 ps setup at the macro (50 ps, derated 10%) after the write register
 port registers                 within 44 ps (5% of the period) of the mean clock arrival, on the balanced tree
-``s_axis`` inputs              490 ps outside, about 250 ps inside for a buffer and the capture flop's setup
+``s_axis`` inputs              490 ps outside, about 250 ps inside for a buffer and the capture flop's setup,
+                               and for ``s_axis_tvalid`` a few gates into the ``s_axis_tready`` flop
 ``s_axis_tready``              490 ps outside, about 215 ps inside for the wire from its flop and the buffer
 ``m_axis`` outputs             355 ps outside, about 350 ps inside, driven straight from flops
 ``m_axis_tready``              355 ps outside, about 390 ps inside to reach the output register's load enables
@@ -572,10 +684,6 @@ derate (5% of the clock insertion and of the path). For ``s_axis_tready`` that i
 about 215 ps. Each stream's budget applies in both directions because its ready wire runs the same way as its data.
 The capture flops of ``s_axis`` therefore sit in the west channel with only a buffer before them, and ``m_axis`` is
 driven from flops in the east channel. Every macro figure rests on the kit's typical-only view and is an estimate.
-
-In idle only control state, gate enables and synchronizers are clocked, a few hundred flops against about 9,400
-behind the datapath gate. We expect idle standard-cell power of a few percent of full load (an estimate). The
-figure is to be measured on the routed design from the workload run's windows.
 
 For the IR drop, 3% of the typical supply of 0.7 V is 21 mV on each of VDD and VSS. At 5 mW each macro draws about
 7 mA, 43 mA for the six, through the M5 straps over its stripes. The cells' share comes from the workload's power,
@@ -616,4 +724,4 @@ placed and routed timing at SS         stage budget (DR7), port budgets and port
 
 The workload gives the activity for the power figures and the measured cycles per column. Sign-off then checks the
 netlists, equivalence, crossings, timing in both modes, the layout and the power grid. Results stand in the run
-records under ``runs/``.
+records.

@@ -3,8 +3,8 @@ circle_lde design review
 
 The architecture plan was checked against the requirements before design work by working concrete cases through it,
 and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check and R10 to R12
-from a second reading of the plan. Every fix is part of the architecture specification,
-and the last column names the test or run that covers it. Whether that run passes is recorded in ``runs/``.
+from a second reading of the plan. Every fix is part of the architecture specification, and the last column names
+the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,9 @@ and the last column names the test or run that covers it. Whether that run passe
      - The text gave the multiply two stages and the latency table three, and the 730 ps stage budget left out the
        SDFHx1 overhead. The multiply and reduction are about 1,400 ps of logic at SS.
      - minor
-     - Three stages (two of compression, one of wrapped fold and end-around-carry add) against a stage budget of
-       707 ps.
+     - Three multiplier stages against a stage budget of 707 ps. The fold of the high half is done in the two
+       compression stages by rotated partial products and wrapped carries, and the third is the end-around-carry
+       add with a canonical result.
      - placed timing at SS with scan flops, gates, OCV and uncertainty, within 5% of the period, and routed timing
        later
    * - DR8
@@ -87,7 +88,7 @@ and the last column names the test or run that covers it. Whether that run passe
        closed for 50 cycles while a free-running turnaround expired, and layer 2 read W0 before layer 1's results
        were written. The output was canonical but wrong. At 2^11 the 256-cycle layers hide the case.
      - serious
-     - The advance rule. Sequencer counters, the turnaround count, macro access requests and pushes into the skid
+     - The advance rule. Sequencer counters, the turnaround count, macro access requests and pushes into the egress
        buffer act only at edges at which the datapath moves.
      - ``stalls`` at N = 16 with stalls long enough to stop the datapath (about 200 cycles) at every offset
    * - R11

@@ -73,7 +73,7 @@ Pins                                   Edge        Layer   Count
 =====================================  ==========  ======  ======================
 ``s_axis_*``                           west        M4      259
 ``m_axis_*``                           east        M4      259
-APB and ``irq_done``                   south       M5      91
+APB and ``irq_done``                   south       M5      89
 clocks and resets                      south       M5      4
 scan ports and ``test_mode``           south       M5      34
 ``VDD``, ``VSS``                       M9 straps   M9      across the block
@@ -84,7 +84,8 @@ block. The M9 straps are the supply pins, which the chip grid connects to from a
 held to 3% of the supply per rail, measured from those pins with 5 mW per SRAM macro. The chip grid's drop to the
 pins adds to it and must be budgeted at chip level. The block's own figure is to be measured.
 
-The core outline is about 196 um wide and 235 um tall (an estimate that is set again at RTL freeze).
+In the placement run the core is 191.2 um wide and 229.5 um tall, inside a die of 195.5 x 233.8 um. The outline
+follows the synthesized cell area until RTL freeze.
 
 
 Port budgets
@@ -127,7 +128,8 @@ The host works with one job at a time.
    column from ``m_axis``.
 5. Wait for ``irq_done``, read ERROR and STATUS.COLUMNS, and clear IRQ_STATUS.DONE. With ERROR at 0, COLUMNS equals
    COUNT. Otherwise the first COLUMNS columns were sent in full, and the rest must be sent again in a new job (after
-   a new load if ERROR.CORE_RESET is set).
+   a new load if ERROR.CORE_RESET is set). After an input error the engine takes at most one beat past the bad one,
+   so the trace fabric must drop any beat of the failed job that it still offers before the next START.
 6. Repeat step 4 for more columns of the same size, or step 2 for another size.
 
 A START, CONFIG write or COUNT write while BUSY is refused with PSLVERR, so the host waits for the job end first.
@@ -160,9 +162,9 @@ Figures for the chip
 ================================================  ==================================  ===============================
 Figure                                            Target                              Measured
 ================================================  ==================================  ===============================
-core outline                                      1.2 aspect, 54% utilization         to be measured
-cycles per 2^11 column, back to back              at most 10,000 with 4 units         to be measured (``workload``)
-read-to-write latency                             at most 13 cycles                   to be measured (``latency_tb``)
+core outline                                      1.2 aspect, 54% utilization         1.200, 54.0% (placement run)
+cycles per 2^11 column, back to back              at most 10,000 with 4 units         8,789 (``workload``)
+read-to-write latency                             at most 13 cycles                   12 (``latency_tb``)
 standard-cell power at full load                  none                                to be measured (``workload``)
 idle standard-cell power                          at most 15% of full load            to be measured (``workload``)
 SLVT share of cells                               at most 32%                         to be measured

@@ -119,7 +119,7 @@ column's beats while buffer C is free.
 * A column job has had its last expected beat, or a load its 3N/8 beats.
 * In a column job, a column's last beat has been taken and buffer C is not yet free for the next one. C becomes
   free once the column's second forward FFT has read it in its first layer, n - 1 layers before its output ends.
-* A bad beat has been taken (see `Errors`_). It stays low until the next job.
+* From the second edge after a bad beat has been taken until the next job (see `Errors`_).
 * The job ended with SIZE, so no beat was taken.
 * The core logic is in reset.
 
@@ -168,7 +168,7 @@ Offset    Name             Access                          Reset        Fields
 0x01C     IRQ_ENABLE       RW                              0            [0] DONE
 ========  ===============  ==============================  ===========  =========================================
 
-STATUS.CORE_READY is 0 after either reset until the APB side sees the core out of reset, and 1 from then on.
+STATUS.CORE_READY is 0 after either reset until the APB side sees the core out of reset, and 1 from then on. One exception: after an APB reset so short that its synchronizer samples it low at only one edge, the first read of STATUS can still return CORE_READY = 1 from before the reset, and the next read returns 0. No job is issued on that stale value, because a START written then is held pending until the core is seen out of reset.
 
 ==================  ===========================================================================================
 Field               Meaning
@@ -224,18 +224,26 @@ reset comes first.
 Errors
 ~~~~~~
 
-The expected last beat is beat N/8 - 1 of each column, or beat 3N/8 - 1 of a load. Every beat taken is checked.
+The expected last beat is beat N/8 - 1 of each column, or beat 3N/8 - 1 of a load. Every beat taken is checked,
+except the one that can follow a bad beat.
 
 * EARLY_LAST: ``s_axis_tlast`` is high on a beat before the expected last one.
 * MISSING_LAST: ``s_axis_tlast`` is low on the expected last beat.
 * NONCANONICAL: a lane of the beat has bit 31 set or holds 0x7FFF_FFFF.
 
-A beat that fails any of these is a bad beat. It is taken, and the checks run on the registered beat, so
-``s_axis_tready`` is low from the second edge after the bad beat's transfer until the next job. A beat transferred at
-the edge right after the bad one is therefore also taken, without checks, and discarded. The job takes the bad beat
-and at most one more. Every check that fails on the bad beat sets its bit. The column or load that
-carried it is dropped and produces no output. Columns that came in before it are finished and sent, and the job
-ends after the last of their output beats has been taken.
+A beat that fails any of these is a bad beat. Let it be taken at edge e. The checks run on the registered beat,
+so ``s_axis_tready`` can still be high at edge e + 1, and it is low at every edge from e + 2 until the next job. A
+beat taken at e + 1 is discarded without checks. It is not written or counted and sets no error bit. If the bad
+beat is the expected last beat, ``s_axis_tready`` is already low at e + 1 and no beat follows. The job therefore
+takes the bad beat and at most one more.
+
+For example, take N = 64 (eight beats per column) and a source that offers a beat at every edge. A NONCANONICAL
+lane in beat 3 of a column lets beat 4 be taken and discarded, and beat 5 waits. The same lane in beat 7 makes beat
+7 the last beat taken.
+
+Every check that fails on the bad beat sets its bit. The column or load that carried it is dropped and produces no
+output. Columns that came in before it are finished and sent, and the job ends after the last of their output beats
+has been taken.
 
 =======================================  ===============  ================  ==================  ===================
 Job end                                  ERROR            STATUS.COLUMNS    TABLE_LOG_SIZE      Output
@@ -294,7 +302,7 @@ a column being sent on ``m_axis``  cut off without ``tlast``                    
 job issued to the core             ends with CORE_RESET, DONE set                 lost, no DONE
 START not yet issued               stays pending, issued once CORE_READY is 1     lost
 STATUS.CORE_READY                  0 while the APB side sees the core in reset    0 until the core is seen out of reset
-STATUS.TABLE_LOG_SIZE              0                                              0
+STATUS.TABLE_LOG_SIZE              0, one cycle after CORE_READY reads 0          0
 twiddle tables                     count as empty and must be loaded again        count as empty and must be loaded again
 ``apb_pready``                     not affected                                   low until the APB logic runs again
 ``irq_done``                       follows DONE                                   low
@@ -310,9 +318,10 @@ edge, and the logic takes it before the reset clears it. No transfer completes a
 reset. For the core, an APB reset arrives through the APB side's ready flop and a core synchronizer, so the core's
 handshakes fall within about 4 ``apb_pclk`` and 4 ``core_clk`` periods of ``apb_presetn`` falling.
 
-After a reset input rises, the logic runs from the fourth or fifth edge of its clock. An APB access that is open
-then, or starts right after the release, cannot complete before the fourth ``apb_pclk`` edge after ``apb_presetn``
-rises, with PREADY low until then. It then completes normally on the reset values. A START written right after
+After a reset input rises, the logic runs from the fourth edge of its clock that samples it high, which is the
+fourth or fifth edge after the rise. An APB access that is open then, or starts right after the release, gets
+PREADY at that edge at the earliest and completes at the next one, so no earlier than the fifth ``apb_pclk`` edge
+after ``apb_presetn`` rises. It completes normally on the reset values. A START written right after
 either reset finds CORE_READY at 0, so it stays pending and runs once the core is seen out of reset. A beat offered
 on ``s_axis`` right after a core reset waits for a job.
 
@@ -340,6 +349,9 @@ read of STATUS, ERROR or IRQ_STATUS at the job end                order free, al
                                                                   from after it
 write to IRQ_STATUS or IRQ_ENABLE while BUSY                      takes effect as usual
 core reset with no job issued                                     no job end, TABLE_LOG_SIZE becomes 0
+read of STATUS as the APB side sees a core reset                  CORE_READY reads 0 one cycle before TABLE_LOG_SIZE
+                                                                  does, so one read can show CORE_READY = 0 with the
+                                                                  old size (and BUSY = 1 for an issued job)
 core reset during a load                                          ends with CORE_RESET, no tables
 both resets at once                                               as an APB reset
 bad beat while earlier columns are in the datapath or output      they are finished and sent, then the job ends
@@ -356,15 +368,14 @@ Figures the testbench checks
 ----------------------------
 
 ======================================  ================================================  ================  ===============
-Figure                                  Measured by                                       Limit             Plan
+Figure                                  Measured by                                       Limit             Measured
 ======================================  ================================================  ================  ===============
-cycles per 2^11 column, back to back    bench run ``workload``, ``FIGURE column_cycles``  40,000 / units    at most 8,877
+cycles per 2^11 column, back to back    bench run ``workload``, ``FIGURE column_cycles``  40,000 / units    8,789
 units                                   bench run ``workload``, ``FIGURE units``          2 to 4            4
 read-to-write latency                   ``latency_tb``, ``FIGURE latency_cycles``         13 edges          12 edges
 APB wait states                         bench run ``apb``                                 exactly 1         1
 ======================================  ================================================  ================  ===============
 
 Cycles per column are counted in steady state, between the last output beats of consecutive columns with no
-backpressure and the source keeping up. The latency runs from the edge at which a macro samples the first read
-address of a butterfly's words to the edge at which it samples the write of the last result word. The measured
-figures are to be measured by those runs.
+backpressure and the source keeping up. The latency and its value at each stride are defined in the architecture
+specification, section Read-to-write latency. The figures come from RTL simulation with the project's macro model.
