@@ -52,9 +52,47 @@ global-place: floorplan
 place: global-place
 	$(STAGE) place --inputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(SETUP) $(BLOCK)/place.mk \
 		flow/lib/connect_supplies.tcl \
-		--settings "$(DONT_USE)" --outputs $(RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-place
+		--settings "$(DONT_USE)" --outputs $(RESULTS)/3_6_place_repair_timing.odb -- $(MAKE) --no-print-directory do-place
 
-report-place: place
+# Scan chains are stitched on the placed database, which then becomes 3_place.odb for the clock tree
+scan: place
+	$(STAGE) scan --inputs $(RESULTS)/3_6_place_repair_timing.odb flow/lib/scan_stitch.tcl flow/lib/scan_order.py \
+		flow/lib/connect_supplies.tcl --outputs $(RESULTS)/3_place.odb -- $(MAKE) --no-print-directory do-scan
+
+cts: scan
+	$(STAGE) cts --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(SETUP) $(BLOCK)/cts.mk \
+		$(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl flow/lib/connect_supplies.tcl \
+		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-cts
+
+report-cts: cts
+	$(STAGE) report_cts --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
+		--outputs $(BUILD)/cts_report.txt -- $(MAKE) --no-print-directory do-report-cts
+
+grt: cts
+	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
+		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
+		-- $(MAKE) --no-print-directory do-grt
+
+route: grt
+	$(STAGE) route --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SETUP) $(BLOCK)/route.mk \
+		flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_route.odb \
+		-- $(MAKE) --no-print-directory do-route
+
+finish: route
+	$(STAGE) finish --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SETUP) \
+		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+		-- $(MAKE) --no-print-directory do-finish
+
+gds: finish
+	$(STAGE) gds --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def --outputs $(RESULTS)/6_final.gds \
+		-- $(ORFS) do-gds
+
+report-route: finish
+	$(STAGE) report_route --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/lib/report_tree.tcl \
+		flow/lib/route_picture.tcl --outputs $(BUILD)/route_report.txt $(BUILD)/route.png \
+		-- $(MAKE) --no-print-directory do-report-route
+
+report-place: scan
 	$(STAGE) report_place --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SETUP) flow/lib/report_place.tcl \
 		--outputs $(BUILD)/place_timing.txt $(BUILD)/place.png -- $(MAKE) --no-print-directory do-report-place
 
@@ -73,10 +111,40 @@ do-floorplan:
 do-global-place:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-# Timing repair after detailed placement, and its database is the placed one
+# Timing repair after detailed placement, whose database the scan stage stitches
 do-place:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
-	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+do-scan:
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch \
+		SCAN_INPUT_DB=3_6_place_repair_timing.odb SCAN_OUTPUT_DB=3_place.odb
+
+# From the clock tree on, the flow times setup at SS and hold at FF in every session
+CORNERS := slow fast
+LATE = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)'
+LATE_RUN = $(LATE) run
+
+do-cts:
+	$(LATE) do-4_1_cts do-4_cts
+
+do-report-cts:
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=4_2_report \
+		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/cts_report.txt
+
+do-grt:
+	$(LATE) do-5_1_grt
+
+do-route:
+	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+do-finish:
+	$(LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+do-report-route:
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
+		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/route_report.txt
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/route.png
 
 do-report-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
@@ -126,6 +194,6 @@ sim-checks:
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim-checks
-	signoff run signoff/circle_lde.toml --only lock,design,bench,goals,mutants
+	signoff run signoff/circle_lde.toml --only lock,design,bench,goals,coverage,mutants
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb

@@ -57,3 +57,8 @@ reason = "job configuration held stable while job_req is high, taken by the core
 scheme = "qualified"
 from = ["u_job_control.job_done_*"]
 reason = "job status held stable while job_done is high, taken by the APB side after its job_done synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
