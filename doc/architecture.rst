@@ -440,7 +440,7 @@ the valid bits behind a closed gate would otherwise never see the reset (DR2). A
 closed (DR6).
 
 Synthesis gives about 6,200 flops. Of these about 4,100 sit behind the datapath gate, 1,240 behind the egress
-gate, 258 in the ingress capture bank and 256 in the table write register, while 222 core flops and the 97 APB
+gate, 258 in the ingress capture bank and 272 behind the table write gate (the 248-bit write register and three 8-bit write addresses), while 222 core flops and the 97 APB
 flops run free. A job that waits for its next column clocks the free-running flops and, while ``s_axis_tready`` is
 high, the capture bank. With no job only the free-running flops are clocked. We expect idle standard-cell power
 well under 15% of full load. The figure is an estimate until it is measured on the routed design from the workload

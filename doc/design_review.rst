@@ -2,8 +2,8 @@ circle_lde design review
 ========================
 
 The architecture plan was checked against the requirements before design work by working concrete cases through it,
-and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check and R10 to R12
-from a second reading of the plan. Every fix is part of the architecture specification, and the last column names
+and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check, R10 to R12
+from a second reading of the plan, and R13 and R14 from a review of the RTL change made after the first placement. Every fix is part of the architecture specification, and the last column names
 the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
@@ -111,3 +111,22 @@ the test or run that covers it. Whether that run passes is recorded in the run r
        reset is 50 ns, so that a request raised on the APB side's late view of the reset is withdrawn before the
        core runs again. A 20 ns reset would let the core take such a request while the APB side ends the job.
      - ``core_reset``, ``min_resets``
+   * - R13
+     - The ingress was changed after the first placement to register each beat before its checks. Reviewed again
+       with the tree built, ``s_axis_tvalid`` still reached the ``s_axis_tready`` flop through seven gates, and the
+       flop was placed in the spine 75 um from the west edge with its clock about 110 ps off the mean arrival. The
+       path missed its 490 ps budget by about 63 ps at SS.
+     - serious
+     - The flop's next value is one 2:1 choice by ``s_axis_tvalid`` between two values from registered state, in a
+       module instance of its own, and the flow keeps the port registers at their edges and within 44 ps of the
+       mean clock arrival.
+     - routed timing at SS and signoff's port skew check
+   * - R14
+     - The same review found two statements of the specification untrue of the build: the table write gate clocks
+       272 flops, not 256, and the flow's clock tree placed the gates next to their loads, not near the root, so the
+       twiddle tables' clocks arrived about 120 ps after the datapath registers. Hold from the table write register
+       into F1's write pins was +7.5 ps at FF before routing.
+     - minor
+     - The specification gives the flop count as built. The gate placement and the hold margin are judged on the
+       routed layout.
+     - routed hold at FF
