@@ -14,6 +14,7 @@
     "rtl/twiddle_port.sv",
     "rtl/twiddle_select.sv",
     "rtl/layer_sequencer.sv",
+    "rtl/ready_register.sv",
     "rtl/stream_ingress.sv",
     "rtl/stream_egress.sv",
     "rtl/circle_lde.sv"

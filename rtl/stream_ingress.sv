@@ -74,6 +74,8 @@ module stream_ingress (
   logic         beat_complete;
   logic         port_last;
   logic         ready_hold;
+  logic         ready_if_idle;
+  logic         ready_if_valid;
   logic         end_condition;
 
   always_ff @(posedge clk) begin
@@ -128,14 +130,18 @@ module stream_ingress (
   // ready
   assign ready_hold = port_enable & running & accepting & (job_load | c_free)
                     & ~(pending & (beat_last | capture_last | lane_bad));
+  assign ready_if_idle = rst_n & ready_hold;
+  assign ready_if_valid = rst_n & ready_hold & ~(s_axis_tready & port_last);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s_axis_tready <= 1'b0;
-    end else begin
-      s_axis_tready <= ready_hold & ~(s_axis_tready & s_axis_tvalid & port_last);
-    end
-  end
+  // Both terms, reset included, come from registered state, so s_axis_tvalid only selects between them. The choice and
+  // the flop sit in their own module so that synthesis cannot fold tvalid back into the terms.
+  ready_register u_ready (
+    .clk            (clk),
+    .valid          (s_axis_tvalid),
+    .ready_if_valid (ready_if_valid),
+    .ready_if_idle  (ready_if_idle),
+    .ready          (s_axis_tready)
+  );
 
   // macro writes
   assign write_c = beat & ~job_load;
