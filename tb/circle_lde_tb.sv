@@ -368,6 +368,7 @@ module circle_lde_tb;
   logic [255:0] held_data;
   bit held_last;
   bit held_pending = 1'b0;
+  bit reset_acted = 1'b0;
 
   always @(posedge core_clk) begin : core_side
     bit blocked;
@@ -396,11 +397,13 @@ module circle_lde_tb;
       job_open = 1'b0;
     end
     core_blocked_before = blocked;
+    if (blocked) reset_acted = 1'b1;
     if (blocked && s_axis_tready) fail("s_axis_tready high at an edge at which the core logic is in reset");
     if (blocked && m_axis_tvalid) fail("m_axis_tvalid high at an edge at which the core logic is in reset");
 
     // Input handshake
-    input_accept = s_axis_tvalid && s_axis_tready;
+    // Before the power-up reset has acted a netlist's ports may hold anything, so no handshake is judged then
+    input_accept = reset_acted && s_axis_tvalid && s_axis_tready;
     if (input_accept) begin
       if (!job_open) fail("s_axis beat accepted outside a job");
       void'(source_data.pop_front());
@@ -412,13 +415,13 @@ module circle_lde_tb;
     if (monitors_on && !job_open && s_axis_tready) fail("s_axis_tready high outside a job");
 
     // Output handshake and AXI stability
-    output_accept = m_axis_tvalid && m_axis_tready;
+    output_accept = reset_acted && m_axis_tvalid && m_axis_tready;
     if (held_pending && core_quiet_edges > 100) begin
       if (!m_axis_tvalid) fail("m_axis_tvalid fell before its beat was accepted");
       if (m_axis_tdata !== held_data || m_axis_tlast !== held_last)
         fail("m_axis_tdata or m_axis_tlast changed while the beat waited for m_axis_tready");
     end
-    held_pending = m_axis_tvalid && !m_axis_tready;
+    held_pending = reset_acted && m_axis_tvalid && !m_axis_tready;
     held_data = m_axis_tdata;
     held_last = m_axis_tlast;
     if (output_accept) begin
