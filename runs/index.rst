@@ -10,6 +10,7 @@ Run    RTL         Stage reached                WNS (ps)        TNS (ps)   Hold 
 R01    pre-commit  synthesis                    n/a             n/a        n/a     n/a        n/a       6,380  r01_first_synthesis
 R02    c8731b5     detailed placement, repair   +0.5 (ideal)    0          n/r     n/r        n/r       6,867  r02_first_placement
 R03    1111f55     placement, scan stitched     +10.3 (ideal)   0          n/r     n/r        n/r       6,875  r03_placement_after_rtl_fixes
+R04    3158098     bench, coverage, mutants     n/a             n/a        n/a     n/a        n/a       n/a    r04_bench_coverage_mutants
 =====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage.
