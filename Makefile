@@ -137,14 +137,33 @@ do-grt:
 do-route:
 	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Static IR drop is left to sign-off, which feeds the grid at its real sources
 do-finish:
-	$(LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 do-report-route:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/route_report.txt
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
 		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/route.png
+
+# Hand-off views
+# One session a corner, since a session with several corners writes the slow clock-to-output into every view
+HANDOFF := $(BUILD)/handoff
+handoff: gds
+	$(STAGE) handoff --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(SDC) \
+		flow/lib/write_views.tcl --outputs $(HANDOFF)/circle_lde_slow.lib $(HANDOFF)/circle_lde.lef \
+		-- $(MAKE) --no-print-directory do-handoff
+
+do-handoff:
+	for corner in slow typical fast; do \
+		$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=6_4_views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/circle_lde.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/circle_lde.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/circle_lde.spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/circle_lde.sdc
 
 do-report-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
@@ -197,3 +216,36 @@ ci:
 	signoff run signoff/circle_lde.toml --only lock,design,bench,goals,coverage,mutants
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Sign-off
+# make signoff rebuilds the routed block and the hand-off views, then runs the signoff command whole and the
+# project's own checks. make -k reports every miss; each check exits non-zero on a miss or when it cannot run.
+FINAL_ODB := $(RESULTS)/6_final.odb
+SIGNOFF_OUT := build/signoff/circle_lde
+FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
+
+.PHONY: signoff signoff-run scan-check check-utilization check-vt-mix check-clock-tree check-idle-power \
+	signoff-scripts
+signoff: handoff report-route
+	$(MAKE) --no-print-directory -k model-check sim-checks scan-check signoff-run signoff-scripts
+
+signoff-run:
+	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT)
+
+scan-check:
+	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(BUILD)/scan_chains.txt --work $(BUILD)/scan_check \
+		--threads $(THREADS)
+
+check-utilization:
+	$(OPENROAD) -python -no_splash -exit signoff/scripts/utilization.py $(FINAL_ODB)
+
+check-vt-mix:
+	$(OPENROAD) -python -no_splash -exit signoff/scripts/vt_mix.py $(FINAL_ODB)
+
+check-clock-tree:
+	$(PYTHON) signoff/scripts/clock_tree.py --odb $(FINAL_ODB) --spef '$(FINAL_SPEF)'
+
+check-idle-power:
+	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF))
+
+signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power

@@ -257,6 +257,7 @@ module circle_lde_tb;
   bit apb_blocked = 1'b1;
   int apb_reset_count = 0;
   int irq_rises = 0;
+  bit apb_reset_acted = 1'b0;
   bit irq_before = 1'b0;
 
   always @(negedge core_rst_n) core_fall_edges = 0;
@@ -502,7 +503,8 @@ module circle_lde_tb;
     if (apb_blocked && apb_fall_edges >= 5 && irq_done) fail("irq_done high while the APB logic is in reset");
     if (apb_fall_edges == 4) apb_reset_to_core = 1'b1;
     if (apb_presetn && apb_rise_edges >= 3 && apb_fall_edges > 4) apb_reset_to_core = 1'b0;
-    if (!apb_blocked && irq_done && !irq_before) irq_rises++;
+    if (apb_blocked) apb_reset_acted = 1'b1;
+    if (apb_reset_acted && !apb_blocked && irq_done && !irq_before) irq_rises++;
     irq_before = irq_done;
   end
 
