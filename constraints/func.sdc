@@ -51,6 +51,14 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$apb_edge -max 2000 [get_ports apb_presetn]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_presetn]
 
+# A scan input can start its chain on either clock's registers, so each has a delay on both clocks and each
+# clock times only its own registers from it
+set scan_ports [get_ports {scan_in[*]}]
+set_input_delay {*}$apb_edge -max 2000 -add_delay $scan_ports
+set_input_delay {*}$apb_edge -min 0 -add_delay $scan_ports
+set_false_path -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
+set_false_path -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+
 # Left free, scan_en and test_mode reach the registers of both clocks
 if {[info exists ::env(FLOW_FREE_TEST_PORTS)]} {
   set test_ports [get_ports {scan_en test_mode}]
@@ -59,6 +67,14 @@ if {[info exists ::env(FLOW_FREE_TEST_PORTS)]} {
   # Both ports are static in every mode, so each clock times only its own registers from them
   set_false_path -from [get_clocks core_clk] -through $test_ports -to [get_clocks apb_pclk]
   set_false_path -from [get_clocks apb_pclk] -through $test_ports -to [get_clocks core_clk]
+
+  # With scan_en free, the chains' steps from one clock's registers to the other's would be timed as functional
+  # paths between asynchronous clocks. Shift mode times them at one tester edge through the lockup latch.
+  set scan_inputs [get_pins -quiet -hierarchical */SI]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -from [get_clocks core_clk] -through $scan_inputs -to [get_clocks apb_pclk]
+    set_false_path -from [get_clocks apb_pclk] -through $scan_inputs -to [get_clocks core_clk]
+  }
 }
 
 # Crossings between the clocks
@@ -83,3 +99,12 @@ set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_r
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn] -to $apb_reset_sync
 set_false_path -hold -from [get_ports apb_presetn] -to $apb_reset_sync
+
+# Scan lockup latches
+# A lockup latch feeds only a scan input, which this mode never selects, so its path into core_clk gets the
+# crossings' bound instead of a synchronous check.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay 889 -ignore_clock_latency -from $lockup_latches -to [get_clocks core_clk]
+  set_false_path -hold -from $lockup_latches -to [get_clocks core_clk]
+}

@@ -26,3 +26,5 @@ export MAX_ROUTING_LAYER = M7
 include $(BLOCK_DIR)/synth.mk
 include $(BLOCK_DIR)/floorplan.mk
 include $(BLOCK_DIR)/place.mk
+include $(BLOCK_DIR)/cts.mk
+include $(BLOCK_DIR)/route.mk
