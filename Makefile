@@ -233,7 +233,7 @@ signoff-run:
 	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT)
 
 scan-check:
-	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(BUILD)/scan_chains.txt --work $(BUILD)/scan_check \
+	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_check \
 		--threads $(THREADS)
 
 check-utilization:

@@ -11,6 +11,8 @@ R01    pre-commit  synthesis                    n/a             n/a        n/a  
 R02    c8731b5     detailed placement, repair   +0.5 (ideal)    0          n/r     n/r        n/r       6,867  r02_first_placement
 R03    1111f55     placement, scan stitched     +10.3 (ideal)   0          n/r     n/r        n/r       6,875  r03_placement_after_rtl_fixes
 R04    3158098     bench, coverage, mutants     n/a             n/a        n/a     n/a        n/a       n/a    r04_bench_coverage_mutants
+R05    3158098     routed, GDS, signoff         -225.9 (SS)     -20,230    -125.4  0          0 (router) 7,331  r05_first_routed_signoff
 =====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
 
-Area is standard-cell area in um2 without taps. "n/r" means not run at that stage.
+Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
+hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode.

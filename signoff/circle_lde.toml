@@ -42,6 +42,16 @@ from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "both resets are asserted and released without regard to the clocks and pass a two-flop synchronizer"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[31]", "m_axis_tdata[63]", "m_axis_tdata[95]", "m_axis_tdata[127]", "m_axis_tdata[159]", "m_axis_tdata[191]", "m_axis_tdata[223]", "m_axis_tdata[255]"]
+reason = "bit 31 of every output lane is zero by the word format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "PPROT is ignored, and no register has a field in bytes 2 and 3"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_registers.apb_ready", "u_apb_registers.job_req", "u_apb_registers.done_ack",
