@@ -152,8 +152,12 @@ Signal             Use
 ``apb_pclk``       shift clock of the APB-domain flops, 100 MHz from the same tester edge
 =================  ======================================================================================
 
-In func ``scan_en`` and ``test_mode`` must be tied or held at 0. The chain lengths are to be measured after
-stitching.
+In func ``scan_en`` and ``test_mode`` must be tied or held at 0. In the routed layout of run R05 chains 0 to 3
+hold 392 flops and chains 4 to 15 hold 391, 6,260 in all. Chain 10 starts with the 97 APB flops and passes to the
+core flops through its one lockup latch. Each scan port has a buffer and sits on the south edge beside its chain's
+ends. Every chain inverts at each flop, because the scan flop has only an inverted output, so the expected value
+at ``scan_out[k]`` depends on the parity of the chain's length. The chain order is written by the scan stitch stage
+(``scan_chains.txt`` beside the final database).
 
 
 Figures for the chip
