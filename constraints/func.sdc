@@ -51,13 +51,16 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$apb_edge -max 2000 [get_ports apb_presetn]
 set_input_delay {*}$apb_edge -min 0 [get_ports apb_presetn]
 
-# A scan input can start its chain on either clock's registers, so each has a delay on both clocks and each
-# clock times only its own registers from it
+# A scan input can start its chain on either clock's registers, so each has a delay on both clocks. The pairing
+# of one clock's delay with the other clock's registers is no synchronous path. Scan inputs only shift, at 10 ns,
+# so such a pairing is bounded at one shift period and has no hold check.
 set scan_ports [get_ports {scan_in[*]}]
 set_input_delay {*}$apb_edge -max 2000 -add_delay $scan_ports
 set_input_delay {*}$apb_edge -min 0 -add_delay $scan_ports
-set_false_path -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
-set_false_path -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
+set_false_path -hold -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
 
 # Left free, scan_en and test_mode reach the registers of both clocks
 if {[info exists ::env(FLOW_FREE_TEST_PORTS)]} {

@@ -19,8 +19,12 @@ that.
 Verdict
 -------
 
-Passed: lock, design, bench, coverage, placement, size, grid, crossings, macros, LVS, parasitics, corners,
-equivalence and power. Structure failed only on the eight constant bits 31 of the output lanes and 21 unused APB
+The whole run stopped before its verdict, so its remaining groups ran again as ``--only`` runs on the same
+database (``build/signoff/drc``, ``route``, ``func`` and ``sdc``). Together they passed: lock, design, bench,
+gatesim (every run on the synthesized and the final netlist, from three random starts and all ones), coverage,
+mutants, goals, placement, size, grid, crossings, macros, LVS, parasitics, corners, equivalence, power, routing
+(0 violations, 649 mm of wire, 618,257 vias, no opens or shorts), IR drop (0.76%, 5.3 mV, fed over every M9
+strap, so it shows little about the real bumps) and exceptions. Structure failed only on the eight constant bits 31 of the output lanes and 21 unused APB
 inputs, both by the specification; they are listed under ``[[allow]]`` now and structure passes on its own rerun.
 
 ================================  ================================================  ==============================
@@ -39,8 +43,13 @@ hold, shift, SS / TT / FF         -251.2 / -209.5 / -188.2 ps, up to 961 endpoin
                                                                                     functional mode only
 slew and capacitance              1,490 pins over at SS (1.29 ns against 0.32 ns),  port registers moved after the
                                   12 pins over capacitance                          placement's buffering
-port registers from the mean      197.3 ps at SS (bar 44.5 ps)                      egress bank split between the
+port registers from the mean      197.3 ps at SS (bar 44.45 ps), 43 of 540          egress bank split between the
                                                                                     spine and the east channel
+DRC                               333 M6.W.2 (M6 over 640 nm), 70 V7.M7.EN.1        the grid's via stacks from M5
+                                                                                    to M8 in the spine
+crossings bound                   15 scan-input paths between the clocks with no    the SDC cut them with full
+                                  bound                                             false paths; now bounded
+record                            no ``runs/signoff.csv`` yet                       recorded after this run
 ================================  ================================================  ==============================
 
 The project's own checks on the routed database:

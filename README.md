@@ -35,8 +35,8 @@ Figures come from commit 3158098's RTL; the run named in the last column made ea
 | Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.25% routed | R03, R05 |
 | SLVT share | at most 32% | 0.51% | R05 |
 | Idle to full-load standard-cell power | at most 15% | 5.20% idle, 9.32% with a job waiting | R05 |
-| Static IR drop per rail | at most 3% | to be read from the sign-off run | R05 |
-| DRC, LVS | clean | router 0 violations; LVS passes | R05 |
+| Static IR drop per rail | at most 3% | 0.76% (5.3 mV), fed over every M9 strap | R05 |
+| DRC, LVS | clean | router and routing check 0; kit deck 403 markers (M6.W.2, V7.M7.EN.1 in the grid); LVS passes | R05 |
 | Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R05 |
 | Coverage, lines and branches | at least 90% | 100%, 98.4% | R04 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | R04 |
@@ -51,7 +51,8 @@ Closed: the specification, reference model and test cases; the RTL at full size 
 with content-stamped stages; scan chains and their shift simulation; the project's own checks; CI.
 
 Open: timing closure on the routed layout (setup on the output stream, hold into the twiddle tables, shift-mode
-hold, slew), port-register skew on the egress bank, clock slew at TT, and the RTL freeze, which waits for these.
+hold, slew), port-register skew on the egress bank, clock slew at TT, the grid's via stacks that break two DRC
+rules, and the RTL freeze, which waits for these.
 Each miss stands in `signoff/pending` with its figure.
 
 ## Using the repository
