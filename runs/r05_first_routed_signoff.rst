@@ -24,7 +24,10 @@ database (``build/signoff/drc``, ``route``, ``func`` and ``sdc``). Together they
 gatesim (every run on the synthesized and the final netlist, from three random starts and all ones), coverage,
 mutants, goals, placement, size, grid, crossings, macros, LVS, parasitics, corners, equivalence, power, routing
 (0 violations, 649 mm of wire, 618,257 vias, no opens or shorts), IR drop (0.76%, 5.3 mV, fed over every M9
-strap, so it shows little about the real bumps) and exceptions. Structure failed only on the eight constant bits 31 of the output lanes and 21 unused APB
+strap, so it shows little about the real bumps) and exceptions. One check did not run at all: ``rtl`` (the final
+netlist against the RTL), which the whole run had not reached and which takes over an hour alone; the
+equivalence of the final netlist with the synthesized one passed. ``runs/signoff.csv`` holds the figures of a
+``--record`` run of placement, size, slack and clocks on this layout. Structure failed only on the eight constant bits 31 of the output lanes and 21 unused APB
 inputs, both by the specification; they are listed under ``[[allow]]`` now and structure passes on its own rerun.
 
 ================================  ================================================  ==============================
