@@ -76,7 +76,7 @@ the macro hold, not the multiplier, whose stages met at placement.
 Next
 ----
 
-In order: run ``repair_design`` before timing repair after the tree (the edit is in
-``flow/circle_lde/repair_after_tree.tcl``, not yet run), bring back the repair after global route with the
+In order: run ``repair_design`` before timing repair after the tree (a two-line change to
+``flow/circle_lde/repair_after_tree.tcl``, not committed because it has not run yet), bring back the repair after global route with the
 macro-buffer problem solved, add a shift-mode hold repair, fence the whole egress bank into the east channel at
 global placement, and build the tree to the 60 ps clock slew bar at TT.

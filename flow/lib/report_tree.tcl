@@ -8,7 +8,10 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set parasitics [expr {[info exists ::env(REPORT_PARASITICS)] ? $::env(REPORT_PARASITICS) : "placement"}]
 if {$parasitics eq "spef"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  # SPEF for each corner
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -$parasitics

@@ -4,6 +4,9 @@ set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 file mkdir $out
 
+if {[info exists ::env(PLATFORM_TCL)]} {
+  source $::env(PLATFORM_TCL)
+}
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
   fast { set libraries $::env(FAST_LIB_FILES) }
