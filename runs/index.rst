@@ -4,15 +4,16 @@ circle_lde runs
 Every run that decided something, newest last. Slack is at SS (0.63 V, 100 C) with the SDC's derates and
 uncertainty; "ideal" means before the clock tree. Figures come from the run's own reports under ``build/``.
 
-=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
-Run    RTL         Stage reached                WNS (ps)        TNS (ps)   Hold    Overflow   DRC       Area   Record
-=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
-R01    pre-commit  synthesis                    n/a             n/a        n/a     n/a        n/a       6,380  r01_first_synthesis
-R02    c8731b5     detailed placement, repair   +0.5 (ideal)    0          n/r     n/r        n/r       6,867  r02_first_placement
-R03    1111f55     placement, scan stitched     +10.3 (ideal)   0          n/r     n/r        n/r       6,875  r03_placement_after_rtl_fixes
-R04    3158098     bench, coverage, mutants     n/a             n/a        n/a     n/a        n/a       n/a    r04_bench_coverage_mutants
-R05    3158098     routed, GDS, signoff         -225.9 (SS)     -20,230    -125.4  0          0 (router) 7,331  r05_first_routed_signoff
-=====  ==========  ===========================  ==============  =========  ======  =========  ========  =====  ================
+===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
+Run  RTL         Stage reached               WNS (ps)       TNS (ps)  Hold (ps)  Overflow  DRC                 Area   Record
+===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
+R01  pre-commit  synthesis                   n/a            n/a       n/a        n/a       n/a                 6,380  r01_first_synthesis
+R02  c8731b5     detailed placement, repair  +0.5 (ideal)   0         n/r        n/r       n/r                 6,867  r02_first_placement
+R03  1111f55     placement, scan stitched    +10.3 (ideal)  0         n/r        n/r       n/r                 6,875  r03_placement_after_rtl_fixes
+R04  3158098     bench, coverage, mutants    n/a            n/a       n/a        n/a       n/a                 n/a    r04_bench_coverage_mutants
+R05  3158098     routed, GDS, signoff        -225.9 (SS)    -20,230   -125.4     0         0 router, 403 deck  7,331  r05_first_routed_signoff
+===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
-hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode.
+hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode. The
+main figures of R05 as signoff recorded them are in ``runs/signoff.csv``.
