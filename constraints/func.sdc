@@ -54,13 +54,16 @@ set_input_delay {*}$apb_edge -min 0 [get_ports apb_presetn]
 # A scan input can start its chain on either clock's registers, so each has a delay on both clocks. The pairing
 # of one clock's delay with the other clock's registers is no synchronous path. Scan inputs only shift, at 10 ns,
 # so such a pairing is bounded at one shift period and has no hold check.
+# Before the chains are stitched the scan inputs drive nothing, and these exceptions would match no path.
 set scan_ports [get_ports {scan_in[*]}]
 set_input_delay {*}$apb_edge -max 2000 -add_delay $scan_ports
 set_input_delay {*}$apb_edge -min 0 -add_delay $scan_ports
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]] > 0} {
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
+  set_false_path -hold -from [get_clocks core_clk] -through $scan_ports -to [get_clocks apb_pclk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks apb_pclk] -through $scan_ports -to [get_clocks core_clk]
+}
 
 # Left free, scan_en and test_mode reach the registers of both clocks
 if {[info exists ::env(FLOW_FREE_TEST_PORTS)]} {
