@@ -16,9 +16,12 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 
 # Via arrays
 # The default cut pitch breaks the deck's via spacing from V6 upwards (V6 and V7 want 0.078 um, V8 0.114 um).
+# A stack from M5 to M8 as tall as the M8 strap leaves M6 pads 1.5 um tall, over M6's greatest width of 0.64 um,
+# and V7 cuts at the strap's edge without M7 enclosure (R05: M6.W.2 and V7.M7.EN.1). Six rows of cuts keep each
+# pad under 0.5 um, with the V6 and V7 arrays on the same rows, so that the M7 pad of the V6 array encloses V7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macros
