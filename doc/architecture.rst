@@ -447,9 +447,26 @@ well under 15% of full load. The figure is an estimate until it is measured on t
 run's idle windows.
 
 The datapath gate's enable timing is the tight spot of the tree. The gate's clock pin is near the root while its
-enable flop is clocked at the leaves, so the enable path loses the insertion delay below the gate. With about
-300 ps of insertion delay (an estimate) the enable path has roughly 500 ps, which is why the flop sits beside the
-gate. The figures are to be measured after clock tree synthesis.
+enable flop is clocked at the leaves, so the enable path loses the insertion delay below the gate, which is why
+the flop sits beside the gate.
+
+The tree is built in three steps (``flow/circle_lde/clock_tree.tcl`` and ``repair_after_tree.tcl``):
+
+1. Each gate moves to the middle of its clock pins, and the tree builder then gives the ten gates one tree, the
+   222 free-running core flops another, and each gate's flops a tree of their own.
+2. The builder's own balance between these trees is a set of delay-buffer chains that it places over the macros,
+   where the legalizer moved them up to 80 um. Those chains are removed. Each macro's clock pin gets a clock
+   buffer beside its gate, every clock wire longer than 40 um gets repeaters, and every group (a gate's flops or
+   macro, or the free-running flops) whose mean arrival at SS is more than 10 ps before the latest group gets
+   delay buffers beside its gate. ``apb_pclk`` is brought to the same mean, since shift mode times the paths
+   between the two clocks as synchronous.
+3. The stream port registers of a leaf more than 15 ps after the mean move up the tree one buffer at a time,
+   and those more than 15 ps before it get delay buffers of their own, so that every port register lies near the
+   mean arrival that the port budgets count from (DR4). Long wires left by these moves get repeaters, and the
+   leaves are tuned once more.
+
+The egress gate's tree spans the spine and the east channel and is the latest group, so it sets the mean
+insertion delay for every group; the runs record the figure.
 
 
 Resets
@@ -648,7 +665,9 @@ M8, M9      1.6 um      10.8 um     mesh, and the M9 straps are the block's supp
 ==========  ==========  ==========  ======================================================================
 
 The via arrays from M5 upwards use a cut pitch of 0.078 um (0.114 um between M8 and M9), because the tool's default
-breaks the deck's via spacing from V6 upwards.
+breaks the deck's via spacing from V6 upwards. The stacks from M5 to M8 hold at most six rows of cuts: a stack as
+tall as the 1.6 um M8 strap leaves M6 pads over M6's greatest width of 0.64 um and V7 cuts at the strap's edge
+without M7 enclosure (R05).
 
 
 Budgets

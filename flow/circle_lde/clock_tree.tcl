@@ -10,67 +10,10 @@ set_wire_rc -clock -layer M5
 # the tree builder then drives the whole distance from the gate. Each gate is moved to the middle of its clock
 # pins, with the cell that merges the reset into its enable, so that its own tree is short and balanced. Every
 # gate stays a sink of the root tree, so all of them are at one depth.
+# The stream port registers stay where the placer put them, beside the logic that loads them: moved into the
+# channels after placement (R05), they left long unrepaired nets behind and missed setup from m_axis_tready.
 set block [ord::get_db_block]
 
-# Port registers in their channels
-# The stream ports' registers must sit on the balanced tree close to their pins. The placer pulled some of them
-# into the spine, so each register that a stream port reaches through buffers and inverters alone (every scan
-# flop has only an inverted output) goes back to the middle of its channel, at the height where it was placed.
-proc port_registers {port} {
-  set found {}
-  set nets [list [$port getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        if {[[$iterm getMTerm] getName] in {D QN}} {
-          lappend found $inst
-        }
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        foreach other [list [$inst findITerm A] [$inst findITerm Y]] {
-          set other_net [$other getNet]
-          if {$other_net ne "NULL" && $other_net ne $net && [$other_net getName] ni $::seen_nets} {
-            lappend ::seen_nets [$other_net getName]
-            lappend nets $other_net
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-set west_edge 1e12
-set east_edge 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set west_edge [expr {min($west_edge, [$box xMin])}]
-    set east_edge [expr {max($east_edge, [$box xMax])}]
-  }
-}
-set core [$block getCoreArea]
-set west_x [expr {([$core xMin] + $west_edge) / 2}]
-set east_x [expr {([$core xMax] + $east_edge) / 2}]
-set ::port_register_insts {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match s_axis_* $name]} {
-    set x $west_x
-  } elseif {[string match m_axis_* $name]} {
-    set x $east_x
-  } else {
-    continue
-  }
-  set ::seen_nets [list [[$bterm getNet] getName]]
-  foreach inst [port_registers $bterm] {
-    set box [$inst getBBox]
-    $inst setLocation [expr {$x - [$box getDX] / 2}] [$box yMin]
-    lappend ::port_register_insts $inst
-  }
-}
-utl::info FLW 961 "[llength $::port_register_insts] stream port registers moved into their channels."
 set moved {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue

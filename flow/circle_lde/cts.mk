@@ -8,6 +8,9 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Repeaters every 40 um along the tree's branches, placed by the builder so that equal branches get equal
+# buffers: with none, the branches across the macro columns left 187 ps of slew at TT against 60 ps.
+export CTS_BUF_DISTANCE = 40
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/repair_after_tree.tcl
 
