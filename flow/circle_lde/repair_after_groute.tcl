@@ -1,0 +1,32 @@
+# After global routing: slew, setup and hold repaired again on the global routes' parasitics
+
+# The stock repair at this point (SKIP_INCREMENTAL_REPAIR = 0) buffers the buses across the macro columns, drops
+# some buffers onto the macros and then stops in the legalizer, whose reach is 500 sites and 100 rows (DPL-0036).
+# Here the legalizer may move a cell 150 um across and 60 um up or down, which clears the widest macro block.
+# After the tree the clock wires' estimate had missed the routed macro clocks by up to 110 ps (R05), so hold
+# at FF is judged again here.
+set ::displacement {150 60}
+
+proc legalize_and_route {label} {
+  global_route -start_incremental
+  detailed_placement -max_displacement $::displacement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_after_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design_helper
+legalize_and_route repair_design
+
+repair_timing_helper
+legalize_and_route repair_timing
+
+foreach corner [sta::scenes] {
+  puts "$corner setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]] ps"
+}
