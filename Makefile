@@ -29,7 +29,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl
 
-.PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow \
+.PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow eco \
 	model-check sim-checks ci
 all: place report-place
 
@@ -70,6 +70,7 @@ report-cts: cts
 
 grt: cts
 	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
+		$(BLOCK)/repair_after_groute.tcl \
 		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
 		-- $(MAKE) --no-print-directory do-grt
 
@@ -77,6 +78,13 @@ route: grt
 	$(STAGE) route --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SETUP) $(BLOCK)/route.mk \
 		flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_route.odb \
 		-- $(MAKE) --no-print-directory do-route
+
+# Routed ECO: shift mode's hold, then the functional mode's setup and hold, on extracted parasitics. Not yet in
+# the chain to finish: on a test database its detailed route re-ran the whole design (see runs/).
+eco: route
+	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
+		$(BLOCK)/eco.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" \
+		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
 finish: route
 	$(STAGE) finish --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SETUP) \
@@ -136,6 +144,12 @@ do-grt:
 
 do-route:
 	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+do-eco:
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+		ECO_MODE=shift ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
+		ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb
 
 # Static IR drop is left to sign-off, which feeds the grid at its real sources
 do-finish:
