@@ -133,7 +133,8 @@ proc delay_ahead {iterm master} {
   set name "clock_delay_$::delay_count"
   incr ::delay_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  # The net takes its own name: Verilog has one namespace for cells and wires
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   set net [$iterm getNet]
   $iterm disconnect
