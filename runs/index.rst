@@ -12,6 +12,8 @@ R02  c8731b5     detailed placement, repair  +0.5 (ideal)   0         n/r       
 R03  1111f55     placement, scan stitched    +10.3 (ideal)  0         n/r        n/r       n/r                 6,875  r03_placement_after_rtl_fixes
 R04  3158098     bench, coverage, mutants    n/a            n/a       n/a        n/a       n/a                 n/a    r04_bench_coverage_mutants
 R05  3158098     routed, GDS, signoff        -225.9 (SS)    -20,230   -125.4     0         0 router, 403 deck  7,331  r05_first_routed_signoff
+R06  3158098     routed, GDS, signoff        +7.6 (SS)      0         -4.4       0         0 router, 0 deck    7,392  r06_tree_balance_and_repair_after_groute
+R07  3158098     global route, experiment    -26.5 (grt)    n/r       +8.9 grt   0         n/r                 7,438  r07_egress_output_fence
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
