@@ -14,8 +14,11 @@ R04  3158098     bench, coverage, mutants    n/a            n/a       n/a       
 R05  3158098     routed, GDS, signoff        -225.9 (SS)    -20,230   -125.4     0         0 router, 403 deck  7,331  r05_first_routed_signoff
 R06  3158098     routed, GDS, signoff        +7.6 (SS)      0         -4.4       0         0 router, 0 deck    7,392  r06_tree_balance_and_repair_after_groute
 R07  3158098     global route, experiment    -26.5 (grt)    n/r       +8.9 grt   0         n/r                 7,438  r07_egress_output_fence
+R08  3158098     routed, GDS, signoff        +10.7 (SS)     0         -55.8      0         0 router, 0 deck    7,392  r08_routed_signoff
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
-hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode. The
-main figures of R05 as signoff recorded them are in ``runs/signoff.csv``.
+hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode up to
+R06 and over both modes from R08 (the functional mode alone: -5.0 ps at FF). R06's WNS is the flow's own routed
+report, since sign-off printed only a pass. The main figures of R08 as signoff recorded them are in
+``runs/signoff.csv``.
