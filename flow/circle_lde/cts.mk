@@ -8,8 +8,9 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# Repeaters every 40 um along the tree's branches, placed by the builder so that equal branches get equal
-# buffers: with none, the branches across the macro columns left 187 ps of slew at TT against 60 ps.
+# Repeaters every 40 um along the tree's branches (-distance_between_buffers). Set against the 187 ps of clock
+# slew that the branches across the macro columns left at TT; on this tree the builder's group means came out
+# the same with and without it, and the long wires get their repeaters in repair_after_tree.tcl (R06).
 export CTS_BUF_DISTANCE = 40
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/repair_after_tree.tcl
