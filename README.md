@@ -14,7 +14,7 @@ and twiddle table I, and the east column the forward twiddle tables F0 and F1. T
 between the west and middle columns, and control, APB and the clock root in the band at the south.
 
 **The block is not signed off.** The routed layout of R08 meets setup at every corner, capacitance, DRC on the
-deck's windows and LVS; it misses hold by a few picoseconds in the functional mode at TT and FF and by up to
+deck's windows and LVS; it misses hold by at most 5.0 ps in the functional mode and by up to
 55.8 ps in shift mode, data slew on 33 pins, clock slew at TT on 62 clock pins, and port register skew on two
 registers. Each miss stands in `signoff/pending` with its figure and cause.
 
@@ -28,7 +28,7 @@ Figures come from commit 3158098's RTL; the run named in the last column made ea
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass, RTL and synthesized netlist | R04, signoff bench and gatesim |
+| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R08 bench and gatesim |
 | Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156 | R04, bench `workload` |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | R04, `latency_tb` |
 | Butterfly units | 2 to 4 | 4 | R01 |
