@@ -73,3 +73,9 @@ load_ff = 5.0
 figure = "column_cycles_times_units"
 value = "bench_column_cycles * bench_units"
 max = 40000
+
+# Outline fixed at RTL freeze: 54% utilization of a core 1.2 times as tall as wide, with its die margin
+[[goal]]
+figure = "die_area_um2"
+min = 45300
+max = 46100
