@@ -210,6 +210,8 @@ module latency_tb;
   endfunction
 
   int worst_latency = 0;
+  bit detail = 1'b0;
+  int turnaround_slots = 11;
 
   // A load writes each table exactly once per word, in address order, and touches no tile buffer
   function automatic void check_load_writes(input int log_size);
@@ -255,6 +257,9 @@ module latency_tb;
     int pairs_by_class [4];
     string class_names [4];
     string group_names [4];
+    int worst_by_stride [11];
+    int best_by_stride [11];
+    int pairs_by_stride [11];
 
     words = 1 << (log_size - 3);
     layers = 3 * log_size;
@@ -326,6 +331,11 @@ module latency_tb;
       best_by_class[i] = 1 << 30;
       pairs_by_class[i] = 0;
     end
+    foreach (worst_by_stride[i]) begin
+      worst_by_stride[i] = 0;
+      best_by_stride[i] = 1 << 30;
+      pairs_by_stride[i] = 0;
+    end
 
     // Layer by layer: inverse strides 1 up, then each coset's strides N/2 down; coset layers of stride 1 feed the
     // egress and are not written back
@@ -384,6 +394,9 @@ module latency_tb;
           fail($sformatf("n=%0d layer %0d word %0d: read at %0d ps, write at %0d ps", log_size, layer, word,
                          first_read, last_write));
         latency = int'(span / core_period_ps);
+        if (latency > worst_by_stride[$clog2(stride)]) worst_by_stride[$clog2(stride)] = latency;
+        if (latency < best_by_stride[$clog2(stride)]) best_by_stride[$clog2(stride)] = latency;
+        pairs_by_stride[$clog2(stride)]++;
         if (latency > worst_by_class[class_index]) worst_by_class[class_index] = latency;
         if (latency < best_by_class[class_index]) best_by_class[class_index] = latency;
         pairs_by_class[class_index]++;
@@ -397,6 +410,112 @@ module latency_tb;
                best_by_class[i], worst_by_class[i], pairs_by_class[i], group_names[i]);
       if (worst_by_class[i] > worst_latency) worst_latency = worst_by_class[i];
     end
+
+    if (detail) begin
+      foreach (worst_by_stride[i])
+        if (pairs_by_stride[i] > 0)
+          $display("n=%0d single stride %0d: read-to-write latency %0d to %0d cycles over %0d butterfly groups",
+                   log_size, 1 << i, best_by_stride[i], worst_by_stride[i], pairs_by_stride[i]);
+      report_turnaround(log_size, read_stamp, write_stamp);
+    end
+  endtask
+
+  // Layer turnaround, from the first and last access of each layer. Every layer reads the tile that the layer
+  // before it wrote, except coset 1's first layer, which reads C right after coset 0's last layer has fed the egress.
+  task automatic report_turnaround(input int log_size, input longint read_stamp [$], input longint write_stamp [$]);
+    int words;
+    int layers;
+    int chunk [$];
+    int slots_low;
+    int slots_high;
+    int after_write_low;
+    int after_write_high;
+    int to_write_low;
+    int to_write_high;
+    int turnarounds;
+    int coset_slots;
+    longint empty_slots;
+
+    words = 1 << (log_size - 3);
+    layers = 3 * log_size;
+
+    // Write chunk of each layer, or -1 for the two layers that feed the egress
+    for (int layer = 0; layer < layers; layer++) begin
+      if (layer == 2 * log_size - 1 || layer == layers - 1) chunk.push_back(-1);
+      else chunk.push_back((layer < 2 * log_size) ? layer : layer - 1);
+    end
+
+    slots_low = 1 << 30;
+    slots_high = -1;
+    after_write_low = 1 << 30;
+    after_write_high = -1;
+    to_write_low = 1 << 30;
+    to_write_high = -1;
+    turnarounds = 0;
+    coset_slots = -1;
+    empty_slots = 0;
+    for (int layer = 0; layer + 1 < layers; layer++) begin
+      longint last_read;
+      longint next_read;
+      int slots;
+      last_read = read_stamp[layer * words];
+      for (int i = layer * words; i < (layer + 1) * words; i++)
+        if (read_stamp[i] > last_read) last_read = read_stamp[i];
+      next_read = read_stamp[(layer + 1) * words];
+      for (int i = (layer + 1) * words; i < (layer + 2) * words; i++)
+        if (read_stamp[i] < next_read) next_read = read_stamp[i];
+      slots = int'((next_read - last_read) / core_period_ps) - 1;
+      empty_slots += slots;
+
+      if (chunk[layer] < 0) begin
+        coset_slots = slots;
+        if (slots != 0)
+          fail($sformatf("n=%0d: coset 1's first layer starts %0d empty slots after coset 0's last, expected none",
+                         log_size, slots));
+        continue;
+      end
+
+      begin
+        longint last_write;
+        longint next_write;
+        int after_write;
+        int to_write;
+        last_write = write_stamp[chunk[layer] * words];
+        for (int i = chunk[layer] * words; i < (chunk[layer] + 1) * words; i++)
+          if (write_stamp[i] > last_write) last_write = write_stamp[i];
+        after_write = int'((next_read - last_write) / core_period_ps);
+        if (after_write < 1)
+          fail($sformatf("n=%0d layer %0d: the next layer reads %0d edges after the last write", log_size, layer,
+                         after_write));
+        if (slots != turnaround_slots)
+          fail($sformatf("n=%0d layer %0d: %0d empty read slots before the next layer, expected %0d", log_size, layer,
+                         slots, turnaround_slots));
+        if (slots < slots_low) slots_low = slots;
+        if (slots > slots_high) slots_high = slots;
+        if (after_write < after_write_low) after_write_low = after_write;
+        if (after_write > after_write_high) after_write_high = after_write;
+        turnarounds++;
+
+        // The next layer's first write, unless it feeds the egress
+        if (chunk[layer + 1] >= 0) begin
+          next_write = write_stamp[chunk[layer + 1] * words];
+          for (int i = chunk[layer + 1] * words; i < (chunk[layer + 1] + 1) * words; i++)
+            if (write_stamp[i] < next_write) next_write = write_stamp[i];
+          to_write = int'((next_write - last_read) / core_period_ps);
+          if (to_write < to_write_low) to_write_low = to_write;
+          if (to_write > to_write_high) to_write_high = to_write;
+        end
+      end
+    end
+
+    if (turnarounds != layers - 2 || coset_slots < 0)
+      fail($sformatf("n=%0d: %0d layer turnarounds measured, expected %0d", log_size, turnarounds, layers - 2));
+    $write("n=%0d layer turnaround: %0d to %0d empty read slots after %0d layers, ", log_size, slots_low, slots_high,
+           turnarounds);
+    $write("next read %0d to %0d edges after the last write, ", after_write_low, after_write_high);
+    $display("next layer's first write %0d to %0d edges after the last read", to_write_low, to_write_high);
+    $display("n=%0d coset 1 after coset 0: %0d empty read slots; %0d empty slots in the column's %0d cycles of reads",
+             log_size, coset_slots, empty_slots, layers * words + empty_slots);
   endtask
 
   initial begin : main
@@ -406,7 +525,12 @@ module latency_tb;
     core_rst_n = 1'b1;
     #200;
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
+
+    // +detail measures every size, and adds single strides and the layer turnaround
+    detail = $test$plusargs("detail");
+    void'($value$plusargs("turnaround_slots=%d", turnaround_slots));
     measure(4);
+    if (detail) for (int log_size = 5; log_size <= 10; log_size++) measure(log_size);
     measure(11);
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > LATENCY_BOUND)

@@ -22,6 +22,7 @@ parser.add_argument("--netlist", help="netlist to simulate (default: written fro
 parser.add_argument("--spef", help="extracted parasitics (default: estimated from placement)")
 parser.add_argument("--build", default="build/scripts/power", help="work folder")
 parser.add_argument("--limit-pct", type=float, default=15.0)
+parser.add_argument("--breakdown", help="also write each window's power by clock domain and cell role to this file")
 args = parser.parse_args()
 
 os.chdir(ROOT)
@@ -160,7 +161,8 @@ for name, (start, end) in windows.items():
 
 # Power of each window
 openroad(SCRIPTS / "window_power.tcl", "window_power.log", POWER_DATABASE=str(database),
-         POWER_SPEF=str(spef or ""), POWER_WINDOWS=" ".join(WINDOWS), POWER_DIR=str(build))
+         POWER_SPEF=str(spef or ""), POWER_WINDOWS=" ".join(WINDOWS), POWER_DIR=str(build),
+         POWER_INSTANCES="1" if args.breakdown else "0")
 power = {}
 coverage = {}
 print(f"Standard-cell power of {database.name} at TT, 0.7 V, 25 C, netlist {netlist.name}")
@@ -185,6 +187,15 @@ print("note: macros left out; a net driven straight from an input port (the cloc
 # Pins left without simulated activity get OpenSTA's propagated estimate, so a low share makes the figure
 # unreliable
 failed = False
+if args.breakdown:
+    result = subprocess.run([sys.executable, str(SCRIPTS / "power_breakdown.py"), "--netlist", str(netlist), "--work",
+                             str(build), "--windows", *WINDOWS, "--out", str(Path(args.breakdown).resolve())],
+                            stdout=subprocess.DEVNULL, stderr=subprocess.PIPE, text=True)
+    if result.returncode != 0:
+        failed = True
+        print(result.stderr.strip() or f"FAIL idle_power: power_breakdown.py exited with {result.returncode}")
+    else:
+        print(f"note: breakdown by role written to {args.breakdown}")
 for name, share in coverage.items():
     if share < 95:
         failed = True

@@ -45,4 +45,9 @@ foreach window $::env(POWER_WINDOWS) {
   puts "window $window: $annotated pins annotated, $unknown simulated signals that are no pin"
   report_activity_annotation > $::env(POWER_DIR)/$window.annotation
   report_power -digits 6 -format json > $::env(POWER_DIR)/$window.power.json
+
+  # Every instance's power, for the breakdown by role
+  if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES)} {
+    report_power -instances [get_cells *] -digits 6 -format json > $::env(POWER_DIR)/$window.instances.json
+  }
 }
