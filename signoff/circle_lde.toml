@@ -72,3 +72,64 @@ reason = "job status held stable while job_done is high, taken by the APB side a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
+
+# Faults of the own checks
+# Each build damages the copy's own built file in place, since the command must also pass on a clean copy, where
+# it reads the file at its usual path. Sign-off's out folders are left out of a fault's copy, so the clock tree and
+# power checks read the flow's SPEF, which holds the same parasitics as sign-off's with another divider.
+[[fault]]
+name = "scan_chain_skips_flop"
+build = "openroad -python -no_splash -exit tests/faults/scan_skip_flop.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/scan_chains.txt build/flow/results/asap7/circle_lde/base/6_final.odb"
+command = "make scan-check"
+says = "scan shift check: FAIL"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/scan_chains.txt"]
+
+[[fault]]
+name = "egress_count_reset_unknown"
+patch = "tests/faults/egress_count_reset_x.patch"
+command = "make sim-checks"
+says = "reset_x_check: FAIL"
+
+[[fault]]
+name = "clock_leaf_slow_buffer"
+build = "openroad -python -no_splash -exit tests/faults/clock_delay_slow.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
+command = "make check-clock-tree FINAL_SPEF=build/flow/results/asap7/circle_lde/base/6_final.spef"
+says = "FAIL clock_tree:"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+
+[[fault]]
+name = "egress_clock_gate_open"
+build = "openroad -python -no_splash -exit tests/faults/egress_gate_open.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
+command = "make check-idle-power FINAL_SPEF=build/flow/results/asap7/circle_lde/base/6_final.spef"
+says = "FAIL idle_power: wait/busy"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "openroad -python -no_splash -exit tests/faults/vt_slvt_swap.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
+command = "make check-vt-mix"
+says = "FAIL vt_mix:"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb"]
+
+[[fault]]
+name = "core_outline_cut"
+build = "openroad -python -no_splash -exit tests/faults/core_outline_cut.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
+command = "make check-utilization"
+says = "FAIL utilization:"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb"]
+
+[[fault]]
+name = "view_pin_moved"
+build = "python3 tests/faults/view_pin_moved.py views/circle_lde.lef views/circle_lde.lef"
+command = "make check-views"
+says = "MISS LEF: irq_done shapes"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+
+# Hand-off views, copied from the build by make update-views
+[[rebuilt]]
+committed = "views/circle_lde.lef"
+built = "build/handoff/circle_lde.lef"
+
+[[rebuilt]]
+committed = "views/circle_lde_*.lib"
+built = "build/handoff/circle_lde_*.lib"
