@@ -61,7 +61,8 @@ scan: place
 
 cts: scan
 	$(STAGE) cts --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(SETUP) $(BLOCK)/cts.mk \
-		$(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl flow/lib/connect_supplies.tcl \
+		$(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl $(BLOCK)/shift_hold.tcl flow/lib/mend_hold.tcl \
+		flow/lib/connect_supplies.tcl \
 		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-cts
 
 report-cts: cts
@@ -70,7 +71,7 @@ report-cts: cts
 
 grt: cts
 	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/repair_after_groute.tcl \
+		$(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
 		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
 		-- $(MAKE) --no-print-directory do-grt
 
@@ -79,11 +80,11 @@ route: grt
 		flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_route.odb \
 		-- $(MAKE) --no-print-directory do-route
 
-# Routed ECO: shift mode's hold, then the functional mode's setup and hold, on extracted parasitics. Not yet in
-# the chain to finish: on a test database its detailed route re-ran the whole design (see runs/).
+# Routed ECO: the functional mode's slew, setup and hold, then shift mode's hold, on extracted parasitics at all
+# three corners. Only the changed cells move and only their nets are routed again. Not yet in the chain to finish.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" \
+		$(BLOCK)/eco.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(ECO_CORNERS)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
 finish: route
@@ -133,7 +134,10 @@ LATE = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)'
 LATE_RUN = $(LATE) run
 
 do-cts:
-	$(LATE) do-4_1_cts do-4_cts
+	$(LATE) do-4_1_cts
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+		SHIFT_INPUT=4_1_cts.odb SHIFT_OUTPUT=4_1_cts.odb
+	$(LATE) do-4_cts
 
 do-report-cts:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=4_2_report \
@@ -145,11 +149,17 @@ do-grt:
 do-route:
 	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The ECO adds the typical corner, and its detailed route runs on ROUTE_THREADS
+ECO_CORNERS := slow typical fast
+ROUTE_THREADS ?= $(THREADS)
+ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
+
+# The functional mode first, then shift mode's hold, then the functional mode's timing on the result
 do-eco:
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-		ECO_MODE=shift ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_shift.odb
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
-		ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_func.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=func ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
 
 # Static IR drop is left to sign-off, which feeds the grid at its real sources
 do-finish:
@@ -160,24 +170,6 @@ do-report-route:
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/route_report.txt
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
 		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/route.png
-
-# Hand-off views
-# One session a corner, since a session with several corners writes the slow clock-to-output into every view
-HANDOFF := $(BUILD)/handoff
-handoff: gds
-	$(STAGE) handoff --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(SDC) \
-		flow/lib/write_views.tcl --outputs $(HANDOFF)/circle_lde_slow.lib $(HANDOFF)/circle_lde.lef \
-		-- $(MAKE) --no-print-directory do-handoff
-
-do-handoff:
-	for corner in slow typical fast; do \
-		$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=6_4_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/circle_lde.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/circle_lde.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/circle_lde.spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF)/circle_lde.sdc
 
 do-report-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
@@ -211,7 +203,7 @@ clean-flow:
 
 # Simulation and sign-off
 # CI runs the bench through sign-off, the flow through global placement with its own checks, and sign-off's early
-# checks on the placed database. Simulation and the whole sign-off run join here.
+# checks on the placed database. The goals wait for the whole run, since the die area goal needs the routed layout.
 model-check:
 	$(PYTHON) model/check_model.py
 
@@ -227,7 +219,7 @@ sim-checks:
 ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim-checks
-	signoff run signoff/circle_lde.toml --only lock,design,bench,goals,coverage,mutants
+	signoff run signoff/circle_lde.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
 
@@ -263,3 +255,5 @@ check-idle-power:
 	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF))
 
 signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power
+
+include make/handoff.mk make/analyses.mk

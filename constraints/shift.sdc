@@ -10,6 +10,11 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts. With test_mode set, each reset reaches the registers
+# directly, so a reset pulse would clear the chains.
+set_case_analysis 1 [get_ports core_rst_n]
+set_case_analysis 1 [get_ports apb_presetn]
+
 source constraints/common.sdc
 
 # Port budgets count from the mean clock arrival at the registers

@@ -7,6 +7,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and capacitance are repaired with a margin: R08 left 33 pins over Liberty's 320 ps at FF once extracted,
+# on the scan enables of the result shuffle registers.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Repeaters every 40 um along the tree's branches (-distance_between_buffers). Set against the 187 ps of clock
 # slew that the branches across the macro columns left at TT; on this tree the builder's group means came out
@@ -18,6 +23,10 @@ export POST_CTS_TCL = $(BLOCK_DIR)/repair_after_tree.tcl
 # The repair after the tree runs in POST_CTS_TCL, once the port budgets count from the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export MODE_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Shift mode's hold is repaired after the tree in a session of its own (shift_hold.tcl)
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/shift.sdc
+export SHIFT_HOLD_MARGIN = 15
 
 # The stock metrics reports time ports from their reference pins and take minutes a stage, so the flow writes
 # its own reports

@@ -23,7 +23,12 @@ report_worst_slack -min
 repair_design_helper
 legalize_and_route repair_design
 
+# Hold gets a wider margin here than after the tree: R08's global routes passed hold at +5.1 ps at FF where
+# sign-off's extraction read -5.0 ps
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper
+source [file join [file dirname [info script]] ../lib/mend_hold.tcl]
+mend_hold $::env(HOLD_SLACK_MARGIN) "After global routing"
 legalize_and_route repair_timing
 
 foreach corner [sta::scenes] {

@@ -174,9 +174,7 @@ utl::info FLW 968 "Removed $removed delay buffers of the tree builder."
 
 # Clock slew
 # A gate drives its macro's clock pin alone, and an ICGx2 left 79 ps of slew there at TT against sign-off's
-# 60 ps: each macro clock pin gets a clock buffer beside its gate. The tree builder drives a whole sub-region
-# from one buffer; the longest of those nets, across the macro columns, left 187 ps at the leaf buffers. Buffers
-# go into every clock wire longer than 40 um. Both come before the groups are balanced.
+# 60 ps: each macro clock pin gets a clock buffer beside its gate, before the groups are balanced.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -188,8 +186,197 @@ foreach inst [$block getInsts] {
     $buffer setLocation [$box xMin] [$box yMin]
   }
 }
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 40
+
+# Clock top by plan
+# The builder puts its root buffer at the centroid of the group heads, 164 um north of the clock port on the south
+# edge, and the datapath gate's tree, the largest group, then hangs 60 um back south (R08: 123 ps from the port to
+# the root buffer, 255 ps to the datapath gate). The levels above the group heads are replaced by a trunk of
+# BUFx16f every 90 um from the port north to a root buffer, whose net feeds every head.
+set ::trunk_master BUFx16f_ASAP7_75t_L
+set ::trunk_step 90000
+set ::repeater_reach 100000
+proc new_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc rebuild_top {clock anchor} {
+  set block [ord::get_db_block]
+  set port_net [map_tree $clock]
+  set heads {}
+  foreach group [dict keys $::group_pins] {
+    lappend heads {*}[group_heads $port_net $group]
+  }
+  set head_names [lmap head $heads {$head getName}]
+
+  # Tree cells above the heads
+  set above {}
+  set nets [list $port_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [loads $net] {
+      if {[$load getName] in $head_names} continue
+      set inst [$load getInst]
+      if {[is_tree_cell $inst]} {
+        lappend above $inst
+        set output [output_net $inst]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  foreach head $heads {
+    $head disconnect
+  }
+  foreach inst $above {
+    set output [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # Trunk: up from the port, then across to the anchor
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {[$box yMax] + 1000}]
+  lassign $anchor x1 y1
+  set points [list [list $x0 $y0]]
+  for {set y [expr {$y0 + $::trunk_step}]} {$y < $y1 - $::trunk_step / 2} {incr y $::trunk_step} {
+    lappend points [list $x0 $y]
+  }
+  lappend points [list $x1 $y1]
+  set driver_net $port_net
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [new_buffer "${clock}_trunk_$index" $::trunk_master $x $y]
+    set output [new_clock_net "${clock}_trunk_${index}_net"]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $output
+    set driver_net $output
+    incr index
+  }
+  # Heads more than 100 um from the root get a repeater of their own half way. The builder's own wire repair
+  # has already run below the heads, and a repair over the whole tree here put repeaters into single branches of
+  # the egress tree, whose leaves then came 68 ps after the mean.
+  set trunk $index
+  foreach head $heads {
+    set box [[$head getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $x1) + abs([$box yMin] - $y1)}]
+    if {$distance > $::repeater_reach} {
+      set repeater [new_buffer "${clock}_root_repeater_$index" $::trunk_master \
+        [expr {($x1 + [$box xMin]) / 2}] [expr {($y1 + [$box yMin]) / 2}]]
+      set output [new_clock_net "${clock}_root_repeater_${index}_net"]
+      [$repeater findITerm A] connect $driver_net
+      [$repeater findITerm Y] connect $output
+      $head connect $output
+      incr index
+    } else {
+      $head connect $driver_net
+    }
+  }
+  utl::info FLW 961 "Clock $clock: [llength $above] cells above [llength $heads] group heads replaced by a trunk of\
+    $trunk buffers to [format {%.1f %.1f} [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] and\
+    [expr {$index - $trunk}] repeaters to far heads."
+}
+
+# Gates at their trees' roots
+# An ICGx2 placed at the centroid of its registers drove a wire of up to 60 um to its tree's first buffer, which
+# the builder puts elsewhere (the egress gate: 55 ps). Each gate with a tree of its own moves beside that buffer,
+# so the root net's strong buffers carry the distance, and gates of large trees become ICGx4.
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} continue
+  set gclk [[$inst findITerm GCLK] getNet]
+  set gate_loads [loads $gclk]
+  if {[llength $gate_loads] != 1} continue
+  set first [[lindex $gate_loads 0] getInst]
+  if {![is_tree_cell $first] || [$first getName] eq "" || [string match clock_delay_* [$first getName]]} continue
+  set box [$first getBBox]
+  $inst setLocation [$box xMin] [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+}
+
+# Leaves within reach
+# A leaf buffer of the builder can drive registers 50 um away (the egress bank's leaves, R08), whose clock pins
+# then see the slew of the whole wire. Registers farther than 40 um from their leaf buffer get a sibling buffer
+# at their centroid, fed from the same net as the leaf buffer, so that their arrival keeps its level. A reach of
+# 25 um split 752 leaves and skewed neighbours enough to add 1,500 hold buffers.
+set ::leaf_reach 40000
+proc split_far_leaves {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst]} continue
+    set output [output_net $inst]
+    if {$output eq "NULL"} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set box [$inst getBBox]
+    set far {}
+    foreach load [loads $output] {
+      set sink [$load getInst]
+      if {[is_tree_cell $sink] || [is_gate $sink] || [[$sink getMaster] isBlock]} {
+        set far {}
+        break
+      }
+      set sink_box [$sink getBBox]
+      if {abs([$sink_box xMin] - [$box xMin]) + abs([$sink_box yMin] - [$box yMin]) > $::leaf_reach} {
+        lappend far $load
+      }
+    }
+    if {[llength $far] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+      set sink_box [[$load getInst] getBBox]
+      incr sum_x [$sink_box xMin]
+      incr sum_y [$sink_box yMin]
+    }
+    set count [llength $far]
+    set name "[$inst getName]_reach"
+    set sibling [new_buffer $name [[$inst getMaster] getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set net [new_clock_net "${name}_net"]
+    [$sibling findITerm A] connect $input
+    [$sibling findITerm Y] connect $net
+    foreach load $far {
+      $load disconnect
+      $load connect $net
+    }
+    incr added
+  }
+  utl::info FLW 963 "Added $added leaf buffers within reach of their registers."
+}
+split_far_leaves
+
+# The root sits at the centroid of the group heads weighted by their sinks, in the spine between the columns
+proc root_point {clock} {
+  map_tree $clock
+  set root_net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set total 0
+  dict for {group pins} $::group_pins {
+    set weight [llength $pins]
+    foreach head [group_heads $root_net $group] {
+      set box [[$head getInst] getBBox]
+      set sum_x [expr {$sum_x + $weight * [$box xMin]}]
+      set sum_y [expr {$sum_y + $weight * [$box yMin]}]
+      incr total $weight
+    }
+  }
+  return [list [expr {int($sum_x / $total)}] [expr {int($sum_y / $total)}]]
+}
+rebuild_top core_clk [root_point core_clk]
+
 estimate_parasitics -placement
 proc balance {clock target_seconds} {
   set root [map_tree $clock]
@@ -233,133 +420,172 @@ proc balance {clock target_seconds} {
   return $target_seconds
 }
 set core_target [balance core_clk ""]
-balance apb_pclk $core_target
 
-# Port registers on the mean
-# Each stream port register is found by structure: a port reaches it through buffers and inverters alone (every
-# scan flop has only an inverted output). The port registers of a leaf that lands more than 15 ps after the mean
-# arrival, which the port budgets count from, move up the tree one buffer at a time; those that land more than
-# 15 ps before it get buffers of their own ahead of them, one at a time.
-proc port_registers {port} {
+# Branch balance
+# Inside a group the builder's branches can land apart: on the egress tree the branch to its east leaves came
+# 72 ps after the group's mean at SS (port registers among them), and its registers missed hold from the
+# datapath's by 61 ps at FF. A branch buffer whose registers land more than 25 ps after its group's mean is fed
+# from its driver's input instead, one level up, and the groups are measured again.
+proc sinks_below {net} {
   set found {}
-  set nets [list [$port getNet]]
-  set seen [list [[$port getNet] getName]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        if {[[$iterm getMTerm] getName] in {D QN}} {
-          lappend found $inst
-        }
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        foreach other [list [$inst findITerm A] [$inst findITerm Y]] {
-          set other_net [$other getNet]
-          if {$other_net ne "NULL" && $other_net ne $net && [$other_net getName] ni $seen} {
-            lappend seen [$other_net getName]
-            lappend nets $other_net
-          }
-        }
+  foreach load [loads $net] {
+    set inst [$load getInst]
+    if {[is_tree_cell $inst]} {
+      set output [output_net $inst]
+      if {$output ne "NULL"} {
+        lappend found {*}[sinks_below $output]
       }
+    } elseif {![is_gate $inst]} {
+      lappend found [$load getName]
     }
   }
   return $found
 }
-set port_register_insts {}
-foreach bterm [$block getBTerms] {
-  if {[string match s_axis_* [$bterm getName]] || [string match m_axis_* [$bterm getName]]} {
-    lappend port_register_insts {*}[port_registers $bterm]
+proc raise_late_branches {clock threshold} {
+  set root [map_tree $clock]
+  set raised 0
+  dict for {group pins} $::group_pins {
+    set mean [group_mean $pins]
+    set nets {}
+    foreach head [group_heads $root $group] {
+      set inst [$head getInst]
+      if {[is_tree_cell $inst] || [is_gate $inst]} {
+        lappend nets [expr {[is_gate $inst] ? [[$inst findITerm GCLK] getNet] : [output_net $inst]}]
+      }
+    }
+    # Top down: a branch that moves takes its whole subtree along
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} continue
+      set driver [driver_inst $net]
+      foreach load [loads $net] {
+        set inst [$load getInst]
+        if {![is_tree_cell $inst] || [string match clock_delay_* [$inst getName]]} continue
+        set below [sinks_below [output_net $inst]]
+        if {[llength $below] == 0} continue
+        if {[group_mean $below] - $mean > $threshold && $driver ne "" && [is_tree_cell $driver]} {
+          $load disconnect
+          $load connect [[$driver findITerm A] getNet]
+          incr raised
+        } else {
+          lappend nets [output_net $inst]
+        }
+      }
+    }
   }
+  estimate_parasitics -placement
+  return $raised
 }
-set port_register_insts [lsort -unique $port_register_insts]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set raised [raise_late_branches core_clk 25e-12]
+  utl::info FLW 959 "Branch balance, pass $pass: $raised branches moved up one level."
+  if {$raised == 0} break
+}
+set core_target [balance core_clk ""]
+balance apb_pclk $core_target
 
+# Port registers on the mean
+# Sign-off holds every register on a path from or to a port within 44.45 ps of the mean arrival, scan chain ends
+# included (R08 missed on the last flop of chain 14, which a search for stream ports alone did not find). The set
+# is taken from the timing graph: registers in the fanout of every input but the clocks, the test ports and the
+# resets, and in the fanin of every output.
+proc port_registers {} {
+  set found {}
+  foreach port [get_ports -filter "direction==input"] {
+    if {[get_name $port] in {core_clk apb_pclk scan_en test_mode core_rst_n apb_presetn}} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat -trace_arcs enabled] {
+      lappend found [get_cells -of_objects $pin]
+    }
+  }
+  foreach port [get_ports -filter "direction==output"] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled] {
+      if {![get_property $pin is_port]} {
+        lappend found [get_cells -of_objects $pin]
+      }
+    }
+  }
+  set registers {}
+  foreach cell [lsort -unique $found] {
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name==CLK"]
+    if {[llength $clock_pin] == 1 && "core_clk" in [get_name [get_property $clock_pin clocks]]} {
+      lappend registers [sta::sta_to_db_inst $cell]
+    }
+  }
+  return [lsort -unique $registers]
+}
+set port_register_insts [port_registers]
+
+# Port registers more than 15 ps before the mean arrival, which the port budgets count from, get delay buffers of
+# their own, one at a time for each leaf. Late ones stay where the builder put them: moved up the tree, port
+# registers left long clock wires and 159 ps of clock slew at TT (R08), and given leaf buffers of their own beside
+# the old ones they came out later still.
 set mean [expr {[mean_clock_arrival core_clk slow] * 1e-12}]
 set leaves {}
 foreach inst $port_register_insts {
   dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
 }
-# Each round measures every leaf once and moves each one step
 set groups {}
 dict for {net_name insts} $leaves {
-  dict set groups $net_name [dict create net [$block findNet $net_name] insts $insts \
-    pins [lmap inst $insts {string cat [$inst getName] /CLK}] iterms [lmap inst $insts {$inst findITerm CLK}] \
-    levels 0 added 0 first {} last {}]
+  dict set groups $net_name [dict create net [$block findNet $net_name] iterms [lmap inst $insts {$inst findITerm CLK}] \
+    pins [lmap inst $insts {string cat [$inst getName] /CLK}] added 0 head {} first {} last {}]
 }
-set ::raised 0
 set ::inserted 0
-proc tune_leaves {may_raise} {
-  upvar #0 leaf_groups groups leaf_mean mean
-  for {set round 0} {$round < 10} {incr round} {
-    set changed 0
-    # All leaves are measured before any moves, so that the timing is updated once a round
-    set measured {}
-    dict for {key group} $groups {
-      dict set measured $key [expr {[group_mean [dict get $group pins]] - $mean}]
-    }
-    dict for {key group} $groups {
-      dict with group {
-        set offset [dict get $measured $key]
-        if {$first eq ""} {
-          set first $offset
-        }
-        set last $offset
-        if {$may_raise && $offset > 15e-12 && $levels < 8 && $added == 0} {
-          # Late: one buffer up the tree
-          set driver [driver_inst $net]
-          if {$driver ne "" && [is_tree_cell $driver]} {
-            set leaf $net
-            set net [[$driver findITerm A] getNet]
-            foreach iterm $iterms {
-              $iterm disconnect
-              $iterm connect $net
-            }
-            # A leaf buffer left without loads goes
-            if {[llength [loads $leaf]] == 0} {
-              odb::dbInst_destroy $driver
-              odb::dbNet_destroy $leaf
-            }
-            incr levels
-            incr ::raised
-            set changed 1
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  # All leaves are measured before any moves, so that the timing is updated once a round
+  set measured {}
+  dict for {key group} $groups {
+    dict set measured $key [expr {[group_mean [dict get $group pins]] - $mean}]
+  }
+  dict for {key group} $groups {
+    dict with group {
+      set offset [dict get $measured $key]
+      if {$first eq ""} {
+        set first $offset
+      }
+      set last $offset
+      if {$offset < -15e-12 && $added < 8} {
+        # The buffer that drives the registers is a strong one at their centroid: a BUFx2 beside the first of
+        # them left 182 ps of clock slew at TT on R08. Further delay goes ahead of it.
+        if {$added == 0} {
+          set buffer [delay_ahead [lindex $iterms 0] BUFx12f_ASAP7_75t_L]
+          set sum_x 0
+          set sum_y 0
+          foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [$box xMin]
+            incr sum_y [$box yMin]
           }
-        } elseif {$offset < -15e-12 && $added < 8} {
-          # Early: a buffer of their own ahead of them
-          set buffer [delay_ahead [lindex $iterms 0] $::delay_master]
+          $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
           set net [[$buffer findITerm Y] getNet]
           foreach iterm [lrange $iterms 1 end] {
             $iterm disconnect
             $iterm connect $net
           }
-          incr added
-          incr ::inserted
-          set changed 1
+          set head [$buffer findITerm A]
+        } else {
+          delay_ahead $head $::delay_master
         }
+        incr added
+        incr ::inserted
+        set changed 1
       }
-      dict set groups $key $group
     }
-    if {!$changed} break
-    estimate_parasitics -placement
+    dict set groups $key $group
   }
+  if {!$changed} break
+  estimate_parasitics -placement
 }
-set ::leaf_groups $groups
-set ::leaf_mean $mean
-tune_leaves 1
-# The moves up the tree can leave long clock wires behind: those get buffers, and the leaves are tuned again
-repair_clock_nets -max_wire_length 40
-estimate_parasitics -placement
-tune_leaves 1
-set groups $::leaf_groups
 
 set offsets {}
 dict for {key group} $groups {
   dict with group {
-    lappend offsets [format "%s %d registers %+.1f ps, up %d, %d buffers: %+.1f ps" $key [llength $pins] \
-      [expr {$first * 1e12}] $levels $added [expr {$last * 1e12}]]
+    lappend offsets [format "%s %d registers %+.1f ps, %d buffers: %+.1f ps" $key [llength $pins] \
+      [expr {$first * 1e12}] $added [expr {$last * 1e12}]]
   }
 }
-utl::info FLW 964 "Stream port register leaves against the mean of [format %.1f [expr {$mean * 1e12}]] ps:\n[join $offsets \n]"
-utl::info FLW 962 "Port registers moved up the tree $::raised times; $::inserted buffers inserted ahead of them."
+utl::info FLW 964 "Port register leaves against the mean of [format %.1f [expr {$mean * 1e12}]] ps:\n[join $offsets \n]"
+utl::info FLW 962 "[llength $port_register_insts] port registers; $::inserted delay buffers inserted ahead of them."
 
 # Port budgets from the balanced tree
 # The SDC is read once only after the tree, since OpenSTA can't replace an input delay with a reference pin.
@@ -369,6 +595,8 @@ estimate_parasitics -placement
 # Slew and capacitance first, then setup at SS and hold at FF
 repair_design_helper
 repair_timing_helper
+source [file join [file dirname [info script]] ../lib/mend_hold.tcl]
+mend_hold $::env(HOLD_SLACK_MARGIN) "After the tree"
 detailed_placement
 check_placement -verbose
 global_connect
