@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Clock insertion delay and skew per clock, mode and corner, with the port registers' distance from the mean
+# Clock insertion delay and skew per clock, mode and corner, the port registers' distance from the mean, and the
+# slew at every tree pin
 import argparse
 import os
 import re
@@ -22,6 +23,8 @@ parser.add_argument("--spef", help="extracted parasitics, with {corner} for a fi
 parser.add_argument("--build", default="build/scripts/clock_tree", help="work folder")
 parser.add_argument("--port-clock", default="core_clk", help="clock whose port registers are held to the bar")
 parser.add_argument("--port-skew-pct", type=float, default=5.0, help="bar, in percent of the clock's period")
+parser.add_argument("--slew-ps", type=float, default=60.0, help="bar on the slew at every tree pin")
+parser.add_argument("--slew-corner", default="TT", help="corner that the slew bar binds at")
 args = parser.parse_args()
 
 os.chdir(ROOT)
@@ -41,7 +44,8 @@ for path in (KIT / "lib" / "NLDM").glob("asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib")
 
 def session(mode, corner):
     report = build / f"{mode}_{corner}.sinks"
-    variables = dict(environment, CLOCK_DATABASE=str(Path(args.odb).resolve()),
+    slews = build / f"{mode}_{corner}.slews"
+    variables = dict(environment, CLOCK_DATABASE=str(Path(args.odb).resolve()), CLOCK_SLEW_REPORT=str(slews),
                      CLOCK_SPEF=str(Path(args.spef.format(corner=corner)).resolve()) if args.spef else "", CLOCK_MODE=mode,
                      CLOCK_CORNER=corner, CLOCK_LIBERTY=str(liberty), CLOCK_REPORT=str(report))
     with open(build / f"{mode}_{corner}.log", "w") as log:
@@ -50,8 +54,10 @@ def session(mode, corner):
                                 env=variables)
     if result.returncode != 0:
         sys.exit(f"FAIL clock_tree: the {mode} {corner} session failed, see {build / f'{mode}_{corner}.log'}")
-    return [(clock, pin, float(early), float(late), macro == "1", port == "1")
-            for clock, pin, early, late, macro, port in (line.split() for line in report.read_text().splitlines())]
+    sinks = [(clock, pin, float(early), float(late), macro == "1", port == "1")
+             for clock, pin, early, late, macro, port in (line.split() for line in report.read_text().splitlines())]
+    tree = [(float(slew), pin) for pin, slew in (line.split() for line in slews.read_text().splitlines())]
+    return sinks, tree
 
 
 runs = [(mode, corner) for mode in MODES for corner in CORNERS]
@@ -70,7 +76,7 @@ print(f"Clock latency of {Path(args.odb).name} in ps, sinks are register and mac
 print(f"{'clock':9} {'mode':6} {'corner':6} {'sinks':>6} {'macros':>6} {'min':>8} {'mean':>8} {'max':>8} "
       f"{'skew':>8} {'early':>8} {'late':>8} {'ports':>6} {'from mean':>9}")
 misses = []
-for (mode, corner), sinks in results.items():
+for (mode, corner), (sinks, tree) in results.items():
     if not any(sink[0] == args.port_clock and sink[5] for sink in sinks):
         misses.append(f"{args.port_clock} {mode} {corner}: no propagated latency at any port register")
     for clock in sorted({sink[0] for sink in sinks}):
@@ -88,6 +94,19 @@ for (mode, corner), sinks in results.items():
             if worst > bar:
                 misses.append(f"{clock} {mode} {corner}: {worst_pin} is {worst:.1f} ps from the registers' mean "
                               f"(at most {bar:.1f})")
+print()
+print(f"Slew at the tree pins in ps, bar {args.slew_ps:g} at {args.slew_corner}")
+print(f"{'mode':6} {'corner':6} {'pins':>6} {'over':>6} {'worst':>8}  pin")
+for (mode, corner), (sinks, tree) in results.items():
+    if not tree:
+        misses.append(f"{mode} {corner}: no slew read at any tree pin")
+        continue
+    worst, worst_pin = max(tree)
+    over = sum(slew > args.slew_ps for slew, _ in tree)
+    print(f"{mode:6} {corner:6} {len(tree):6d} {over:6d} {worst:8.1f}  {worst_pin}")
+    if corner == args.slew_corner and over:
+        misses.append(f"{mode} {corner}: {over} tree pins over {args.slew_ps:g} ps of slew, worst {worst:.1f} ps "
+                      f"at {worst_pin}")
 print("note: min, mean, max and skew are taken over the midway latencies; early and late are the extremes")
 print("note: the port registers' distance is counted from the mean of the registers alone, macros left out")
 
@@ -95,5 +114,5 @@ for miss in misses:
     print(f"FAIL clock_tree: {miss}")
 if not misses:
     print(f"PASS clock_tree: every {args.port_clock} port register within {args.port_skew_pct:g}% of the period "
-          "of the registers' mean")
+          f"of the registers' mean, every tree pin's slew within {args.slew_ps:g} ps at {args.slew_corner}")
 sys.exit(1 if misses else 0)

@@ -77,6 +77,32 @@ foreach end $to_outputs {
   }
 }
 
+# Slew at every pin of the trees: the sinks and the inputs of every buffer and gate up to the clock ports
+set tree_pins {}
+set seen_nets {}
+set todo [all_registers -clock_pins]
+while {[llength $todo] > 0} {
+  set todo [lassign $todo pin]
+  set name [get_full_name $pin]
+  if {[dict exists $tree_pins $name]} continue
+  dict set tree_pins $name [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1 || [dict exists $seen_nets [get_full_name $net]]} continue
+  dict set seen_nets [get_full_name $net] 1
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        lappend todo $input
+      }
+    }
+  }
+}
+set stream [open $::env(CLOCK_SLEW_REPORT) w]
+dict for {name slew} $tree_pins {
+  puts $stream "$name $slew"
+}
+close $stream
+
 # One line per sink: clock, pin, early and late latency, macro, port register
 set stream [open $::env(CLOCK_REPORT) w]
 dict for {key times} $sinks {
