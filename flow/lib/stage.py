@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import subprocess
 import sys
@@ -48,6 +49,13 @@ def main():
     if outputs_present and stamp.is_file() and stamp.read_text() == wanted:
         print(f"stage {arguments.name}: inputs unchanged, kept")
         return 0
+
+    # make -n still runs this recipe line, since it calls $(MAKE), and the stage's own make then only prints its
+    # commands: a dry run must neither stamp nor clear the stage
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if flags and not flags[0].startswith("-") and "n" in flags[0]:
+        print(f"stage {arguments.name}: would run")
+        return subprocess.run(command).returncode
 
     stamps.mkdir(parents=True, exist_ok=True)
     stamp.unlink(missing_ok=True)
