@@ -31,6 +31,13 @@ source [file join [file dirname [info script]] ../lib/mend_hold.tcl]
 mend_hold $::env(HOLD_SLACK_MARGIN) "After global routing"
 legalize_and_route repair_timing
 
+# Legalizing the hold buffers moves their neighbours: on the R08 placement with this tree, 1,648 of them took
+# setup from +5.8 ps to -14.0 ps at SS. Setup alone is repaired once more on the new routes.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  legalize_and_route repair_setup
+}
+
 foreach corner [sta::scenes] {
   puts "$corner setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]] ps"
