@@ -441,11 +441,38 @@ proc sinks_below {net} {
   }
   return $found
 }
+# Latest arrivals of the given sink pins in seconds, read once, so that a pass doesn't update the timing after
+# every move
+proc sink_arrivals {pins} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      dict set arrivals $name [expr {$arrival * 1e-12}]
+    }
+  }
+  return $arrivals
+}
+proc mean_of {arrivals pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    if {[dict exists $arrivals $name]} {
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
 proc raise_late_branches {clock threshold} {
   set root [map_tree $clock]
   set raised 0
+  set arrivals [sink_arrivals [concat {*}[dict values $::group_pins]]]
   dict for {group pins} $::group_pins {
-    set mean [group_mean $pins]
+    set mean [mean_of $arrivals $pins]
     set nets {}
     foreach head [group_heads $root $group] {
       set inst [$head getInst]
@@ -460,10 +487,15 @@ proc raise_late_branches {clock threshold} {
       set driver [driver_inst $net]
       foreach load [loads $net] {
         set inst [$load getInst]
+        if {[is_gate $inst]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+          continue
+        }
         if {![is_tree_cell $inst] || [string match clock_delay_* [$inst getName]]} continue
+        if {[output_net $inst] eq "NULL"} continue
         set below [sinks_below [output_net $inst]]
         if {[llength $below] == 0} continue
-        if {[group_mean $below] - $mean > $threshold && $driver ne "" && [is_tree_cell $driver]} {
+        if {[mean_of $arrivals $below] - $mean > $threshold && $driver ne "" && [is_tree_cell $driver]} {
           $load disconnect
           $load connect [[$driver findITerm A] getNet]
           incr raised
@@ -476,12 +508,16 @@ proc raise_late_branches {clock threshold} {
   estimate_parasitics -placement
   return $raised
 }
+set moved 0
 for {set pass 0} {$pass < 3} {incr pass} {
   set raised [raise_late_branches core_clk 25e-12]
   utl::info FLW 959 "Branch balance, pass $pass: $raised branches moved up one level."
+  incr moved $raised
   if {$raised == 0} break
 }
-set core_target [balance core_clk ""]
+if {$moved > 0} {
+  set core_target [balance core_clk ""]
+}
 balance apb_pclk $core_target
 
 # Port registers on the mean
