@@ -81,14 +81,14 @@ route: grt
 		-- $(MAKE) --no-print-directory do-route
 
 # Routed ECO: the functional mode's slew, setup and hold, then shift mode's hold, on extracted parasitics at all
-# three corners. Only the changed cells move and only their nets are routed again. Not yet in the chain to finish.
+# three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
 		$(BLOCK)/eco.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(ECO_CORNERS)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
-finish: route
-	$(STAGE) finish --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SETUP) \
+finish: eco
+	$(STAGE) finish --inputs $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(SETUP) \
 		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
 		-- $(MAKE) --no-print-directory do-finish
 
@@ -155,15 +155,20 @@ ROUTE_THREADS ?= $(THREADS)
 ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
 
-# The functional mode first, then shift mode's hold, then the functional mode's timing on the result
+# The functional mode first, then shift mode's hold. A second functional pass then repairs what the estimates
+# of the first one missed once routed, and shift mode's timing is reported on the result.
 do-eco:
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_func.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=func ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=shift ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
 
 # Static IR drop is left to sign-off, which feeds the grid at its real sources
+# The platform has no metal fill (USE_FILL = 0), where ORFS's fill step only copies the routed database: the
+# ECO's database takes its place
 do-finish:
-	$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 do-report-route:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \

@@ -1,13 +1,10 @@
-# Routed ECO: the timing misses of one sign-off mode repaired on the routed layout
-#
-# ECO_MODE names the mode (func or shift), ECO_INPUT and ECO_OUTPUT the databases in RESULTS_DIR. The mode's SDC is
-# read as sign-off reads it, parasitics are extracted and read for each corner, and repair_timing then works on
-# the extracted nets; the cells that it adds or resizes are legalized with the fillers out, only the nets whose
-# pins changed or moved lose their wires, and the router and antenna repair run again before the fillers return.
+# Routed ECO of one sign-off mode (ECO_MODE) from ECO_INPUT to ECO_OUTPUT, or its timing alone without ECO_OUTPUT
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 set mode $::env(ECO_MODE)
+set stem $::env(RUN_LOG_NAME_STEM)
+set block_dir [file dirname [info script]]
 
 # The design without the flow's SDC, then the mode's own
 set empty [file join $::env(RESULTS_DIR) eco_empty.sdc]
@@ -16,108 +13,378 @@ load_design $::env(ECO_INPUT) eco_empty.sdc
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+set block [ord::get_db_block]
 
 proc extract {label} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) eco_${::mode}_$label.spef]
+  set spef [file join $::env(RESULTS_DIR) ${::stem}_$label.spef]
   write_spef $spef
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
 }
 
+proc count_violators {label args} {
+  set file [file join $::env(REPORTS_DIR) ${::stem}_$label.rpt]
+  {*}$args > $file
+  set stream [open $file]
+  set count [llength [lsearch -all -regexp [split [read $stream] \n] {\(VIOLATED\)\s*$}]]
+  close $stream
+  return $count
+}
+
 proc report_slack {label} {
   foreach corner [sta::scenes] {
     set scene [sta::find_scene $corner]
-    utl::info FLW 970 [format "%s %s %s: setup %.1f ps, hold %.1f ps" $::mode $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set checks [list -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 -format end]
+    set setup_ends [count_violators ${label}_${corner}_setup report_checks -path_delay max {*}$checks]
+    set hold_ends [count_violators ${label}_${corner}_hold report_checks -path_delay min {*}$checks]
+    set slews [count_violators ${label}_${corner}_slew report_check_types -scenes $corner -max_slew -violators]
+    set caps [count_violators ${label}_${corner}_cap report_check_types -scenes $corner -max_capacitance -violators]
+    utl::info FLW 970 [format "%s %s %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints),\
+      %d slew and %d capacitance violations" $::mode $label $corner $setup $setup_ends $hold $hold_ends $slews $caps]
   }
-  utl::info FLW 972 [format "%s %s: %d setup and %d hold endpoints violated" $::mode $label \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
 # Parasitics first, then the SDC, whose port budgets count from the registers' mean arrival
-extract before
+set label [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? "before" : "final"}]
+extract $label
 unset -nocomplain ::env(FLOW_FREE_TEST_PORTS)
 set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-report_slack before
-
-# Pins of every net and the place of every instance, to find the nets to route again
-proc snapshot {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  }
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return [list $nets $places]
+report_slack $label
+if {$label eq "final"} {
+  exit
 }
 
+# Pins of every net and the place of every instance
 remove_fillers
-lassign [snapshot] nets_before places_before
+set pins_before {}
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
+set places_before {}
+foreach inst [$block getInsts] {
+  dict set places_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair
+# The functional mode goes first. Its nets with less than 50 ps of setup slack at the slow corner are then kept
+# from shift mode's hold repair: with shift mode first, a hold buffer on m_axis_tready cost the functional
+# mode 70 ps of setup.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+set critical_file [file join $::env(RESULTS_DIR) 5_4_eco_func_critical.txt]
 
-if {$mode eq "shift"} {
-  # Shift mode: hold only; setup has the whole tester period
-  repair_timing -hold -hold_margin 5 -verbose
+# With the flow's 10 ps of hold margin, 257 of R08's endpoints at FF go into repair where 18 fail. With 5 ps, 91 do.
+set hold_margin 5
+if {$mode eq "func"} {
+  # Both test ports are held by case analysis here, and the resizer leaves a constant net alone. The scan enable
+  # trees therefore get their slew repair with the ports free.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -repair_tns 100 \
+    -verbose
 } else {
-  repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -repair_tns 100 -verbose
+  set stream [open $critical_file]
+  set critical [read $stream]
+  close $stream
+  foreach name $critical {
+    [$block findNet $name] setDoNotTouch 1
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  foreach name $critical {
+    [$block findNet $name] setDoNotTouch 0
+  }
+  utl::info FLW 977 "$mode: [llength $critical] nets of the functional mode's critical paths left untouched."
+}
+
+# Legalization
+# Every cell that kept its master and place is locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [dict get $places_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Nets whose pins changed or whose instances moved or changed size lose their wires
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
+set changed {}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places_before $name]} {
+    incr added
+  } else {
+    lassign [dict get $places_before $name] location master
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
+  lappend changed $inst
+}
+utl::info FLW 973 "$mode: $added cells added, $resized resized, $moved moved."
+
+# Touched nets
+# A net is touched when its pins changed or one of its instances is new, resized or moved.
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set iname [$inst getName]
-      if {![dict exists $places_before $iname] ||
-          [dict get $places_before $iname] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        set changed 1
-        break
+  if {![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    dict set touched $name 1
+  }
+}
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Without -allow_congestion, an overflow left by the touched nets makes the global router destroy and reroute the
+# wires of every net that crosses it.
+global_route -end_incremental -allow_congestion
+set destroyed 0
+set untouched_names {}
+dict for {name value} $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} continue
+  incr destroyed
+  if {![dict exists $touched $name]} {
+    lappend untouched_names $name
+  }
+}
+utl::info FLW 974 "$mode: [dict size $touched] nets touched, $destroyed routed nets lost their wires\
+  ([llength $untouched_names] of them untouched: [lrange $untouched_names 0 9])."
+
+# Unrouted nets, none when repair changed nothing
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+
+if {$unrouted > 0} {
+  # Nets held by the router
+  # The router's first pass ignores every net that keeps its wire and routes the changed nets over them, and its
+  # next two passes load every routed net as a full route does: 22 GB a fifth of the way into the first pass on
+  # R08. Every routed net is therefore held as a special net whose shapes are special wires, which the router
+  # takes as fixed, and gets its own wire back afterwards. The router checks no fixed shape against another, so a
+  # net with an M1 or V1 shape next to a changed cell, or an M2 or V2 shape over one of its pins, is routed again
+  # instead, unless it is a clock net.
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set margin [expr {$dbu / 20}]
+
+  proc add_zone {zones x1 y1 x2 y2} {
+    upvar $zones map
+    set x1 [expr {$x1 - $::margin}]
+    set y1 [expr {$y1 - $::margin}]
+    set x2 [expr {$x2 + $::margin}]
+    set y2 [expr {$y2 + $::margin}]
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+      for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+        dict lappend map $i,$j [list $x1 $y1 $x2 $y2]
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+
+  proc in_zone {zones x1 y1 x2 y2} {
+    upvar #0 $zones map
+    for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
+      for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
+        if {![dict exists $map $i,$j]} continue
+        foreach box [dict get $map $i,$j] {
+          lassign $box a b c d
+          if {$x1 < $c && $a < $x2 && $y1 < $d && $b < $y2} {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  set cell_zones {}
+  set pin_zones {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    add_zone cell_zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      add_zone pin_zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set path_itr [odb::dbWirePathItr]
+
+  proc hold_net {net} {
+    set wire [$net getWire]
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set shapes {}
+    $::path_itr begin $wire
+    while {[$::path_itr getNextPath $::path]} {
+      while {[$::path_itr getNextShape $::path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $::path_shape]
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+          lappend shapes [list $via {*}[$shape getViaXY]]
+        } else {
+          set layer [$shape getTechLayer]
+          set level [$layer getRoutingLevel]
+          lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set zones [expr {$level <= 1 ? "cell_zones" : $level == 2 ? "pin_zones" : ""}]
+        if {!$clock && $zones ne "" && [in_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          return 0
+        }
+      }
+    }
+
+    # A wire shape type other than NONE keeps the special wire's ends where the wire's own ends are
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      odb::dbSBox_create $swire {*}$shape COREWIRE
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    set ::held_guides([$net getName]) $guides
+    $net clearGuides
+    $wire detach
+    set ::held_wires([$net getName]) $wire
+    $net setSpecial
+    return 1
+  }
+
+  proc restore_net {name} {
+    set net [$::block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    $::held_wires($name) attach $net
+    foreach guide $::held_guides($name) {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+      $restored setIsJumper $jumper
+    }
+  }
+
+  set held 0
+  set near 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[hold_net $net]} {
+      incr held
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr near
+    }
+  }
+  utl::info FLW 975 "$mode: $held routed nets held, $near routed again beside changed cells."
+
+  # The router keeps the access points that it read and writes new ones over them, which crashed it on the
+  # held nets' pins (signal 11 in dbITerm::setAccessPoint). They are cleared, and the router finds them again.
+  foreach iterm [$block getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+
+  # Detailed routing
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set drc_report [file join $::env(REPORTS_DIR) ${stem}_drc.rpt]
+  set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 20]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 976 "$mode: detailed route took [expr {[clock seconds] - $start}] s, $violations violations."
+  set_thread_count $::env(NUM_CORES)
+
+  foreach name [array names held_wires] {
+    restore_net $name
+  }
+  if {$violations > 0} {
+    error "The ECO's detailed route left $violations violations, see $drc_report."
+  }
+  if {![design_is_routed]} {
+    error "The ECO left unrouted nets."
+  }
+
+  # The kit has no antenna rules and no diode, so a violation here has no repair in this script
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]} {
+    error "The ECO left antenna violations."
   }
 }
-utl::info FLW 971 "$rerouted nets lose their wires for the ECO."
-global_route -end_incremental
 
-# Detailed routing as the flow's route stage runs it
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${mode}_antennas.log
-if {![design_is_routed]} {
-  error "The ECO left unrouted nets."
-}
-
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
-source [file join [file dirname [info script]] ../lib/connect_supplies.tcl]
+source [file join $block_dir ../lib/connect_supplies.tcl]
 
 extract after
 report_slack after
+
+# Functional paths within 50 ps of their setup requirement, for the shift session
+if {$mode eq "func"} {
+  set critical {}
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 50 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin ne "NULL" && [$db_pin getNet] ne "NULL"} {
+        dict set critical [[$db_pin getNet] getName] 1
+      }
+    }
+  }
+  set stream [open $critical_file w]
+  puts $stream [dict keys $critical]
+  close $stream
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

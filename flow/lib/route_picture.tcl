@@ -72,6 +72,6 @@ set picture {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.25 $::env(PICTURE_FILE)
+  save_image -resolution 0.3 $::env(PICTURE_FILE)
 }
 gui::show $picture false
