@@ -3,36 +3,190 @@ circle_lde integration notes
 
 circle_lde is a flat ASAP7 hard block, one of 16 low-degree extension engines in the proof accelerator. It takes
 trace columns from the trace fabric on its west edge, sends the extended columns to the commitment hash engine that
-abuts its east edge, and is configured over APB from the south. This note is what chip integration needs to place,
-clock, connect and program it. The ports and registers are specified in the interface specification.
+abuts its east edge, and is configured over APB from the south. Its four butterfly units and six fakeram7_256x256
+macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pclk`` at 100 MHz. This note is what
+chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
+in the interface specification.
+
+Figures from the layout come from the routed layout of run R08 and name it. The block is not signed off yet. R08
+meets setup at every corner but misses hold by up to 5.0 ps in func and 55.8 ps in shift, and its open items are
+listed under `Figures for the chip`_.
+
+
+Outline and pins
+----------------
+
+The abstract is 195.534 um wide and 233.820 um tall (R08). Every signal pin is a 0.024 x 0.084 um shape on the die
+edge. The input stream is on the west edge and the output stream on the east edge, both on M4, and all other ports
+are on the south edge on M5. Positions are measured from the south-west corner of the die.
+
+========================================================  ======  =====  =====  ======================
+Pins                                                      Edge    Layer  Count  Position (um, R08)
+========================================================  ======  =====  =====  ======================
+``s_axis_tdata``                                          west    M4     256    y = 93.2 to 160.1
+``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``    west    M4     3      y = 199.8 to 200.4
+``m_axis_tdata``                                          east    M4     256    y = 25.0 to 222.1
+``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tready``    east    M4     3      y = 198.1 to 199.8
+APB inputs and outputs in use, ``irq_done``               south   M5     68     x = 83.9 to 97.3
+``apb_pwdata[31:16]``, ``apb_pstrb[3:2]``, ``apb_pprot``  south   M5     21     x = 0.8 to 2.7
+``core_clk``                                              south   M5     1      x = 76.7
+``apb_pclk``                                              south   M5     1      x = 84.4
+``core_rst_n``, ``apb_presetn``                           south   M5     2      x = 86.2 and 86.4
+``scan_en``, ``test_mode``                                south   M5     2      x = 39.2 and 86.5
+``scan_in``, ``scan_out``                                 south   M5     32     x = 11.7 to 188.4
+``VDD``, ``VSS``                                          above   M9     2      18 straps each
+========================================================  ======  =====  =====  ======================
+
+No register reads the 21 APB inputs at the south-west corner (PPROT is ignored, and no register has a field in
+bytes 2 and 3), so they can be tied off at the block. Bit 31 of every lane of ``m_axis_tdata`` is always 0. The LEF
+obstructs M1 to M8 over the whole die and M9 everywhere except the supply straps, so the chip routes no signal over
+the block. Inside, signals use M2 to M7, and M8 and M9 carry the supply mesh.
+
+
+Supplies, power and IR drop
+---------------------------
+
+``VDD`` and ``VSS`` are each 18 vertical M9 straps, 1.6 um wide and running from y = 2.151 um to the top of the
+core, in pairs every 10.8 um starting with ``VSS`` at x = 3.36 um (R08). The chip's grid connects to them from
+above.
+
+The bench's workload run gives the activity for three windows, and ``make analyses-power`` reports them at TT
+(0.7 V, 25 C) on R08's netlist with sign-off's TT parasitics. The analyses define the windows.
+
+=====================================================  ==============  =======  ====================
+Window (R08, TT)                                       Standard cells  Of busy  Macros (estimate)
+=====================================================  ==============  =======  ====================
+busy, 2^11 columns back to back                        34.18 mW                 6.72 mW
+wait, a started job with ``s_axis_tready`` high        3.285 mW        9.61%    0.77 mW
+idle, no job                                           1.782 mW        5.21%    0.77 mW
+=====================================================  ==============  =======  ====================
+
+The testbench changes ``s_axis_tdata`` at every edge while ``s_axis_tvalid`` is low, which keeps the input
+buffers and the capture bank busy in the wait and idle windows. With a trace fabric that holds the bus while it has
+nothing to send, idle would fall to about 1.11 mW, 3.3% of busy (an estimate from R08's breakdown by role).
+Sign-off's power check counts 65.6 mW over the whole workload run at TT, 36.1 mW of it the macros' estimate (R08).
+
+=====  ==================  ============
+Rail   Static drop (R08)   Limit
+=====  ==================  ============
+VDD    0.72% (5.01 mV)     3% (21 mV)
+VSS    0.72% (5.02 mV)     3% (21 mV)
+=====  ==================  ============
+
+Sign-off's static analysis holds each rail at its ideal value over every one of its 18 M9 straps and loads the
+grid with the 65.6 mW above. The result therefore assumes that the chip grid and its bumps connect to every strap
+along its length with negligible drop of their own. The chip's drop down to the straps adds to the block's 5 mV
+and must be budgeted at chip level, and a plan that feeds fewer straps, or feeds them only at their ends, has not
+been analysed.
 
 
 Clocks
 ------
 
-==============  =====================  ==================================  ===========================================
-Clock           Func                   Shift                               Source
-==============  =====================  ==================================  ===========================================
-``core_clk``    1.125 GHz (889 ps)     100 MHz                             the accelerator's core clock, also used by
-                                                                           the trace fabric and the hash engine
-``apb_pclk``    100 MHz, asynchronous  100 MHz, same tester edge as        the APB fabric's clock
-                to ``core_clk``        ``core_clk``
-==============  =====================  ==================================  ===========================================
+==============  =======================  ======================  ============================  ====================
+Clock           Pin (R08)                Func                    Shift                         Source
+==============  =======================  ======================  ============================  ====================
+``core_clk``    south, x = 76.7 um,      1.125 GHz (889 ps)      100 MHz                       the accelerator's
+                4.7 fF at SS                                                                   core clock, also
+                                                                                               used by the trace
+                                                                                               fabric and the hash
+                                                                                               engine
+``apb_pclk``    south, x = 84.4 um,      100 MHz, asynchronous   100 MHz, same tester edge     the APB fabric's
+                2.0 fF at SS             to ``core_clk``         as ``core_clk``               clock
+==============  =======================  ======================  ============================  ====================
 
-``core_clk`` enters on the south edge under the datapath, and the block's own tree is balanced from that pin. The
-stream budgets below count from the mean clock arrival at the block's registers, so the chip tree should deliver
-``core_clk`` to the block pin ahead of the neighbours' register clocks by the block's insertion delay, which the
-Liberty view carries. On the routed layout of run R08 the mean ``core_clk`` arrival at the registers is 453 ps at
-SS, 339 ps at TT and 276 ps at FF, and the mean ``apb_pclk`` arrival 481, 348 and 269 ps, as sign-off measured
-them with extracted parasitics.
-All crossings between the two clocks are inside the block. Both clocks must run whenever either reset is low.
+``core_clk`` enters under the middle of the datapath spine, where its root gate sits, and ``apb_pclk`` enters
+beside the APB pins. Each tree is balanced from its pin. The table below gives the mean clock arrival at the
+block's registers, which ``make handoff`` measured on R08 with extracted parasitics, the SDC's BUFx4 port driver
+and its derates. Sign-off's clock check gives the same 453 and 481 ps at SS.
+
+==============  ==========  ==========  ==========
+Clock (R08)     SS          TT          FF
+==============  ==========  ==========  ==========
+``core_clk``    452.95 ps   339.29 ps   275.55 ps
+``apb_pclk``    480.95 ps   347.52 ps   268.58 ps
+==============  ==========  ==========  ==========
+
+The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
+than to the neighbours' registers by the block's own insertion delay. Any difference comes straight off the stream
+budgets. The Liberty views carry the insertion delay in their arcs, together with the tree's shortest and longest
+paths.
+
+The block was closed with a BUFx4_ASAP7_75t_L driving each clock pin. Into ``core_clk``'s pin that gives a
+transition of about 23 ps at SS and 15 ps at TT (an estimate from the kit's table at R08's pin capacitance), and the
+chip's edge at the pin should be no slower. A slower edge lengthens the insertion delay and adds to the clock slew
+at the registers, where R08 already exceeds the 60 ps limit at TT on 62 pins.
+
+In func the two clocks are asynchronous. Every crossing between them is inside the block, through a synchronizer
+or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
+clock against the other. In shift both clocks come from the same tester edge, and the shift SDC times the paths
+between them as synchronous, with both edges at the pins together. The chip should therefore drive both pins from
+the tester's edge with equal delay. The block's own trees differ by 28 ps at SS and 8 ps at TT with ``apb_pclk``
+later, and by 7 ps at FF with ``core_clk`` later (R08). Both clocks must run whenever either reset is low.
+
+
+Port budgets
+------------
+
+Each port's budget outside the block is set in the mode's SDC and counts from the mean clock arrival at the
+block's registers. For an input the budget is the latest arrival at the pin after the mean edge. For an output it
+is the time that the neighbour takes for wire and setup after the pin, so the block must drive the output by the
+period less the budget (399 ps for ``s_axis_tready``, 534 ps for ``m_axis``). The test ports and resets get 20% of
+the period in either direction. Ports are timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, with 27 ps of
+setup and 8 ps of hold uncertainty.
+
+The block's own times in the last column come from R08's routed timing at 5 fF, without derates or uncertainty,
+as ``make check-views`` measures them. An input time says how long before the next mean clock edge the worst input
+of the group must be at its pin, and an output time how long after the mean edge the latest output of the group is
+valid at its pin.
+
+==============================================  ============  ========  ==============================================
+Ports                                           Neighbour     Budget    Block's own time (R08, SS / TT / FF)
+==============================================  ============  ========  ==============================================
+``s_axis_tdata``, ``tvalid``, ``tlast`` (in)    trace fabric  490 ps    needed 210 / 179 / 161 ps before the edge
+``s_axis_tready`` (out)                         trace fabric  490 ps    valid 274 / 182 / 132 ps after the edge
+``m_axis_tdata``, ``tvalid``, ``tlast`` (out)   hash engine   355 ps    valid 283 / 202 / 163 ps after the edge
+``m_axis_tready`` (in)                          hash engine   355 ps    needed 405 / 315 / 271 ps before the edge
+APB inputs                                      APB fabric    5,000 ps  needed 435 / 309 / 240 ps before the edge
+APB outputs, ``irq_done``                       APB fabric    5,000 ps  valid 121 / 83 / 62 ps after the edge
+``scan_*``, ``test_mode``, ``core_rst_n``       tester, chip  177.8 ps
+``apb_presetn``                                 chip          2,000 ps
+every port in shift                             tester        2,000 ps
+==============================================  ============  ========  ==============================================
+
+Every port also has a minimum delay of 0, so no input may change before the mean clock edge, and the neighbours
+may not take an output before it. The outputs meet that with at least 32 ps of slack (R08, worst at FF), and
+``m_axis_tready`` misses it by 0.9 ps at SS (R08). The resets are asynchronous, so their budget only bounds the path
+to the first synchronizer flop.
+
+``make handoff`` turns both mode SDCs into integration SDCs (``circle_lde_func.sdc`` and ``circle_lde_shift.sdc``)
+that read without sign-off's SDC procedures. Each one holds R08's mean arrivals above as plain numbers per corner
+and picks them by the Tcl variable ``::circle_lde_corner``, which must be SS, TT or FF before the file is read.
+Every port delay is then counted from the edge at the block's clock pin. At SS, for example, the functional SDC
+sets the ``s_axis`` inputs to a maximum of 942.95 ps (452.95 + 490) and a minimum of 452.95 ps. The SDC leaves the
+clocks ideal, and the script that reads it propagates them. With the kit's SS libraries and the macro's Liberty
+read, a timing run of the block alone at SS continues like this:
+
+.. code-block:: tcl
+
+   set ::circle_lde_corner SS
+   read_verilog circle_lde.v
+   link_design circle_lde
+   read_spef circle_lde_SS.spef
+   read_sdc circle_lde_func.sdc
+   set_propagated_clock [all_clocks]
+
+The crossing, reset and lockup-latch exceptions in the functional SDC name instances of the netlist. Where the
+block is a Liberty cell at chip level, only its clocks and port delays carry over, as budgets at the block's pins.
+Shift timing on the netlist also needs the changed sequential Liberty described under `Hand-off views`_.
 
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any time and in any order. Each one is synchronized
-inside in assertion and release, so the chip needs no reset synchronizer for the block.
+inside in assertion and release, so the chip needs no reset synchronizer for the block. No flop has an asynchronous
+reset, so both clocks must run while a reset is low.
 
 ================  ==========  =====================================================================================
 Reset             Minimum     Effect
@@ -41,79 +195,38 @@ Reset             Minimum     Effect
 ``apb_presetn``   20 ns       APB registers and, through them, the core logic too. A job in progress is lost
 ================  ==========  =====================================================================================
 
-At power-up we expect both resets low for at least 50 ns with both clocks running. In ``test_mode`` the
-synchronizers are bypassed and the tester holds a reset low across at least three edges of each clock (30 ns at
-100 MHz). After any reset the twiddle tables count as empty, so software loads them again.
+Both may be asserted together, each for at least its own minimum. At power-up we expect both resets low for at
+least 50 ns with both clocks running. In ``test_mode`` the synchronizers are bypassed, ``apb_presetn`` no longer
+reaches the core, and the tester holds a reset low across at least three edges of each clock (30 ns at 100 MHz).
+After any reset the twiddle tables count as empty, so software loads them again.
 
 
-Hand-off views
---------------
+Registers and interrupt
+-----------------------
 
-The Makefile builds every view from the final routed database of one clean build, and none of them is committed.
-The flow reaches placement so far, and the name of the hand-off target is to be filled in once routing is in.
+The APB port is an APB4 completer with 32-bit data, 12-bit byte addresses and exactly one wait state, and
+``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops. The block takes a 4 KB window, in which offsets
+0x020 to 0xFFC and unaligned addresses are reserved and answer with PSLVERR. The fields and the refused accesses are
+specified in the interface specification, section APB.
 
-=============  ===========================================================================================
-View           Contents
-=============  ===========================================================================================
-GDS            the full layout, macros included
-LEF            the abstract with the outline, signal pins on M4 and M5, supply pins on M9 and obstructions
-Liberty        timing and power model of the block at SS, TT and FF, from the routed netlist and SPEF
-netlist        the routed Verilog netlist with scan chains stitched
-SPEF           extracted parasitics of the routed block, one file per corner
-SDC            the block's constraints, one file per mode (func and shift)
-=============  ===========================================================================================
+========  ==============  =============================  ===========================================================
+Offset    Register        Access                         Fields
+========  ==============  =============================  ===========================================================
+0x000     ID              RO                             [31:0] 0x4C44_4531
+0x004     CONTROL         WO, reads 0                    [0] START
+0x008     CONFIG          RW                             [3:0] LOG_SIZE, [8] LOAD
+0x00C     COUNT           RW                             [15:0] COUNT
+0x010     STATUS          RO                             [0] BUSY, [1] CORE_READY, [7:4] TABLE_LOG_SIZE,
+                                                         [31:16] COLUMNS
+0x014     ERROR           RO, cleared at accepted START  [0] SIZE, [1] EARLY_LAST, [2] MISSING_LAST,
+                                                         [3] NONCANONICAL, [4] CORE_RESET
+0x018     IRQ_STATUS      RW1C                           [0] DONE
+0x01C     IRQ_ENABLE      RW                             [0] DONE
+========  ==============  =============================  ===========================================================
 
-Figures that rest on the macro's typical-only Liberty (its access time, setup and power) are estimates at every
-corner, and the Liberty view of the block inherits them.
-
-
-Pins and supplies
------------------
-
-=====================================  ==========  ======  ======================
-Pins                                   Edge        Layer   Count
-=====================================  ==========  ======  ======================
-``s_axis_*``                           west        M4      259
-``m_axis_*``                           east        M4      259
-APB and ``irq_done``                   south       M5      89
-clocks and resets                      south       M5      4
-scan ports and ``test_mode``           south       M5      34
-``VDD``, ``VSS``                       M9 straps   M9      across the block
-=====================================  ==========  ======  ======================
-
-Signals inside the block use M1 to M7, and M8 and M9 carry its supply mesh, so the chip routes no signal over the
-block. The M9 straps are the supply pins, which the chip grid connects to from above. The block's static IR drop is
-held to 3% of the supply per rail, measured from those pins with 5 mW per SRAM macro. The chip grid's drop to the
-pins adds to it and must be budgeted at chip level. On the routed layout of run R08 the block's own drop is 0.72%
-(5.0 mV) on VSS and 0.72% on VDD at 65.6 mW of workload power at TT, fed over every M9 strap, so the chip's bump
-plan decides how much of the 3% is left.
-
-In the placement run the core is 191.2 um wide and 229.5 um tall, inside a die of 195.5 x 233.8 um. The outline
-follows the synthesized cell area until RTL freeze.
-
-
-Port budgets
-------------
-
-The budgets count from the mean ``core_clk`` arrival at the block's registers, in func at SS with 27 ps of setup
-uncertainty. Ports are timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load.
-
-=========================================  ==============  ==============================================================
-Ports                                      Neighbour       The neighbour must meet
-=========================================  ==============  ==============================================================
-``s_axis_tdata``, ``s_axis_tvalid``,       trace fabric    data at the block pin at most 490 ps after the clock edge
-``s_axis_tlast`` (in)
-``s_axis_tready`` (out)                    trace fabric    capture within 490 ps of wire and setup after the block pin,
-                                                           which the block drives by 399 ps after the edge
-``m_axis_tdata``, ``m_axis_tvalid``,       hash engine     capture within 355 ps of wire and setup after the block pin,
-``m_axis_tlast`` (out)                                     which the block drives by 534 ps after the edge
-``m_axis_tready`` (in)                     hash engine     ready at the block pin at most 355 ps after the clock edge
-APB inputs and outputs, ``irq_done``       APB fabric      5 ns of the 10 ns ``apb_pclk`` period outside the block
-scan, ``test_mode``, resets                tester, chip    20% of the mode's period outside the block
-=========================================  ==============  ==============================================================
-
-The resets are asynchronous inputs, so their budget only bounds the path to the first synchronizer flop. No input
-may change before the clock edge that captures it (a minimum input delay of 0).
+``irq_done`` is an active-high level from a flop on ``apb_pclk``, equal to IRQ_STATUS.DONE AND IRQ_ENABLE.DONE.
+DONE is set at every job end and cleared by writing 1 to IRQ_STATUS.DONE. A core reset leaves it set, and an APB
+reset clears it. An interrupt controller on another clock must synchronize ``irq_done``.
 
 
 Software sequence
@@ -138,44 +251,136 @@ The host works with one job at a time.
 
 A START, CONFIG write or COUNT write while BUSY is refused with PSLVERR, so the host waits for the job end first.
 
+Columns within one job follow each other with no gap, while each job boundary adds about 100 core cycles of
+handshake (99 at 2^11 and 107 at 2^4 in ``throughput_tb``). Software should therefore put as many columns into one
+job as it can. Each column's output leaves in two bursts of N/8 beats, and the bound of 10,000 cycles per 2^11
+column holds only while the hash engine takes at least one beat in three edges during a burst (``throughput_tb``
+with a slow sink).
+
 
 Scan
 ----
 
-The block has full scan in 16 chains balanced to within one flop, stitched by location in the layout, with chain k
-running from ``scan_in[k]`` to ``scan_out[k]``. The RTL ties ``scan_out`` low, so only the hand-off netlist has the
-chains. A chain passes between ``core_clk`` and ``apb_pclk`` only through a lockup latch, and none ends on a
-synchronizer's first stage. The SRAM macros are not in the chains.
+Every flop of the block is a scan flop, 6,260 in all, stitched by location into 16 chains that run from
+``scan_in[k]`` to ``scan_out[k]``. The RTL ties ``scan_out`` low, so only the hand-off netlist has the chains. The
+SRAM macros are not in the chains. Each scan port has a buffer and sits on the south edge near its chain's ends.
+The chain order is written by the scan stitch stage (``scan_chains.txt`` beside the final database).
 
-=================  ======================================================================================
-Signal             Use
-=================  ======================================================================================
-``scan_en``        1 to shift. It is also the test enable of every clock gate, so all gates pass the clock
-``test_mode``      1 for the whole test. It bypasses the reset synchronizers, so the resets act directly
-``core_clk``       shift clock of the core-domain chains, 100 MHz
-``apb_pclk``       shift clock of the APB-domain flops, 100 MHz from the same tester edge
-=================  ======================================================================================
+==================================  ======================  ===================================================
+Chains (R08)                        Length                  At ``scan_out``
+==================================  ======================  ===================================================
+0 to 3                              392 flops               the bit shifted in, after 392 edges
+4 to 9 and 11 to 15                 391 flops               the bit shifted in, inverted, after 391 edges
+10                                  97 ``apb_pclk`` flops,  the bit shifted in, inverted, after 391 edges
+                                    a lockup latch,
+                                    294 ``core_clk`` flops
+==================================  ======================  ===================================================
 
-In func ``scan_en`` and ``test_mode`` must be tied or held at 0. In the routed layouts of runs R05 to R08 chains 0 to 3
-hold 392 flops and chains 4 to 15 hold 391, 6,260 in all. Chain 10 starts with the 97 APB flops and passes to the
-core flops through its one lockup latch. Each scan port has a buffer and sits on the south edge beside its chain's
-ends. Every chain inverts at each flop, because the scan flop has only an inverted output, so the expected value
-at ``scan_out[k]`` depends on the parity of the chain's length. The chain order is written by the scan stitch stage
-(``scan_chains.txt`` beside the final database).
+The scan flop has only an inverted output, so a chain inverts at every flop, and the chains of odd length return
+the inverse of what went in. Chain 10 is the only one that passes between the clocks. Its lockup latch is a
+DLLx1 on ``apb_pclk``, which holds the last APB bit through the clock's high phase, so the first ``core_clk`` flop
+takes it at the same tester edge.
+
+A shift runs as follows.
+
+1. Hold ``core_rst_n`` and ``apb_presetn`` at 1 for the whole test. With ``test_mode`` set the resets reach the
+   registers directly, so a reset pulse would clear the chains. The shift SDC holds both at 1 by case analysis for
+   this reason.
+2. Set ``test_mode`` to 1. It bypasses the reset synchronizers.
+3. Set ``scan_en`` to 1. It also drives the test enable of every clock gate, so every flop sees the shift clock.
+4. Drive ``core_clk`` and ``apb_pclk`` from one tester edge at 100 MHz, and change ``scan_in`` and sample
+   ``scan_out`` half a period from the rising edge. A full load takes 392 edges, and the chains of 391 flops take
+   one filler bit first.
+
+The scan shift check simulates exactly this on R08's netlist and passes on all 16 chains. No capture patterns have
+been generated. During a test the functional outputs follow the shifting flops, so the neighbours and the
+interrupt controller must ignore them while ``test_mode`` is 1. The macros' clock gates are open as well, and
+their write enables come from scan flops, so the macros can be written during a shift and software loads the
+twiddle tables again after a test. In func ``scan_en`` and ``test_mode`` must be tied or held at 0.
+
+R08 misses hold in shift by up to 55.8 ps at SS, on ``apb_presetn`` into its synchronizer and on synchronizer inputs
+between the clocks. R08 was timed before the shift SDC held the resets at 1, and no recorded run has timed the
+current shift SDC yet.
+
+
+Macros
+------
+
+The six fakeram7_256x256 macros (33.25 x 84 um each) hold the three tile buffers (``u_tile_c``, ``u_tile_w0``,
+``u_tile_w1``) and the three twiddle tables (``u_twiddle_inv``, ``u_twiddle_fwd0``, ``u_twiddle_fwd1``). The kit
+gives them a typical-only timing view, so the SDC derates their cell delays by 10% early and late, against 5% for the
+standard cells. The specification assumes 5 mW per macro for the supply grid and IR drop. Every figure that rests
+on the macros' view or on that assumption is an estimate, at every corner. This covers the timing of every path
+through a macro and hence the block's Liberty views, the macro column of the power table, sign-off's 65.6 mW and
+the IR drop.
+
+The kit's simulation model of the macro ORs each write into the old word, so chip-level simulation of the netlist
+must use the project's model (``tb/models/fakeram7_256x256.sv``). The benches and the scan shift check also take
+the clock gate from the project's model (``tb/models/ICGx2_ASAP7_75t_L.sv``).
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final routed database of one build, after
+``make gds``. It writes each corner's timing view in an OpenROAD session of its own, because a session with several
+corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
+the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
+``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
+routed timing at its corner, within 1 ps. The committed views are those of R08.
+
+==========================  ========================================  ============================================
+View                        Files                                     Contents
+==========================  ========================================  ============================================
+abstract                    ``circle_lde.lef``                        outline, 645 signal pins, the clock pins
+                                                                      marked as clocks, 18 M9 straps per supply,
+                                                                      obstructions on M1 to M8 and on M9 outside
+                                                                      the straps
+timing                      ``circle_lde_SS.lib``, ``_TT.lib``,       functional timing model at SS (0.63 V,
+                            ``_FF.lib``                               100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+                                                                      0 C), with supply pins and the die's area
+netlist                     ``circle_lde.v``                          routed netlist with the scan chains, without
+                                                                      physical cells
+physical netlist            ``circle_lde_physical.v``                 the same with fill, tap and decap cells and
+                                                                      the supply connections, for chip LVS
+parasitics                  ``circle_lde_SS.spef``, ``_TT.spef``,     the routed block's one extraction, since the
+                            ``_FF.spef``                              kit has one set of rules, copied per corner
+layout                      ``circle_lde.def``, ``circle_lde.gds``    routed DEF, and the GDS with the macros
+integration SDC             ``circle_lde_func.sdc``,                  constraints per mode, see `Port budgets`_
+                            ``circle_lde_shift.sdc``
+==========================  ========================================  ============================================
+
+The Liberty views have these limits.
+
+* Each output carries only the late clock-to-output. The early arrival is 10 to 38 ps earlier (R08, widest at
+  SS), so a neighbour's hold check against the view is optimistic by that much. Hold across the boundary should be
+  checked on the netlist and SPEF, or with that difference as margin.
+* They hold no power data. Use the power figures above.
+* They hold no OCV derates. The views are written without the SDC's derates and port drivers, and the chip applies
+  its own.
+* They model the functional mode only. ``scan_en`` and ``test_mode`` are held at 0 and have no arcs, so shift
+  timing at the chip runs on the netlist with the shift SDC.
+
+Shift timing on the netlist needs a change to the kit's sequential Liberty. Its ICG cells condition their
+falling-only arc with ``when : "(ENA) + (!ENA * SE)"``, which disables the default arc while SE is held at 1. In the
+shift SDC OpenSTA then passes no rising edge through a clock gate and leaves every register behind one untimed. The
+flow and sign-off read a copy of the SEQ libraries without that condition, and the chip's shift timing must do the
+same.
 
 
 Figures for the chip
 --------------------
 
-================================================  ==================================  ===============================
-Figure                                            Target                              Measured
-================================================  ==================================  ===============================
-core outline                                      1.2 aspect, 54% utilization         1.200, 54.0% (placement run)
-cycles per 2^11 column, back to back              at most 10,000 with 4 units         8,789 (``workload``)
-read-to-write latency                             at most 13 cycles                   12 (``latency_tb``)
-standard-cell power at full load                  none                                to be measured (``workload``)
-idle standard-cell power                          at most 15% of full load            to be measured (``workload``)
-SLVT share of cells                               at most 32%                         to be measured
-static IR drop per rail                           at most 3%                          to be measured
-``core_clk`` insertion delay (SS, TT, FF)         none                                to be measured
-================================================  ==================================  ===============================
+==============================================  =============================================================
+Figure                                          Measured
+==============================================  =============================================================
+core, utilization                               191.2 x 229.5 um, 55.39% with cells, taps and macros (R08)
+standard cells                                  53,652 without taps, 0.49% of them SLVT (R08)
+setup slack, func                               +10.7 / +130.6 / +172.8 ps at SS / TT / FF (R08)
+hold slack, func                                -0.9 / -2.1 / -5.0 ps at SS / TT / FF, 1 / 1 / 18 endpoints (R08)
+hold slack, shift                               -55.8 / -41.3 / -34.8 ps at SS / TT / FF (R08, earlier shift SDC)
+port registers from the mean clock arrival      73.5 ps at SS on 2 of 541 against 44.45 ps (R08)
+clock pin slew at TT                            159.2 ps worst, 62 of 6,261 pins over 60 ps (R08)
+cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
+read-to-write latency                           12 cycles against 13 (``latency_tb``)
+==============================================  =============================================================
