@@ -240,8 +240,11 @@ FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 signoff: handoff report-route
 	$(MAKE) --no-print-directory -k model-check sim-checks scan-check signoff-run signoff-scripts
 
+# The whole run takes about 45 minutes (43 on R08) and prints its verdict last; SIGNOFF_FLAGS takes --record or
+# --release
+SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 scan-check:
 	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_check \
