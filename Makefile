@@ -84,7 +84,8 @@ route: grt
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(ECO_CORNERS)" \
+		$(BLOCK)/eco.tcl flow/lib/extract_spef.tcl flow/lib/connect_supplies.tcl \
+		--settings "$(DONT_USE) $(ECO_CORNERS)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
 finish: eco
@@ -156,11 +157,17 @@ ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB
 	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
 
 # The functional mode first, then shift mode's hold. A second functional pass then repairs what the estimates
-# of the first one missed once routed, and shift mode's timing is reported on the result.
+# of the first one missed once routed, and shift mode's timing is reported on the result. The second pass is
+# dropped when its detailed route leaves a violation: on R10 it left one short between a rerouted net and a held
+# one, which the router cannot move.
 do-eco:
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_func.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco.odb
+	rm -f $(RESULTS)/5_4_eco_func2.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb \
+		ECO_OUTPUT=5_4_eco_func2.odb || echo "eco: the second functional pass failed, the shift pass's database is kept"
+	if [ -f $(RESULTS)/5_4_eco_func2.odb ]; then cp $(RESULTS)/5_4_eco_func2.odb $(RESULTS)/5_4_eco.odb; \
+		else cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_4_eco.odb; fi
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=shift ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
 
 # Static IR drop is left to sign-off, which feeds the grid at its real sources
@@ -238,7 +245,7 @@ FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 .PHONY: signoff signoff-run scan-check check-utilization check-vt-mix check-clock-tree check-idle-power \
 	signoff-scripts
 signoff: handoff report-route
-	$(MAKE) --no-print-directory -k model-check sim-checks scan-check signoff-run signoff-scripts
+	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts
 
 # The whole run takes about 45 minutes (43 on R08) and prints its verdict last; SIGNOFF_FLAGS takes --record or
 # --release

@@ -15,10 +15,20 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 set block [ord::get_db_block]
 
+# extract_parasitics drops the router's patches from every wire it extracts (R10: 22,015 M2 minimum-area and
+# 26,490 via enclosure markers once written), so the database to be edited is extracted by a session of its own,
+# and this one extracts only after the result is written
 proc extract {label} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) ${::stem}_$label.spef]
-  write_spef $spef
+  if {$label eq "before"} {
+    set ::env(EXTRACT_INPUT) $::env(ECO_INPUT)
+    set ::env(EXTRACT_SPEF) $spef
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      [file join $::block_dir ../lib/extract_spef.tcl] >@ stdout 2>@ stderr
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
   foreach corner [sta::scenes] {
     read_spef -corner $corner $spef
   }
@@ -367,6 +377,7 @@ if {$unrouted > 0} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 source [file join $block_dir ../lib/connect_supplies.tcl]
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 extract after
 report_slack after
@@ -387,4 +398,3 @@ if {$mode eq "func"} {
   puts $stream [dict keys $critical]
   close $stream
 }
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
