@@ -15,6 +15,9 @@ R05  3158098     routed, GDS, signoff        -225.9 (SS)    -20,230   -125.4    
 R06  3158098     routed, GDS, signoff        +7.6 (SS)      0         -4.4       0         0 router, 0 deck    7,392  r06_tree_balance_and_repair_after_groute
 R07  3158098     global route, experiment    -26.5 (grt)    n/r       +8.9 grt   0         n/r                 7,438  r07_egress_output_fence
 R08  3158098     routed, GDS, signoff        +10.7 (SS)     0         -55.8      0         0 router, 0 deck    7,392  r08_routed_signoff
+R09  3158098     tree and global route, six  -14.0 (grt)    n/r       +8.0 grt   n/r       n/r                 n/r    r09_tree_by_plan
+                 tries on R08's placement
+R10  3158098     routed, ECO, GDS, signoff   +22.8 (SS)     0         +2.0       0         27,000+ (patches)   7,528  r10_tree_by_plan_routed
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and

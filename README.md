@@ -9,16 +9,23 @@ AXI4-Stream output on the east edge and APB, the done interrupt and scan on the 
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R08. The west column holds tile buffers C and W0, the middle column W1
-and twiddle table I, and the east column the forward twiddle tables F0 and F1. The datapath sits in the spine
-between the west and middle columns, and control, APB and the clock root in the band at the south.
+The picture is the routed layout of run R11, drawn by `flow/lib/route_picture.tcl` with the routing hidden. The
+west column holds tile buffers C and W0, the middle column W1 and twiddle table I, and the east column the forward
+twiddle tables F0 and F1. Cells are coloured by unit: butterfly units cyan, operand and result shuffles magenta,
+ingress and egress red, twiddle ports and selects dark green, control dark magenta, clock buffers and gates
+green, hold buffers yellow, and repair buffers blue. The datapath fills the spine between the west and middle
+columns, the egress bank the north end of the spine and the east channel, and control, APB and the clock root the
+band at the south.
 
-**The block is not signed off.** The routed layout of R08 meets setup at every corner, capacitance, DRC on the
-deck's windows and LVS; it misses hold by at most 5.0 ps in the functional mode and by up to
-55.8 ps in shift mode, data slew on 33 pins, clock slew at TT on 62 clock pins, and port register skew on two
-registers. Each miss stands in `signoff/pending` with its figure and cause.
+**The block is not signed off.** Run R10 closes what R08 missed in timing: hold in both modes at every corner
+(+6.3 / +6.6 / +2.0 ps at SS / TT / FF), port register skew (18.3 ps at SS against 44.45 ps), clock pin slew at
+TT and data slew down to one pin (0.329 ns against 0.32 ns), with setup at +22.8 ps at SS and the mean clock
+arrival down from 453 to 408 ps. Its routed ECO, though, wrote the database after extracting it, which drops the
+router's patches: sign-off's routing, DRC and LVS checks fail on R10 (22,015 M2 minimum-area markers among
+others). The ECO now extracts in a session of its own, and R11 reruns it on R10's routing. Each miss stands in
+`signoff/pending` with its figure and cause.
 
-**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R08 all
+**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R11 all
 use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
 message.
 
@@ -28,25 +35,27 @@ Figures come from commit 3158098's RTL; the run named in the last column made ea
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R08 bench and gatesim |
-| Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156 | R04, bench `workload` |
+| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R10 bench and gatesim |
+| Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156; every size at its schedule back to back | R04, `throughput_tb` |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | R04, `latency_tb` |
 | Butterfly units | 2 to 4 | 4 | R01 |
-| Placed cells | about 50,000 | 48,270 placed, 53,652 routed (taps aside) | R03, R08 |
+| Placed cells | about 50,000 | 48,270 placed, 55,158 routed (taps aside) | R03, R10 |
 | Setup slack at SS, placed, ideal clocks | at least -44 ps | +10.3 ps | R03 |
-| Setup slack, routed, every corner | at least 0 | +10.7 ps at SS, +130.6 ps at TT, +172.8 ps at FF | R08 |
-| Hold slack, routed, functional mode | at least 0 | -0.9 / -2.1 / -5.0 ps at SS / TT / FF (1 / 1 / 18 endpoints) | R08 |
-| Hold slack, routed, shift mode | at least 0 | -55.8 / -41.3 / -34.8 ps at SS / TT / FF | R08 |
-| Port registers from the mean clock arrival | at most 44.45 ps | 73.5 ps at SS on 2 of 541 | R08 |
-| Clock pin slew at TT | at most 60 ps | 159.2 ps, 62 of 6,261 pins over | R08 |
-| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.39% routed | R03, R08 |
-| SLVT share | at most 32% | 0.5% | R08 |
+| Setup slack, routed, every corner | at least 0 | +22.8 / +147.1 / +193.3 ps at SS / TT / FF | R10 |
+| Hold slack, routed, both modes | at least 0 | +6.3 / +6.6 / +2.0 ps at SS / TT / FF | R10 |
+| Port registers from the mean clock arrival | at most 44.45 ps | 18.3 / 20.1 / 28.9 ps at SS / TT / FF | R10 |
+| Clock pin slew at TT | at most 60 ps | met at every register and macro pin; 82 of 6,870 tree pins over, worst 197.3 ps | R10 |
+| Data slew | at most 0.32 ns | one pin at 0.329 ns | R10 |
+| Mean clock arrival at the registers (no limit) | | 408.4 / 313.6 / 260.3 ps at SS / TT / FF (R08: 453.0 / 339.3 / 275.5) | R10 |
+| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.70% routed | R03, R10 |
+| Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R10 |
+| SLVT share | at most 32% | 0.34% | R10 |
 | Idle to full-load standard-cell power | at most 15% | 5.21% idle, 9.61% with a job waiting | R08 |
-| Static IR drop per rail | at most 3% | 0.72% (5.0 mV), fed over every M9 strap | R08 |
-| DRC, LVS | clean | router 0; kit deck 0 judged markers in 96 drawn windows; LVS passes | R08 |
-| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R08 |
-| Coverage, lines and branches | at least 90% | 100%, 98.4% | R08 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R08 |
+| Static IR drop per rail | at most 3% | 0.77% (5.36 mV on VSS), fed over every M9 strap | R10 |
+| DRC, LVS | clean | fail on R10: the ECO dropped the router's patches | R10 |
+| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R10 |
+| Coverage, lines and branches | at least 90% | 100%, 98.4% | R10 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R10 |
 
 Idle power and anything that touches the macros rest on the macros' typical-only timing view and 5 mW per macro,
 so those figures are estimates.
@@ -54,14 +63,18 @@ so those figures are estimates.
 ## What is closed and what is open
 
 Closed: the specification, reference model and test cases; the RTL at full size with four units, frozen; the
-benches (ten runs, latency, macro model, four-state reset); constraints for both modes; the flow from synthesis
-to GDS with content-stamped stages, including clock groups balanced beside their gates and timing repair at
-global route; scan chains and their shift simulation; the project's own checks; CI.
+benches; constraints for both modes, with shift mode holding both resets inactive as the tester must; the flow
+from synthesis to GDS with content-stamped stages, a clock tree built by plan (trunk from the port, root at the
+sinks' centroid, branch balance, port registers taken from the timing graph), shift-mode hold repaired after
+the tree, hold mended where `repair_timing` stops, and an incremental routed ECO at every corner of both modes in
+the chain to finish; scan chains and their shift simulation; the hand-off views and their check; the analyses of
+throughput, latency and idle power; the own checks and their faults; CI.
 
-Open: hold in shift mode (the flow repairs hold in the functional mode only) and the last picoseconds at FF,
-clock slew at TT and the skew of two port registers that the flow's search does not find, data slew on 33 pins,
-and a routed ECO stage whose detailed route does not yet stay incremental (`make eco`, off the chain).
-Each miss stands in `signoff/pending` with its figure.
+Open: the routed ECO's patches (fixed in the flow, being rerun as R11), one data slew pin, and the slew of 82
+clock tree buffer pins that the project's own clock check reads (sign-off reads register and macro pins only).
+The tree step's leaf split also took 464 data buffers for clock leaves and typed their nets CLOCK; the fix is
+known and not yet run. The whole sign-off run now runs in one process: on R08 it reached its verdict in 42.5 min
+with 9.2 GB at most. Release 1.0 has not been cut. Each miss stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
@@ -71,15 +84,17 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command, which `.ci/run` runs on every landing | 9.5 min from a clean clone of commit ce90036 |
+| `make ci` | the test command, which `.ci/run` runs on every landing | 9.5 min from a clean clone of commit 8da2524 |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
-| `make place report-place THREADS=8` | synthesis through placement | synthesis 1.5 min, floorplan 0.5 min, global placement 6 min, placement 1.2 min |
-| `make gds handoff THREADS=8` | scan stitch, clock tree, routing, GDS and hand-off views | scan 0.5 min, tree 11 min, global route with repair 6.6 min, detailed route 36 min, finish and GDS 1.5 min, views 2.2 min (R08; views R05) |
-| `make signoff` | all of the above, then the signoff command whole and the project's own checks | R08 ran the command in six groups side by side: DRC 13.4 min, timing 7.6 min, layout 11.7 min, function 6.6 min, logic and rtl under 2 min each; the own checks about 10 min |
+| `make place report-place THREADS=8` | synthesis through placement | synthesis 1.2 min, floorplan 0.5 min, global placement 6 min, placement 1.2 min |
+| `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO, GDS and hand-off views | tree 10.4 min, global route with repair 14.2 min, detailed route 32.4 min, ECO 24 min, finish and GDS 1.3 min, views 3.5 min (R10, R11) |
+| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks | the whole signoff run 42.5 min on R08 (R11), the own checks about 12 min |
+| `make analyses` | throughput, latency and idle power analyses into `build/analyses` | 7.3 min |
 
 The project's own checks cover what the signoff command does not measure. Each exits non-zero on a miss or when
-it cannot run, and each was seen to fail once on a bad input.
+it cannot run, and each has a `[[fault]]` in `signoff/circle_lde.toml` that plants a bad input and must turn it
+from pass to fail.
 
 | Check | What it holds | Bar |
 | --- | --- | --- |
@@ -87,7 +102,8 @@ it cannot run, and each was seen to fail once on a bad input.
 | `tb/reset_x_check.py` | no control output unknown after reset, four-state, Icarus | 0 or 1 |
 | `signoff/scripts/utilization.py` | cells, taps and macros over the core | 54% +- 2 points |
 | `signoff/scripts/vt_mix.py` | SLVT share of the standard cells | at most 32% |
-| `signoff/scripts/clock_tree.py` | insertion delay and skew per clock, mode and corner, port registers from the mean | 44 ps |
+| `signoff/scripts/clock_tree.py` | insertion delay and skew per clock, mode and corner, port registers from the mean, slew at every tree pin | 44.45 ps; 60 ps at TT |
+| `flow/lib/check_views.py` (`make check-views`) | the LEF's pins against the floorplan, each Liberty's port arcs against the routed timing of its corner | planned edge and layer; 1 ps |
 | `signoff/scripts/idle_power.py` | standard-cell power of the workload's busy, wait and idle windows | at most 15% |
 
 | Folder | Contents |
@@ -99,5 +115,8 @@ it cannot run, and each was seen to fail once on a bad input.
 | `constraints/` | the SDC for the functional and scan shift modes |
 | `flow/` | the flow's Tcl and Python, by stage |
 | `signoff/` | the sign-off configuration, the specification's limits, the open items and the project's own checks |
-| `doc/` | the specification, the interface, the review table and the integration notes |
+| `views/` | the committed hand-off LEF and Liberty, copied from the build by `make update-views` |
+| `make/` | the Makefile's parts for hand-off views and analyses |
+| `tests/faults/` | the deliberate faults that show each own check fail |
+| `doc/` | the specification, the interface, the review table, the integration notes and the analyses |
 | `runs/` | the table of runs and the record of each run that decided something |
