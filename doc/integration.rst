@@ -8,9 +8,9 @@ macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pcl
 chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
 in the interface specification.
 
-Figures from the layout come from the routed layout of run R08 and name it. The block is not signed off yet. R08
-meets setup at every corner but misses hold by up to 5.0 ps in func and 55.8 ps in shift, and its open items are
-listed under `Figures for the chip`_.
+Figures from the layout come from the routed layouts of runs R08 and R11 and name theirs. The block is not
+signed off yet. R11 meets setup and hold in both modes at every corner, and its open items are listed under
+`Figures for the chip`_.
 
 
 Outline and pins
@@ -97,14 +97,14 @@ Clock           Pin (R08)                Func                    Shift          
 
 ``core_clk`` enters under the middle of the datapath spine, where its root gate sits, and ``apb_pclk`` enters
 beside the APB pins. Each tree is balanced from its pin. The table below gives the mean clock arrival at the
-block's registers, which ``make handoff`` measured on R08 with extracted parasitics, the SDC's BUFx4 port driver
-and its derates. Sign-off's clock check gives the same 453 and 481 ps at SS.
+block's registers, which ``make handoff`` measured on R11 with extracted parasitics, the SDC's BUFx4 port driver
+and its derates. Sign-off's clock check gives the same 408 ps for ``core_clk`` at SS (R08: 453 ps).
 
 ==============  ==========  ==========  ==========
-Clock (R08)     SS          TT          FF
+Clock (R11)     SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    452.95 ps   339.29 ps   275.55 ps
-``apb_pclk``    480.95 ps   347.52 ps   268.58 ps
+``core_clk``    408.36 ps   313.56 ps   260.26 ps
+``apb_pclk``    408.49 ps   295.34 ps   228.48 ps
 ==============  ==========  ==========  ==========
 
 The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
@@ -115,7 +115,8 @@ paths.
 The block was closed with a BUFx4_ASAP7_75t_L driving each clock pin. Into ``core_clk``'s pin that gives a
 transition of about 23 ps at SS and 15 ps at TT (an estimate from the kit's table at R08's pin capacitance), and the
 chip's edge at the pin should be no slower. A slower edge lengthens the insertion delay and adds to the clock slew
-at the registers, where R08 already exceeds the 60 ps limit at TT on 62 pins.
+in the tree, where 82 of R11's 6,870 tree pins already exceed 60 ps at TT (its register and macro clock pins
+meet the limit).
 
 In func the two clocks are asynchronous. Every crossing between them is inside the block, through a synchronizer
 or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
@@ -298,9 +299,8 @@ interrupt controller must ignore them while ``test_mode`` is 1. The macros' cloc
 their write enables come from scan flops, so the macros can be written during a shift and software loads the
 twiddle tables again after a test. In func ``scan_en`` and ``test_mode`` must be tied or held at 0.
 
-R08 misses hold in shift by up to 55.8 ps at SS, on ``apb_presetn`` into its synchronizer and on synchronizer inputs
-between the clocks. R08 was timed before the shift SDC held the resets at 1, and no recorded run has timed the
-current shift SDC yet.
+R11 meets hold in shift at every corner (+6.3 / +6.6 / +2.0 ps at SS / TT / FF), with the shift SDC holding both
+resets at 1. R08, timed before that, missed by up to 55.8 ps.
 
 
 Macros
@@ -327,7 +327,7 @@ Hand-off views
 corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
 the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
 ``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. The committed views are those of R08.
+routed timing at its corner, within 1 ps. The committed views are those of R11.
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents
@@ -374,13 +374,12 @@ Figures for the chip
 ==============================================  =============================================================
 Figure                                          Measured
 ==============================================  =============================================================
-core, utilization                               191.2 x 229.5 um, 55.39% with cells, taps and macros (R08)
-standard cells                                  53,652 without taps, 0.49% of them SLVT (R08)
-setup slack, func                               +10.7 / +130.6 / +172.8 ps at SS / TT / FF (R08)
-hold slack, func                                -0.9 / -2.1 / -5.0 ps at SS / TT / FF, 1 / 1 / 18 endpoints (R08)
-hold slack, shift                               -55.8 / -41.3 / -34.8 ps at SS / TT / FF (R08, earlier shift SDC)
-port registers from the mean clock arrival      73.5 ps at SS on 2 of 541 against 44.45 ps (R08)
-clock pin slew at TT                            159.2 ps worst, 62 of 6,261 pins over 60 ps (R08)
+core, utilization                               191.2 x 229.5 um, 55.70% with cells, taps and macros (R11)
+standard cells                                  55,158 without taps, 0.34% of them SLVT (R11)
+setup slack, func                               +25.1 / +147.3 / +193.3 ps at SS / TT / FF (R11)
+hold slack, func and shift                      +6.3 / +6.6 / +2.0 ps at SS / TT / FF (R11)
+port registers from the mean clock arrival      28.9 ps at worst (FF) against 44.45 ps (R11)
+clock pin slew at TT                            met at every register and macro pin (R11)
 cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
 read-to-write latency                           12 cycles against 13 (``latency_tb``)
 ==============================================  =============================================================

@@ -13,11 +13,11 @@ circle_lde,core_area_um2,43883.6
 circle_lde,die_area_um2,45719.8
 circle_lde,excepted_endpoints,194
 circle_lde,exceptions,20
-circle_lde,hold_slack_ns,0.001979
+circle_lde,hold_slack_ns,0.001989
 circle_lde,max_delays_ns,10.889
 circle_lde,period_ns,0.889
 circle_lde,power_mw,66.0466
-circle_lde,setup_slack_ns,0.022801
+circle_lde,setup_slack_ns,0.025085
 circle_lde,synth_cells,48364
 circle_lde,timed_endpoints,28757
-circle_lde,wire_length_um,525020
+circle_lde,wire_length_um,525021

@@ -17,13 +17,16 @@ green, hold buffers yellow, and repair buffers blue. The datapath fills the spin
 columns, the egress bank the north end of the spine and the east channel, and control, APB and the clock root the
 band at the south.
 
-**The block is not signed off.** Run R10 closes what R08 missed in timing: hold in both modes at every corner
-(+6.3 / +6.6 / +2.0 ps at SS / TT / FF), port register skew (18.3 ps at SS against 44.45 ps), clock pin slew at
-TT and data slew down to one pin (0.329 ns against 0.32 ns), with setup at +22.8 ps at SS and the mean clock
-arrival down from 453 to 408 ps. Its routed ECO, though, wrote the database after extracting it, which drops the
-router's patches: sign-off's routing, DRC and LVS checks fail on R10 (22,015 M2 minimum-area markers among
-others). The ECO now extracts in a session of its own, and R11 reruns it on R10's routing. Each miss stands in
-`signoff/pending` with its figure and cause.
+**The block is not signed off.** Run R11 is the closing layout of this stage: R10's tree by plan, shift-mode
+hold repaired before routing and the routed ECO, rerun with the ECO keeping the router's patches. It meets setup
+(+25.1 ps at SS) and hold in both modes at every corner (+6.3 / +6.6 / +2.0 ps at SS / TT / FF), port register
+skew (28.9 ps at worst against 44.45 ps), clock pin slew, LVS and the rest of sign-off's checks, with the mean
+clock arrival down from 453 ps (R08) to 408 ps at SS. Still open: one data slew pin at 0.329 ns against 0.32 ns,
+39 router spacing markers and 4 DRC markers where the ECO's rerouted wires meet wires it held fixed, and the slew
+of 82 clock tree buffer pins that the project's own clock check reads. The whole sign-off run on R11 printed
+"SIGNOFF FAIL circle_lde (not signed off): 25 passed; failed: lvs; open: routing, drc, electrical, faults". Its one
+failure was the pending row for R10's missing GDS wires, under which nothing fails on R11 and which
+`signoff/pending` no longer lists. Each miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R11 all
 use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
@@ -35,27 +38,27 @@ Figures come from commit 3158098's RTL; the run named in the last column made ea
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R10 bench and gatesim |
+| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R11 bench and gatesim |
 | Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156; every size at its schedule back to back | R04, `throughput_tb` |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | R04, `latency_tb` |
 | Butterfly units | 2 to 4 | 4 | R01 |
-| Placed cells | about 50,000 | 48,270 placed, 55,158 routed (taps aside) | R03, R10 |
+| Placed cells | about 50,000 | 48,270 placed, 55,158 routed (taps aside) | R03, R11 |
 | Setup slack at SS, placed, ideal clocks | at least -44 ps | +10.3 ps | R03 |
-| Setup slack, routed, every corner | at least 0 | +22.8 / +147.1 / +193.3 ps at SS / TT / FF | R10 |
-| Hold slack, routed, both modes | at least 0 | +6.3 / +6.6 / +2.0 ps at SS / TT / FF | R10 |
-| Port registers from the mean clock arrival | at most 44.45 ps | 18.3 / 20.1 / 28.9 ps at SS / TT / FF | R10 |
-| Clock pin slew at TT | at most 60 ps | met at every register and macro pin; 82 of 6,870 tree pins over, worst 197.3 ps | R10 |
-| Data slew | at most 0.32 ns | one pin at 0.329 ns | R10 |
-| Mean clock arrival at the registers (no limit) | | 408.4 / 313.6 / 260.3 ps at SS / TT / FF (R08: 453.0 / 339.3 / 275.5) | R10 |
-| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.70% routed | R03, R10 |
-| Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R10 |
-| SLVT share | at most 32% | 0.34% | R10 |
-| Idle to full-load standard-cell power | at most 15% | 5.21% idle, 9.61% with a job waiting | R08 |
-| Static IR drop per rail | at most 3% | 0.77% (5.36 mV on VSS), fed over every M9 strap | R10 |
-| DRC, LVS | clean | fail on R10: the ECO dropped the router's patches | R10 |
-| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R10 |
-| Coverage, lines and branches | at least 90% | 100%, 98.4% | R10 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R10 |
+| Setup slack, routed, every corner | at least 0 | +25.1 / +147.3 / +193.3 ps at SS / TT / FF | R11 |
+| Hold slack, routed, both modes | at least 0 | +6.3 / +6.6 / +2.0 ps at SS / TT / FF | R11 |
+| Port registers from the mean clock arrival | at most 44.45 ps | 18.4 / 20.1 / 28.9 ps at SS / TT / FF | R11 |
+| Clock pin slew at TT | at most 60 ps | met at every register and macro pin; 82 of 6,870 tree pins over, worst 197.3 ps | R11 |
+| Data slew | at most 0.32 ns | one pin at 0.329 ns | R11 |
+| Mean clock arrival at the registers (no limit) | | 408.4 / 313.6 / 260.3 ps at SS / TT / FF (R08: 453.0 / 339.3 / 275.5) | R11 |
+| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.70% routed | R03, R11 |
+| Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R11 |
+| SLVT share | at most 32% | 0.34% | R11 |
+| Idle to full-load standard-cell power | at most 15% | 5.21% idle, 9.54% with a job waiting | R11 |
+| Static IR drop per rail | at most 3% | 0.76% (5.35 mV on VSS), fed over every M9 strap | R11 |
+| DRC, LVS | clean | LVS passes; DRC 4 markers in 96 windows, router 39 markers | R11 |
+| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R11 |
+| Coverage, lines and branches | at least 90% | 100%, 98.4% | R11 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R11 |
 
 Idle power and anything that touches the macros rest on the macros' typical-only timing view and 5 mW per macro,
 so those figures are estimates.
@@ -70,11 +73,12 @@ the tree, hold mended where `repair_timing` stops, and an incremental routed ECO
 the chain to finish; scan chains and their shift simulation; the hand-off views and their check; the analyses of
 throughput, latency and idle power; the own checks and their faults; CI.
 
-Open: the routed ECO's patches (fixed in the flow, being rerun as R11), one data slew pin, and the slew of 82
-clock tree buffer pins that the project's own clock check reads (sign-off reads register and macro pins only).
-The tree step's leaf split also took 464 data buffers for clock leaves and typed their nets CLOCK; the fix is
-known and not yet run. The whole sign-off run now runs in one process: on R08 it reached its verdict in 42.5 min
-with 9.2 GB at most. Release 1.0 has not been cut. Each miss stands in `signoff/pending` with its figure.
+Open: one data slew pin, 39 router and 4 DRC spacing markers where the ECO's rerouted wires meet held ones, and
+the slew of 82 clock tree buffer pins that the project's own clock check reads (sign-off reads register and macro
+pins only), which also leaves that check's fault unjudged. The tree step's leaf split took 464 data buffers for
+clock leaves and typed their nets CLOCK, which left the slew pin unrepaired; the fix is known and has not been
+run. The whole sign-off run runs in one process and reached its verdict in 22 min on R10 and R11. Release 1.0
+has not been cut. Each miss stands in `signoff/pending` with its figure.
 
 ## Using the repository
 
@@ -89,7 +93,7 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.2 min, floorplan 0.5 min, global placement 6 min, placement 1.2 min |
 | `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO, GDS and hand-off views | tree 10.4 min, global route with repair 14.2 min, detailed route 32.4 min, ECO 24 min, finish and GDS 1.3 min, views 3.5 min (R10, R11) |
-| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks | the whole signoff run 42.5 min on R08 (R11), the own checks about 12 min |
+| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks | the whole signoff run 22 min (R10, R11), the own checks about 12 min |
 | `make analyses` | throughput, latency and idle power analyses into `build/analyses` | 7.3 min |
 
 The project's own checks cover what the signoff command does not measure. Each exits non-zero on a miss or when
