@@ -24,7 +24,8 @@ The whole run, ``make signoff-run SIGNOFF_FLAGS=--record``, took 21 min 51 s and
     not applicable: frozen, antenna, levels, record
 
 LVS failed only on its pending row for R10's three missing GDS wires, under which nothing fails on R11; the row
-is gone from ``signoff/pending``. The patches are back: against R10, the router's rules fell from about 29,000
+is gone from ``signoff/pending``, and ``signoff run --only lvs,electrical`` with the committed list then printed
+PASS for LVS (7 of 7) and OPEN for electrical. The patches are back: against R10, the router's rules fell from about 29,000
 markers to 39 and the deck's from about 28,800 judged markers to 4 (M4.S.2). Those that are left sit where a wire
 that the ECO rerouted meets one that it held fixed, such as ``g_unit[2].u_butterfly/_00284_`` and ``net8225`` at
 (88.17, 125.82) um on M4; the ECO's router doesn't check its held wires against the new ones, and sign-off is

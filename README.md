@@ -26,7 +26,8 @@ clock arrival down from 453 ps (R08) to 408 ps at SS. Still open: one data slew 
 of 82 clock tree buffer pins that the project's own clock check reads. The whole sign-off run on R11 printed
 "SIGNOFF FAIL circle_lde (not signed off): 25 passed; failed: lvs; open: routing, drc, electrical, faults". Its one
 failure was the pending row for R10's missing GDS wires, under which nothing fails on R11 and which
-`signoff/pending` no longer lists. Each miss stands in `signoff/pending` with its figure and cause.
+`signoff/pending` no longer lists; `signoff run --only lvs,electrical` with the committed list then printed PASS
+for LVS and OPEN for electrical. Each miss stands in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R11 all
 use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
