@@ -84,7 +84,7 @@ route: grt
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl flow/lib/extract_spef.tcl flow/lib/connect_supplies.tcl \
+		$(BLOCK)/eco.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl \
 		--settings "$(DONT_USE) $(ECO_CORNERS)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 

@@ -53,3 +53,10 @@ check-views:
 		--kit TT $(call orfs_value,TC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS) \
 		--kit FF $(call orfs_value,BC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS) \
 		--work $(HANDOFF)/check --threads $(THREADS)
+
+# The release notes' table of delivered views, with each file's size and SHA-256, from the hand-off folder;
+# RUN names the run that built them
+RUN ?= unnamed
+.PHONY: release-views
+release-views:
+	$(PYTHON) flow/lib/list_views.py $(HANDOFF) --run $(RUN) -o doc/release_views.rst

@@ -325,43 +325,155 @@ if {$unrouted > 0} {
     }
   }
 
-  set held 0
-  set near 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[hold_net $net]} {
-      incr held
-    } else {
-      odb::dbWire_destroy [$net getWire]
-      incr near
+
+  # Holds every routed net but those in the zones, routes the rest, and gives the held nets their wires back.
+  # Returns the router's violation count; the names of the nets that it routed are left in ::routed_now.
+  proc hold_and_route {label} {
+    set held 0
+    set near 0
+    foreach net [$::block getNets] {
+      if {[$net isSpecial]} continue
+      if {[$net getWire] eq "NULL"} {
+        if {[$net getITermCount] + [$net getBTermCount] > 1} {
+          dict set ::routed_now [$net getName] 1
+        }
+        continue
+      }
+      if {[hold_net $net]} {
+        incr held
+      } else {
+        odb::dbWire_destroy [$net getWire]
+        dict set ::routed_now [$net getName] 1
+        incr near
+      }
+    }
+    utl::info FLW 975 "$::mode $label: $held routed nets held, $near routed again beside changed cells."
+
+    # The router keeps the access points that it read and writes new ones over them, which crashed it on the
+    # held nets' pins (signal 11 in dbITerm::setAccessPoint). They are cleared, and the router finds them again.
+    foreach iterm [$::block getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+
+    set_thread_count $::env(ECO_ROUTE_THREADS)
+    set drc_report [file join $::env(REPORTS_DIR) ${::stem}_${label}_drc.rpt]
+    set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 20]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    set start [clock seconds]
+    detailed_route {*}$route_args
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 976 "$::mode $label: detailed route took [expr {[clock seconds] - $start}] s, $violations violations."
+    set_thread_count $::env(NUM_CORES)
+
+    foreach name [array names ::held_wires] {
+      restore_net $name
+    }
+    array unset ::held_wires
+    array unset ::held_guides
+    return $violations
+  }
+
+  # Markers of the router's own checker, with every wire a wire again, that involve two signal nets of which one
+  # was routed here: the router checks no end-of-line or corner rule on a held shape's edges, so a rerouted wire
+  # can end too near a held one (R11: 39 markers at sign-off, all such pairs). Markers of one net alone, and
+  # pairs of held nets, are left out, since the checker also reports false markers at its tiles' edges.
+  proc eco_markers {label} {
+    set report [file join $::env(REPORTS_DIR) ${::stem}_${label}_markers.rpt]
+    set database [file join $::env(RESULTS_DIR) ${::stem}_markers.odb]
+    write_db $database
+    set ::env(MARKER_INPUT) $database
+    set ::env(MARKER_REPORT) $report
+    set ::env(MARKER_STRIPS) 8
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(ECO_ROUTE_THREADS) \
+      [file join $::block_dir ../lib/route_markers.tcl] >@ stdout 2>@ stderr
+    file delete $database
+    set stream [open $report]
+    set lines [split [read $stream] \n]
+    close $stream
+    set markers 0
+    set nets {}
+    foreach line $lines {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+      set names {}
+      foreach source [split [string trim $sources]] {
+        if {[string match net:* $source]} {
+          set name [string map {\\ {}} [string range $source 4 end]]
+          set net [$::block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            lappend names $name
+          }
+        }
+      }
+      set names [lsort -unique $names]
+      if {[llength $names] < 2} continue
+      set ours 0
+      foreach name $names {
+        if {[dict exists $::routed_now $name]} {
+          set ours 1
+        }
+      }
+      if {!$ours} continue
+      incr markers
+      # A clock net is routed again only against another clock net
+      set signals [lmap name $names {expr {[[$::block findNet $name] getSigType] eq "CLOCK" ? [continue] : $name}}]
+      foreach name [expr {[llength $signals] > 0 ? $signals : $names}] {
+        dict set nets $name 1
+      }
+    }
+    utl::info FLW 978 "$::mode $label: $markers markers between a net routed here and another, on\
+      [dict size $nets] nets: [lrange [dict keys $nets] 0 9]"
+    return [dict keys $nets]
+  }
+
+  set ::routed_now {}
+  set violations [hold_and_route route]
+  if {$violations > 0} {
+    error "The ECO's detailed route left $violations violations, see the route's DRC report."
+  }
+
+  # Each round routes the nets of the markers again with every other net held
+  set ::cell_zones {}
+  set ::pin_zones {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set names [eco_markers check$round]
+    if {[llength $names] == 0} break
+    # The routed database's guides don't always lead the router to a net's pins (R11: net6291's stop 39 um short
+    # of the buffer that repair added on it, DRT-0218), and the incremental global router routes no net whose
+    # cells haven't changed. Each of these nets gets one guide a layer instead, over its pins' bounding box
+    # widened by 2 um, so that the router may take any track near it.
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+    set widen [expr {2 * $dbu}]
+    set die [$block getDieArea]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      set box [$net getTermBBox]
+      set x1 [expr {max([$die xMin], [$box xMin] - $widen)}]
+      set y1 [expr {max([$die yMin], [$box yMin] - $widen)}]
+      set x2 [expr {min([$die xMax], [$box xMax] + $widen)}]
+      set y2 [expr {min([$die yMax], [$box yMax] + $widen)}]
+      foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+        set guide [odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0]
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    set violations [hold_and_route round$round]
+    if {$violations > 0} {
+      error "The ECO's marker round $round left $violations violations, see its DRC report."
     }
   }
-  utl::info FLW 975 "$mode: $held routed nets held, $near routed again beside changed cells."
-
-  # The router keeps the access points that it read and writes new ones over them, which crashed it on the
-  # held nets' pins (signal 11 in dbITerm::setAccessPoint). They are cleared, and the router finds them again.
-  foreach iterm [$block getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-
-  # Detailed routing
-  set_thread_count $::env(ECO_ROUTE_THREADS)
-  set drc_report [file join $::env(REPORTS_DIR) ${stem}_drc.rpt]
-  set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 20]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  set start [clock seconds]
-  detailed_route {*}$route_args
-  set violations [detailed_route_num_drvs]
-  utl::info FLW 976 "$mode: detailed route took [expr {[clock seconds] - $start}] s, $violations violations."
-  set_thread_count $::env(NUM_CORES)
-
-  foreach name [array names held_wires] {
-    restore_net $name
-  }
-  if {$violations > 0} {
-    error "The ECO's detailed route left $violations violations, see $drc_report."
+  if {$round > 3} {
+    set names [eco_markers check4]
+    if {[llength $names] > 0} {
+      utl::warn FLW 979 "$mode: markers between routed and held nets remain after three rounds."
+    }
   }
   if {![design_is_routed]} {
     error "The ECO left unrouted nets."

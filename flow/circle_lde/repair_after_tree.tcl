@@ -191,10 +191,11 @@ foreach inst [$block getInsts] {
 # The builder puts its root buffer at the centroid of the group heads, 164 um north of the clock port on the south
 # edge, and the datapath gate's tree, the largest group, then hangs 60 um back south (R08: 123 ps from the port to
 # the root buffer, 255 ps to the datapath gate). The levels above the group heads are replaced by a trunk of
-# BUFx16f every 90 um from the port north to a root buffer, whose net feeds every head.
+# BUFx16f from the port north to a root buffer, whose net feeds every head, one buffer every 54 um, within the
+# reach below: with one
+# every 90 um the trunk's inputs saw up to 122 ps of slew at TT once routed (R11).
 set ::trunk_master BUFx16f_ASAP7_75t_L
-set ::trunk_step 90000
-set ::repeater_reach 100000
+set ::trunk_step 54000
 proc new_buffer {name master x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -265,28 +266,12 @@ proc rebuild_top {clock anchor} {
     set driver_net $output
     incr index
   }
-  # Heads more than 100 um from the root get a repeater of their own half way. The builder's own wire repair
-  # has already run below the heads, and a repair over the whole tree here put repeaters into single branches of
-  # the egress tree, whose leaves then came 68 ps after the mean.
-  set trunk $index
+  # The heads hang on the root net; those beyond reach get their repeaters from the reach pass below
   foreach head $heads {
-    set box [[$head getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $x1) + abs([$box yMin] - $y1)}]
-    if {$distance > $::repeater_reach} {
-      set repeater [new_buffer "${clock}_root_repeater_$index" $::trunk_master \
-        [expr {($x1 + [$box xMin]) / 2}] [expr {($y1 + [$box yMin]) / 2}]]
-      set output [new_clock_net "${clock}_root_repeater_${index}_net"]
-      [$repeater findITerm A] connect $driver_net
-      [$repeater findITerm Y] connect $output
-      $head connect $output
-      incr index
-    } else {
-      $head connect $driver_net
-    }
+    $head connect $driver_net
   }
   utl::info FLW 961 "Clock $clock: [llength $above] cells above [llength $heads] group heads replaced by a trunk of\
-    $trunk buffers to [format {%.1f %.1f} [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] and\
-    [expr {$index - $trunk}] repeaters to far heads."
+    $index buffers to [format {%.1f %.1f} [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]."
 }
 
 # Gates at their trees' roots
@@ -310,40 +295,82 @@ foreach inst [$block getInsts] {
 # then see the slew of the whole wire. Registers farther than 40 um from their leaf buffer get a sibling buffer
 # at their centroid, fed from the same net as the leaf buffer, so that their arrival keeps its level. A reach of
 # 25 um split 752 leaves and skewed neighbours enough to add 1,500 hold buffers.
+# A leaf here is a buffer of the tree whose loads are all register clock pins. A buffer with any other load is
+# left alone: taken for a leaf, data buffers with register loads got siblings on nets typed as clock nets, which
+# repair then skipped (R11: 464 of 468 siblings, one of them 0.329 ns of data slew at sign-off). A sibling also
+# stays within reach of the driver of the leaf's own input, or the wire to it would carry the same slew one level
+# up (R11: 177 ps at TT into the sibling of a builder's wire repeater, 130 um from its driver); such leaves get
+# repeaters from the reach pass instead.
 set ::leaf_reach 40000
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+# The point that drives a net: its driver's output pin, or the clock port's pin
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [pin_point $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {}
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc is_register_clock {iterm} {
+  set inst [$iterm getInst]
+  return [expr {![is_tree_cell $inst] && ![is_gate $inst] && ![[$inst getMaster] isBlock]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+}
 proc split_far_leaves {} {
   set block [ord::get_db_block]
   set added 0
+  set skipped 0
   foreach inst [$block getInsts] {
     if {![is_tree_cell $inst]} continue
     set output [output_net $inst]
     if {$output eq "NULL"} continue
     set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL"} continue
-    set box [$inst getBBox]
+    if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+    set point [pin_point [$inst findITerm A]]
     set far {}
+    set leaf 1
     foreach load [loads $output] {
-      set sink [$load getInst]
-      if {[is_tree_cell $sink] || [is_gate $sink] || [[$sink getMaster] isBlock]} {
-        set far {}
+      if {![is_register_clock $load]} {
+        set leaf 0
         break
       }
-      set sink_box [$sink getBBox]
-      if {abs([$sink_box xMin] - [$box xMin]) + abs([$sink_box yMin] - [$box yMin]) > $::leaf_reach} {
+      if {[distance [pin_point $load] $point] > $::leaf_reach} {
         lappend far $load
       }
     }
-    if {[llength $far] == 0} continue
+    if {!$leaf || [llength $far] == 0} continue
     set sum_x 0
     set sum_y 0
     foreach load $far {
-      set sink_box [[$load getInst] getBBox]
-      incr sum_x [$sink_box xMin]
-      incr sum_y [$sink_box yMin]
+      lassign [pin_point $load] x y
+      incr sum_x $x
+      incr sum_y $y
     }
     set count [llength $far]
+    set centroid [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set source [driver_point $input]
+    if {$source eq "" || [distance $source $centroid] > $::leaf_reach} {
+      incr skipped
+      continue
+    }
     set name "[$inst getName]_reach"
-    set sibling [new_buffer $name [[$inst getMaster] getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    set sibling [new_buffer $name [[$inst getMaster] getName] {*}$centroid]
     set net [new_clock_net "${name}_net"]
     [$sibling findITerm A] connect $input
     [$sibling findITerm Y] connect $net
@@ -353,9 +380,114 @@ proc split_far_leaves {} {
     }
     incr added
   }
-  utl::info FLW 963 "Added $added leaf buffers within reach of their registers."
+  utl::info FLW 963 "Added $added leaf buffers within reach of their registers; $skipped leaves with far\
+    registers left to the reach pass."
 }
 split_far_leaves
+
+# Nets within reach
+# The builder's upper levels and its own wire repeaters leave clock nets of up to 170 um, whose far inputs saw
+# up to 197 ps of slew at TT once routed (R11, the egress east leaves 48 um and more from their branch buffer).
+# Every net of the trees therefore reaches its loads within 60 um of its driver: farther loads are gathered
+# into clusters, each within 60 um of its farthest load, and each cluster gets a chain of tree buffers from
+# the driver, one every 60 um at most, the last at the cluster's centroid. The chain's delay takes the place
+# of the long wire's, and the groups are balanced afterwards.
+set ::reach 60000
+set ::reach_master BUFx12f_ASAP7_75t_L
+set ::reach_count 0
+proc tree_nets {clock} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach load [loads $net] {
+      set inst [$load getInst]
+      if {[is_tree_cell $inst]} {
+        set output [output_net $inst]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[is_gate $inst] && [[$load getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $nets
+}
+proc reach_net {net} {
+  set source [driver_point $net]
+  if {$source eq ""} {
+    return 0
+  }
+  set far {}
+  foreach load [loads $net] {
+    set point [pin_point $load]
+    set away [distance $point $source]
+    if {$away > $::reach} {
+      lappend far [list $away $load {*}$point]
+    }
+  }
+  set chains 0
+  set far [lsort -integer -decreasing -index 0 $far]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] away seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry away load x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::reach} {
+        lappend cluster $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $cluster {
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 3]
+    }
+    set x1 [expr {$sum_x / [llength $cluster]}]
+    set y1 [expr {$sum_y / [llength $cluster]}]
+    lassign $source x0 y0
+    set steps [expr {max(1, int(ceil(double([distance $source [list $x1 $y1]]) / $::reach)))}]
+    set driver_net $net
+    for {set k 1} {$k <= $steps} {incr k} {
+      set name "clock_reach_$::reach_count"
+      incr ::reach_count
+      set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) * $k / $steps}] \
+        [expr {$y0 + ($y1 - $y0) * $k / $steps}]]
+      set output [new_clock_net "${name}_net"]
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $output
+      set driver_net $output
+    }
+    foreach entry $cluster {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $driver_net
+    }
+    incr chains
+  }
+  return $chains
+}
+proc reach_pass {label} {
+  set before $::reach_count
+  set chains 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added 0
+    foreach clock {core_clk apb_pclk} {
+      foreach net [tree_nets $clock] {
+        incr added [reach_net $net]
+      }
+    }
+    incr chains $added
+    if {$added == 0} break
+  }
+  utl::info FLW 969 "$label: [expr {$::reach_count - $before}] repeaters in $chains chains to loads beyond reach."
+}
 
 # The root sits at the centroid of the group heads weighted by their sinks, in the spine between the columns
 proc root_point {clock} {
@@ -376,6 +508,7 @@ proc root_point {clock} {
   return [list [expr {int($sum_x / $total)}] [expr {int($sum_y / $total)}]]
 }
 rebuild_top core_clk [root_point core_clk]
+reach_pass "Reach pass after the trunk"
 
 estimate_parasitics -placement
 proc balance {clock target_seconds} {
@@ -495,7 +628,10 @@ proc raise_late_branches {clock threshold} {
         if {[output_net $inst] eq "NULL"} continue
         set below [sinks_below [output_net $inst]]
         if {[llength $below] == 0} continue
-        if {[mean_of $arrivals $below] - $mean > $threshold && $driver ne "" && [is_tree_cell $driver]} {
+        # The branch moves only where its buffer lies within reach of the net one level up: fed over a long wire
+        # from there, the egress east branch's buffer saw 74 ps of slew at TT and its leaves 197 ps (R11)
+        if {[mean_of $arrivals $below] - $mean > $threshold && $driver ne "" && [is_tree_cell $driver]
+            && [distance [driver_point [[$driver findITerm A] getNet]] [pin_point $load]] <= $::reach} {
           $load disconnect
           $load connect [[$driver findITerm A] getNet]
           incr raised
@@ -516,6 +652,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {$raised == 0} break
 }
 if {$moved > 0} {
+  reach_pass "Reach pass after the branch balance"
   set core_target [balance core_clk ""]
 }
 balance apb_pclk $core_target
@@ -554,17 +691,122 @@ set port_register_insts [port_registers]
 # Port registers more than 15 ps before the mean arrival, which the port budgets count from, get delay buffers of
 # their own, one at a time for each leaf. Late ones stay where the builder put them: moved up the tree, port
 # registers left long clock wires and 159 ps of clock slew at TT (R08), and given leaf buffers of their own beside
-# the old ones they came out later still.
+# the old ones they came out later still. The registers of one leaf are taken in squares of the leaf reach, so that
+# the buffer at their centroid drives them within reach: one leaf's port registers along the south edge spanned
+# 154 um (R11).
 set mean [expr {[mean_clock_arrival core_clk slow] * 1e-12}]
 set leaves {}
 foreach inst $port_register_insts {
-  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  lassign [pin_point [$inst findITerm CLK]] x y
+  set key [list [[[$inst findITerm CLK] getNet] getName] [expr {$x / $::leaf_reach}] [expr {$y / $::leaf_reach}]]
+  dict lappend leaves $key $inst
 }
 set groups {}
-dict for {net_name insts} $leaves {
-  dict set groups $net_name [dict create net [$block findNet $net_name] iterms [lmap inst $insts {$inst findITerm CLK}] \
+dict for {key insts} $leaves {
+  dict set groups $key [dict create iterms [lmap inst $insts {$inst findITerm CLK}] \
     pins [lmap inst $insts {string cat [$inst getName] /CLK}] added 0 head {} first {} last {}]
 }
+
+# Late port register leaves
+# The reach chains leave the leaves at the far end of a gated tree late: the egress east leaves, whose registers
+# drive m_axis, came 54 to 105 ps after the mean at SS (estimated after the tree, reach of 60 um). A leaf buffer
+# whose port registers land more than 25 ps after the mean is fed instead by a chain of its own from a net higher
+# up its own branch, up to its gate's output: each such net is tried from the nearest up, and the leaf keeps the
+# one that brings its registers nearest the mean. Fed straight from their gate, the egress east leaves came up to
+# 101 ps early, and the gate's added load made the rest of its tree 70 ps late. Leaves that come early get delays
+# below.
+proc ancestor_nets {leaf} {
+  set nets {}
+  set net [[$leaf findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[is_gate $driver]} {
+      return $nets
+    }
+    if {![is_tree_cell $driver]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+    lappend nets $net
+  }
+  return {}
+}
+proc feed_leaf {leaf source_net} {
+  set source [driver_point $source_net]
+  set target [pin_point [$leaf findITerm A]]
+  set steps [expr {max(1, int(ceil(double([distance $source $target]) / $::reach)))}]
+  lassign $source x0 y0
+  lassign $target x1 y1
+  set added {}
+  set driver_net $source_net
+  for {set k 1} {$k < $steps} {incr k} {
+    set name "clock_reach_$::reach_count"
+    incr ::reach_count
+    set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) * $k / $steps}] \
+      [expr {$y0 + ($y1 - $y0) * $k / $steps}]]
+    set output [new_clock_net "${name}_net"]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $output
+    set driver_net $output
+    lappend added $buffer
+  }
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $driver_net
+  return $added
+}
+proc unfeed_leaf {leaf old_net added} {
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $old_net
+  foreach buffer [lreverse $added] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+set late_leaves {}
+dict for {key group} $groups {
+  set offset [expr {[group_mean [dict get $group pins]] - $mean}]
+  if {$offset > 25e-12} {
+    set leaf [driver_inst [[lindex [dict get $group iterms] 0] getNet]]
+    if {$leaf ne "" && [is_tree_cell $leaf]} {
+      dict lappend late_leaves [$leaf getName] $key
+    }
+  }
+}
+set shortcuts {}
+dict for {name keys} $late_leaves {
+  set leaf [$block findInst $name]
+  set pins [concat {*}[lmap key $keys {dict get $groups $key pins}]]
+  set old_net [[$leaf findITerm A] getNet]
+  set before [expr {[group_mean $pins] - $mean}]
+  set best $before
+  set best_net ""
+  foreach net [ancestor_nets $leaf] {
+    set added [feed_leaf $leaf $net]
+    estimate_parasitics -placement
+    set offset [expr {[group_mean $pins] - $mean}]
+    unfeed_leaf $leaf $old_net $added
+    if {abs($offset) < abs($best)} {
+      set best $offset
+      set best_net $net
+    }
+    if {$offset < 0} break
+  }
+  if {$best_net eq ""} {
+    estimate_parasitics -placement
+    lappend shortcuts [format "%s %+.1f ps: kept as it was" $name [expr {$before * 1e12}]]
+    continue
+  }
+  set added [feed_leaf $leaf $best_net]
+  estimate_parasitics -placement
+  lappend shortcuts [format "%s %+.1f ps to %+.1f ps, fed from %s with %d repeaters" $name \
+    [expr {$before * 1e12}] [expr {$best * 1e12}] [$best_net getName] [llength $added]]
+}
+utl::info FLW 957 "Late port register leaves fed from higher up:\n[join $shortcuts \n]"
+
 set ::inserted 0
 for {set round 0} {$round < 10} {incr round} {
   set changed 0
