@@ -84,7 +84,8 @@ route: grt
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl \
+		$(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
+		flow/lib/connect_supplies.tcl \
 		--settings "$(DONT_USE) $(ECO_CORNERS)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
@@ -160,12 +161,24 @@ ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB
 # of the first one missed once routed, and shift mode's timing is reported on the result. The second pass is
 # dropped when its detailed route leaves a violation: on R10 it left one short between a rerouted net and a held
 # one, which the router cannot move.
+# Each pass that routes is followed by up to three marker rounds (eco_round.tcl), each in a session of its own;
+# a round that finds no marker ends them.
+ECO_ROUND = $(ORFS_RUN) ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco_round.tcl
+eco_rounds = for round in 1 2 3; do \
+		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED=$(1)_routed.txt || exit 1; \
+		if [ "$$(cat $(RESULTS)/$(1)_round$$round.left)" = 0 ]; then break; fi; \
+	done
+
 do-eco:
+	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco_func.odb
+	$(call eco_rounds,5_4_eco_func)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(call eco_rounds,5_4_eco_shift)
 	rm -f $(RESULTS)/5_4_eco_func2.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb \
-		ECO_OUTPUT=5_4_eco_func2.odb || echo "eco: the second functional pass failed, the shift pass's database is kept"
+	($(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb \
+		ECO_OUTPUT=5_4_eco_func2.odb && $(call eco_rounds,5_4_eco_func2)) \
+		|| (rm -f $(RESULTS)/5_4_eco_func2.odb; echo "eco: the second functional pass failed, the shift pass's database is kept")
 	if [ -f $(RESULTS)/5_4_eco_func2.odb ]; then cp $(RESULTS)/5_4_eco_func2.odb $(RESULTS)/5_4_eco.odb; \
 		else cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_4_eco.odb; fi
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=shift ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
