@@ -84,8 +84,11 @@ proc hold_net {net} {
   }
   set guides {}
   foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-      [$guide isConnectedToTerm] [$guide isJumper]]
+    # The box is kept as its corners: the Rect object that getBox returns does not outlive the route (a round
+    # stopped on an invalid command name where it restored one)
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
   }
   set ::held_guides([$net getName]) $guides
   $net clearGuides
@@ -103,8 +106,8 @@ proc restore_net {name} {
   $net clearSpecial
   $::held_wires($name) attach $net
   foreach guide $::held_guides($name) {
-    lassign $guide layer via_layer box congested to_term jumper
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
+    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $restored setIsConnectedToTerm $to_term
     $restored setIsJumper $jumper
   }
