@@ -161,10 +161,10 @@ ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB
 # of the first one missed once routed, and shift mode's timing is reported on the result. The second pass is
 # dropped when its detailed route leaves a violation: on R10 it left one short between a rerouted net and a held
 # one, which the router cannot move.
-# Each pass that routes is followed by up to three marker rounds (eco_round.tcl), each in a session of its own;
-# a round that finds no marker ends them.
+# Each pass that routes is followed by up to five marker rounds (eco_round.tcl), each in a session of its own;
+# a round that finds no marker ends them. On R11's layout three rounds found 22, 7 and 4 markers.
 ECO_ROUND = $(ORFS_RUN) ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco_round.tcl
-eco_rounds = for round in 1 2 3; do \
+eco_rounds = for round in 1 2 3 4 5; do \
 		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED=$(1)_routed.txt || exit 1; \
 		if [ "$$(cat $(RESULTS)/$(1)_round$$round.left)" = 0 ]; then break; fi; \
 	done
