@@ -157,17 +157,17 @@ ROUTE_THREADS ?= $(THREADS)
 ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
 
-# The functional mode first, then shift mode's hold. A second functional pass then repairs what the estimates
-# of the first one missed once routed, and shift mode's timing is reported on the result. The second pass is
-# dropped when its detailed route leaves a violation: on R10 it left one short between a rerouted net and a held
-# one, which the router cannot move.
+# The functional mode first, then shift mode's hold, and shift mode's timing is reported on the result. A second
+# functional pass, which repaired what the estimates of the first one missed once routed, added 5 cells on R10 and
+# R11 and was dropped on both for a short that its route left; it is left out.
 # Each pass that routes is followed by up to five marker rounds (eco_round.tcl), each in a session of its own;
-# a round that finds no marker ends them. On R11's layout three rounds found 22, 7 and 4 markers.
+# a round that finds no marker ends them, and a round that fails leaves the database as it was and ends them too.
+# On R11's layout three rounds found 22, 7 and 4 markers.
 ECO_ROUND = $(ORFS_RUN) ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco_round.tcl
-eco_rounds = for round in 1 2 3 4 5; do \
-		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED=$(1)_routed.txt || exit 1; \
+eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then for round in 1 2 3 4 5; do \
+		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED=$(1)_routed.txt || break; \
 		if [ "$$(cat $(RESULTS)/$(1)_round$$round.left)" = 0 ]; then break; fi; \
-	done
+	done; fi
 
 do-eco:
 	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left
@@ -175,12 +175,7 @@ do-eco:
 	$(call eco_rounds,5_4_eco_func)
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift ECO_MODE=shift ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift.odb
 	$(call eco_rounds,5_4_eco_shift)
-	rm -f $(RESULTS)/5_4_eco_func2.odb
-	($(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_func2 ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb \
-		ECO_OUTPUT=5_4_eco_func2.odb && $(call eco_rounds,5_4_eco_func2)) \
-		|| (rm -f $(RESULTS)/5_4_eco_func2.odb; echo "eco: the second functional pass failed, the shift pass's database is kept")
-	if [ -f $(RESULTS)/5_4_eco_func2.odb ]; then cp $(RESULTS)/5_4_eco_func2.odb $(RESULTS)/5_4_eco.odb; \
-		else cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_4_eco.odb; fi
+	cp $(RESULTS)/5_4_eco_shift.odb $(RESULTS)/5_4_eco.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_check ECO_MODE=shift ECO_INPUT=5_4_eco.odb ECO_OUTPUT=
 
 # Static IR drop is left to sign-off, which feeds the grid at its real sources
