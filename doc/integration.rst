@@ -8,9 +8,9 @@ macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pcl
 chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
 in the interface specification.
 
-Figures from the layout come from the routed layouts of runs R08 and R11 and name theirs. The block is not
-signed off yet. R11 meets setup and hold in both modes at every corner, and its open items are listed under
-`Figures for the chip`_.
+Figures from the layout come from the routed layouts of runs R08, R11 and R12 and name theirs; R12 is release
+1.0. The block is not signed off: R12 meets setup and hold in both modes at every corner and passes routing, DRC
+and LVS, and misses the port register skew at every corner, as listed under `Figures for the chip`_.
 
 
 Outline and pins
@@ -97,14 +97,16 @@ Clock           Pin (R08)                Func                    Shift          
 
 ``core_clk`` enters under the middle of the datapath spine, where its root gate sits, and ``apb_pclk`` enters
 beside the APB pins. Each tree is balanced from its pin. The table below gives the mean clock arrival at the
-block's registers, which ``make handoff`` measured on R11 with extracted parasitics, the SDC's BUFx4 port driver
-and its derates. Sign-off's clock check gives the same 408 ps for ``core_clk`` at SS (R08: 453 ps).
+block's registers, which ``make handoff`` measured on R12 with extracted parasitics, the SDC's BUFx4 port driver
+and its derates (R11: 408.36 ps for ``core_clk`` at SS, R08: 453 ps). R12's tree reaches every load within 60 um
+of its driver, so that no tree pin sees a long wire's slew, and its repeaters cost the insertion delay that R11
+had saved.
 
 ==============  ==========  ==========  ==========
-Clock (R11)     SS          TT          FF
+Clock (R12)     SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    408.36 ps   313.56 ps   260.26 ps
-``apb_pclk``    408.49 ps   295.34 ps   228.48 ps
+``core_clk``    466.38 ps   350.43 ps   285.08 ps
+``apb_pclk``    470.33 ps   339.44 ps   261.98 ps
 ==============  ==========  ==========  ==========
 
 The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
@@ -115,8 +117,7 @@ paths.
 The block was closed with a BUFx4_ASAP7_75t_L driving each clock pin. Into ``core_clk``'s pin that gives a
 transition of about 23 ps at SS and 15 ps at TT (an estimate from the kit's table at R08's pin capacitance), and the
 chip's edge at the pin should be no slower. A slower edge lengthens the insertion delay and adds to the clock slew
-in the tree, where 82 of R11's 6,870 tree pins already exceed 60 ps at TT (its register and macro clock pins
-meet the limit).
+in the tree, which the project's clock check holds to 60 ps at TT at every tree pin (R12: 41 of 6,934 tree pins over it, worst 117.0 ps; every register and macro clock pin within 47.4 ps).
 
 In func the two clocks are asynchronous. Every crossing between them is inside the block, through a synchronizer
 or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
@@ -161,10 +162,10 @@ may not take an output before it. The outputs meet that with at least 32 ps of s
 to the first synchronizer flop.
 
 ``make handoff`` turns both mode SDCs into integration SDCs (``circle_lde_func.sdc`` and ``circle_lde_shift.sdc``)
-that read without sign-off's SDC procedures. Each one holds R08's mean arrivals above as plain numbers per corner
+that read without sign-off's SDC procedures. Each one holds R12's mean arrivals above as plain numbers per corner
 and picks them by the Tcl variable ``::circle_lde_corner``, which must be SS, TT or FF before the file is read.
 Every port delay is then counted from the edge at the block's clock pin. At SS, for example, the functional SDC
-sets the ``s_axis`` inputs to a maximum of 942.95 ps (452.95 + 490) and a minimum of 452.95 ps. The SDC leaves the
+sets the ``s_axis`` inputs to a maximum of 956.38 ps (466.38 + 490) and a minimum of 466.38 ps. The SDC leaves the
 clocks ideal, and the script that reads it propagates them. With the kit's SS libraries and the macro's Liberty
 read, a timing run of the block alone at SS continues like this:
 
@@ -299,8 +300,8 @@ interrupt controller must ignore them while ``test_mode`` is 1. The macros' cloc
 their write enables come from scan flops, so the macros can be written during a shift and software loads the
 twiddle tables again after a test. In func ``scan_en`` and ``test_mode`` must be tied or held at 0.
 
-R11 meets hold in shift at every corner (+6.3 / +6.6 / +2.0 ps at SS / TT / FF), with the shift SDC holding both
-resets at 1. R08, timed before that, missed by up to 55.8 ps.
+R12 meets hold in shift at every corner (+12.8 / +11.5 / +5.4 ps at SS / TT / FF), with the shift SDC holding
+both resets at 1. R08, timed before that, missed by up to 55.8 ps.
 
 
 Macros
@@ -327,7 +328,7 @@ Hand-off views
 corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
 the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
 ``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. The committed views are those of R11.
+routed timing at its corner, within 1 ps. The committed views are those of R12, the release build.
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents
@@ -374,12 +375,13 @@ Figures for the chip
 ==============================================  =============================================================
 Figure                                          Measured
 ==============================================  =============================================================
-core, utilization                               191.2 x 229.5 um, 55.70% with cells, taps and macros (R11)
-standard cells                                  55,158 without taps, 0.34% of them SLVT (R11)
-setup slack, func                               +25.1 / +147.3 / +193.3 ps at SS / TT / FF (R11)
-hold slack, func and shift                      +6.3 / +6.6 / +2.0 ps at SS / TT / FF (R11)
-port registers from the mean clock arrival      28.9 ps at worst (FF) against 44.45 ps (R11)
-clock pin slew at TT                            met at every register and macro pin (R11)
+core, utilization                               191.2 x 229.5 um, 55.59% with cells, taps and macros (R12)
+standard cells                                  54,634 without taps, 0.33% of them SLVT (R12)
+setup slack, func                               +7.7 / +132.9 / +184.0 ps at SS / TT / FF (R12)
+hold slack, func and shift                      +13.0 / +11.5 / +5.4 ps at SS / TT / FF (R12)
+port registers from the mean clock arrival      44.5 / 49.4 / 53.8 ps at SS / TT / FF against 44.45 ps:
+                                                missed by 1 / 35 / 43 m_axis output registers (R12)
+clock pin slew at TT                            47.4 ps at the worst register or macro pin (R12)
 cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
 read-to-write latency                           12 cycles against 13 (``latency_tb``)
 ==============================================  =============================================================
