@@ -196,9 +196,58 @@ foreach inst [$block getInsts] {
 # every 90 um the trunk's inputs saw up to 122 ps of slew at TT once routed (R11).
 set ::trunk_master BUFx16f_ASAP7_75t_L
 set ::trunk_step 54000
-proc new_buffer {name master x y} {
+# A new buffer never lands on a macro or its halo: it moves to the nearest side outside them. Planned on the
+# straight line across a macro, chain buffers were moved up to 40 um by the legalizer, past their reach, after the
+# estimates that placed them had been read (R12's placement).
+set ::obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# A buffer between two points (its driver and its loads) takes the side that keeps its longer wire shortest:
+# the nearest side put a repeater meant halfway across a macro 90 um from its driver (R12's placement).
+proc free_point {x y width height ends} {
+  set core [[ord::get_db_block] getCoreArea]
+  set gap 500
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach obstacle $::obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+      set options {}
+      foreach {nx ny} [list [expr {$x0 - $width - $gap}] $y [expr {$x1 + $gap}] $y \
+                            $x [expr {$y0 - $height - $gap}] $x [expr {$y1 + $gap}]] {
+        if {$nx < [$core xMin] || $nx + $width > [$core xMax] || $ny < [$core yMin] || $ny + $height > [$core yMax]} {
+          continue
+        }
+        set step [expr {abs($nx - $x) + abs($ny - $y)}]
+        set reach 0
+        foreach end $ends {
+          set reach [expr {max($reach, [distance [list $nx $ny] $end])}]
+        }
+        lappend options [list $reach $step $nx $ny]
+      }
+      if {[llength $options] == 0} continue
+      lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $options]] 0] reach step x y
+      set moved 1
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+proc new_buffer {name master x y {ends {}}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set cell [[ord::get_db] findMaster $master]
+  set buffer [odb::dbInst_create $block $cell $name]
+  lassign [free_point $x $y [$cell getWidth] [$cell getHeight] $ends] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -454,11 +503,14 @@ proc reach_net {net} {
     lassign $source x0 y0
     set steps [expr {max(1, int(ceil(double([distance $source [list $x1 $y1]]) / $::reach)))}]
     set driver_net $net
+    # Each buffer is planned from where the one before it landed
     for {set k 1} {$k <= $steps} {incr k} {
       set name "clock_reach_$::reach_count"
       incr ::reach_count
-      set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) * $k / $steps}] \
-        [expr {$y0 + ($y1 - $y0) * $k / $steps}]]
+      set left [expr {$steps - $k + 1}]
+      set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) / $left}] \
+        [expr {$y0 + ($y1 - $y0) / $left}] [list [list $x0 $y0] [list $x1 $y1]]]
+      lassign [$buffer getLocation] x0 y0
       set output [new_clock_net "${name}_net"]
       [$buffer findITerm A] connect $driver_net
       [$buffer findITerm Y] connect $output
@@ -489,6 +541,143 @@ proc reach_pass {label} {
   utl::info FLW 969 "$label: [expr {$::reach_count - $before}] repeaters in $chains chains to loads beyond reach."
 }
 
+# Slew by estimate
+# Within reach, a net can still carry too much wire for its loads: a builder's net that fed ten leaf buffers 35 um
+# from its driver saw 99 ps of slew at TT once routed, with 27 ps at the driver, and the nine chains that one net
+# fed 70 um away saw 117 ps (R12). The wire's resistance, not the driver, sets it. Placement estimates with the
+# clock wire's M5 RC tracked the extracted slew on R12's routed tree within a ratio of 0.76 to 1.39 at TT. This
+# session has the slow and fast corners only, so the TT slew is taken from the slow one: the driver's own slew
+# scaled by 1/1.4 (the ratio of TT to SS on R12's tree buffers), and the wire's part as it is, since wire RC is the
+# same at every corner. Every tree pin over 42 ps on that figure caught all 41 pins that R12 had over 60 ps
+# extracted. A net over the bar gets a tap: its loads beyond 10 um of the driver are gathered into clusters of at
+# most 20 um, and each cluster of two or more gets a buffer at its centroid that drives it, so the long wire
+# carries one load. A single far load gets a repeater halfway. Where no load lies beyond 10 um, a BUFx12f driver
+# becomes a BUFx16f, of the same input capacitance.
+set ::slew_bar 42.0
+set ::slew_ratio 1.4
+set ::tap_near 10000
+set ::tap_span 20000
+set ::tap_count 0
+proc pin_slew {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0.0
+  }
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc typical_slew {load_slew driver_slew} {
+  return [expr {sqrt(pow($driver_slew / $::slew_ratio, 2) + max(0.0, $load_slew * $load_slew - $driver_slew * $driver_slew))}]
+}
+# Tree nets whose worst load is over the bar, as a list of {net worst_ps driver_ps}
+proc slow_nets {} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach clock {core_clk apb_pclk} {
+    foreach net [tree_nets $clock] {
+      set driver [driver_inst $net]
+      if {$driver eq ""} continue
+      set driver_slew [pin_slew [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]}}] 0] getName]]
+      set worst 0.0
+      foreach load [loads $net] {
+        set worst [expr {max($worst, [typical_slew [pin_slew [$load getName]] $driver_slew])}]
+      }
+      if {$worst > $::slew_bar} {
+        lappend found [list $net $worst $driver_slew]
+      }
+    }
+  }
+  return $found
+}
+proc tap_net {net} {
+  set source [driver_point $net]
+  if {$source eq ""} {
+    return 0
+  }
+  set far {}
+  foreach load [loads $net] {
+    set point [pin_point $load]
+    set away [distance $point $source]
+    if {$away > $::tap_near} {
+      lappend far [list $away $load {*}$point]
+    }
+  }
+  set far [lsort -integer -decreasing -index 0 $far]
+  set taps 0
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] away seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry away load x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $::tap_span} {
+        lappend cluster $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    lassign $source x0 y0
+    if {[llength $cluster] >= 2} {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $cluster {
+        incr sum_x [lindex $entry 2]
+        incr sum_y [lindex $entry 3]
+      }
+      set x [expr {$sum_x / [llength $cluster]}]
+      set y [expr {$sum_y / [llength $cluster]}]
+    } else {
+      set x [expr {($x0 + $seed_x) / 2}]
+      set y [expr {($y0 + $seed_y) / 2}]
+    }
+    set name "clock_tap_$::tap_count"
+    incr ::tap_count
+    set buffer [new_buffer $name $::reach_master $x $y [list $source [list $seed_x $seed_y]]]
+    set output [new_clock_net "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach entry $cluster {
+      set load [lindex $entry 1]
+      $load disconnect
+      $load connect $output
+    }
+    incr taps
+  }
+  return $taps
+}
+proc slew_pass {label} {
+  set taps 0
+  set swapped 0
+  set lines {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set slow [slow_nets]
+    if {[llength $slow] == 0} break
+    set changed 0
+    foreach entry $slow {
+      lassign $entry net worst driver_slew
+      set added [tap_net $net]
+      set driver [driver_inst $net]
+      if {$added == 0 && [[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+        incr swapped
+        incr changed
+      }
+      incr taps $added
+      incr changed $added
+      lappend lines [format "pass %d %s %.1f ps (driver %.1f ps at SS): %d taps" $pass [$net getName] $worst \
+        $driver_slew $added]
+    }
+    if {$changed == 0} break
+  }
+  set ::last_taps [expr {$taps + $swapped}]
+  estimate_parasitics -placement
+  set left [slow_nets]
+  utl::info FLW 956 "$label: $taps taps and $swapped stronger drivers on nets over [format %.0f $::slew_bar] ps\
+    of estimated slew at TT; [llength $left] nets left over it:\n[join $lines \n]"
+  return [llength $left]
+}
+
 # The root sits at the centroid of the group heads weighted by their sinks, in the spine between the columns
 proc root_point {clock} {
   map_tree $clock
@@ -509,6 +698,8 @@ proc root_point {clock} {
 }
 rebuild_top core_clk [root_point core_clk]
 reach_pass "Reach pass after the trunk"
+slew_pass "Slew pass after the trunk"
+reach_pass "Reach pass after the taps"
 
 estimate_parasitics -placement
 proc balance {clock target_seconds} {
@@ -653,6 +844,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 if {$moved > 0} {
   reach_pass "Reach pass after the branch balance"
+  slew_pass "Slew pass after the branch balance"
+  reach_pass "Reach pass after the taps"
   set core_target [balance core_clk ""]
 }
 balance apb_pclk $core_target
@@ -734,6 +927,9 @@ proc ancestor_nets {leaf} {
   }
   return {}
 }
+# The chain's first buffer stands beside the source net's driver, so that the source net gains one pin and no
+# wire: nine chains whose first buffers stood 70 um out on one net loaded it with their wire and pins, and saw
+# 117 ps of slew at TT (R12). The rest of the chain has a buffer every 60 um at most, each driving one load.
 proc feed_leaf {leaf source_net} {
   set source [driver_point $source_net]
   set target [pin_point [$leaf findITerm A]]
@@ -742,11 +938,15 @@ proc feed_leaf {leaf source_net} {
   lassign $target x1 y1
   set added {}
   set driver_net $source_net
-  for {set k 1} {$k < $steps} {incr k} {
+  for {set k 0} {$k < $steps} {incr k} {
     set name "clock_reach_$::reach_count"
     incr ::reach_count
-    set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) * $k / $steps}] \
-      [expr {$y0 + ($y1 - $y0) * $k / $steps}]]
+    # The first beside the source's driver, each later one planned from where the one before it landed
+    set left [expr {$steps - $k + 1}]
+    set x [expr {$k == 0 ? $x0 : $x0 + ($x1 - $x0) / $left}]
+    set y [expr {$k == 0 ? $y0 : $y0 + ($y1 - $y0) / $left}]
+    set buffer [new_buffer $name $::reach_master $x $y [list [list $x0 $y0] $target]]
+    lassign [$buffer getLocation] x0 y0
     set output [new_clock_net "${name}_net"]
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $output
@@ -776,36 +976,78 @@ dict for {key group} $groups {
     }
   }
 }
+# The nets are tried from the nearest up, from the given one on; the search ends at the first that brings the
+# registers early. An early leaf costs a quarter of its offset, since early leaves get delay buffers below, and
+# a late one its whole offset: on R12's placement the egress east leaves stayed 25 to 30 ps late on one net, where
+# the next one up brought them 48 ps early. Returns the best offset, the index of its net (-1 for none better
+# than the leaf as it is) and the buffers added for it.
+proc feed_cost {offset} {
+  return [expr {$offset >= 0 ? $offset : -0.25 * $offset}]
+}
+proc feed_best {leaf pins old_net nets first before} {
+  set best $before
+  set best_index -1
+  for {set index $first} {$index < [llength $nets]} {incr index} {
+    set added [feed_leaf $leaf [lindex $nets $index]]
+    estimate_parasitics -placement
+    set offset [expr {[group_mean $pins] - $::port_mean}]
+    unfeed_leaf $leaf $old_net $added
+    if {[feed_cost $offset] < [feed_cost $best]} {
+      set best $offset
+      set best_index $index
+    }
+    if {$offset < 0} break
+  }
+  set added {}
+  if {$best_index >= 0} {
+    set added [feed_leaf $leaf [lindex $nets $best_index]]
+  }
+  estimate_parasitics -placement
+  return [list $best $best_index $added]
+}
+set ::port_mean $mean
 set shortcuts {}
+set fed {}
 dict for {name keys} $late_leaves {
   set leaf [$block findInst $name]
   set pins [concat {*}[lmap key $keys {dict get $groups $key pins}]]
   set old_net [[$leaf findITerm A] getNet]
+  set nets [ancestor_nets $leaf]
   set before [expr {[group_mean $pins] - $mean}]
-  set best $before
-  set best_net ""
-  foreach net [ancestor_nets $leaf] {
-    set added [feed_leaf $leaf $net]
-    estimate_parasitics -placement
-    set offset [expr {[group_mean $pins] - $mean}]
-    unfeed_leaf $leaf $old_net $added
-    if {abs($offset) < abs($best)} {
-      set best $offset
-      set best_net $net
-    }
-    if {$offset < 0} break
-  }
-  if {$best_net eq ""} {
-    estimate_parasitics -placement
+  lassign [feed_best $leaf $pins $old_net $nets 0 $before] best index added
+  if {$index < 0} {
     lappend shortcuts [format "%s %+.1f ps: kept as it was" $name [expr {$before * 1e12}]]
     continue
   }
-  set added [feed_leaf $leaf $best_net]
-  estimate_parasitics -placement
-  lappend shortcuts [format "%s %+.1f ps to %+.1f ps, fed from %s with %d repeaters" $name \
-    [expr {$before * 1e12}] [expr {$best * 1e12}] [$best_net getName] [llength $added]]
+  dict set fed $name [list $pins $old_net $nets $index $added]
+  lappend shortcuts [format "%s %+.1f ps to %+.1f ps, fed from %s with %d buffers" $name \
+    [expr {$before * 1e12}] [expr {$best * 1e12}] [[lindex $nets $index] getName] [llength $added]]
 }
 utl::info FLW 957 "Late port register leaves fed from higher up:\n[join $shortcuts \n]"
+
+# Each leaf's feed adds a pin to its source net, so the leaves fed first from one net come later as the others
+# join it: on R12's placement the egress east leaves were estimated at +17 to +23 ps each alone, and at +24 to
+# +30 ps once all nine hung on one net. A leaf still over 15 ps late is fed again from a net higher up.
+set refined {}
+dict for {name entry} $fed {
+  lassign $entry pins old_net nets index added
+  set leaf [$block findInst $name]
+  set now [expr {[group_mean $pins] - $mean}]
+  if {$now <= 15e-12 || $index + 1 >= [llength $nets]} continue
+  unfeed_leaf $leaf $old_net $added
+  lassign [feed_best $leaf $pins $old_net $nets [expr {$index + 1}] $now] best new_index new_added
+  if {$new_index < 0} {
+    # Nothing higher up is nearer the mean: the leaf goes back on its first source
+    set new_index $index
+    set new_added [feed_leaf $leaf [lindex $nets $index]]
+    estimate_parasitics -placement
+    set best [expr {[group_mean $pins] - $mean}]
+  }
+  dict set fed $name [list $pins $old_net $nets $new_index $new_added]
+  lappend refined [format "%s %+.1f ps to %+.1f ps, fed from %s with %d buffers" $name [expr {$now * 1e12}] \
+    [expr {$best * 1e12}] [[lindex $nets $new_index] getName] [llength $new_added]]
+}
+utl::info FLW 954 "Late port register leaves fed again:\n[join $refined \n]"
 
 set ::inserted 0
 for {set round 0} {$round < 10} {incr round} {
@@ -864,6 +1106,18 @@ dict for {key group} $groups {
 }
 utl::info FLW 964 "Port register leaves against the mean of [format %.1f [expr {$mean * 1e12}]] ps:\n[join $offsets \n]"
 utl::info FLW 962 "[llength $port_register_insts] port registers; $::inserted delay buffers inserted ahead of them."
+
+# The tree's new cells are legalized before its slew is read for the last time, and a net that legalizing
+# pushed over the bar gets its taps then
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
+  if {[slew_pass "Slew pass $round after legalizing the tree"] == 0 && $::last_taps == 0} break
+}
+detailed_placement
+estimate_parasitics -placement
+set left [slow_nets]
+utl::info FLW 955 "After the port register leaves: [llength $left] tree nets over [format %.0f $::slew_bar] ps of\
+  estimated slew at TT[expr {[llength $left] ? ":\n" : "."}][join [lmap entry $left {format "%s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]}] \n]"
 
 # Port budgets from the balanced tree
 # The SDC is read once only after the tree, since OpenSTA can't replace an input delay with a reference pin.

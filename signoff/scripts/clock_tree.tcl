@@ -17,14 +17,17 @@ read_liberty $libraries/fakeram7_256x256.lib
 read_sdc constraints/$::env(CLOCK_MODE).sdc
 
 # Parasitics
+# The clocks are propagated first: the placement estimate leaves out the nets of ideal clocks, and then gave every
+# tree pin the driver's slew alone
+set_propagated_clock [all_clocks]
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
   set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
   source flow/lib/layer_rc.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 report_worst_slack -max > /dev/null
 
 # Early and late latency of each sink's active edge from its clock's source edge, in ps
