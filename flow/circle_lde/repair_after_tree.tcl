@@ -196,6 +196,7 @@ foreach inst [$block getInsts] {
 # every 90 um the trunk's inputs saw up to 122 ps of slew at TT once routed (R11).
 set ::trunk_master BUFx16f_ASAP7_75t_L
 set ::trunk_step 54000
+set ::head_near 20000
 # A new buffer never lands on a macro or its halo: it moves to the nearest side outside them. Planned on the
 # straight line across a macro, chain buffers were moved up to 40 um by the legalizer, past their reach, after the
 # estimates that placed them had been read (R12's placement).
@@ -257,6 +258,37 @@ proc new_clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
+# A chain from a net to one load pin: its first buffer beside the net's driver, so that the net gains one pin and
+# no wire, then a buffer every 60 um at most, each driving one load, each planned from where the one before it
+# landed. Returns the chain's buffers.
+proc chain_to {source_net iterm} {
+  set source [driver_point $source_net]
+  set target [pin_point $iterm]
+  set steps [expr {max(1, int(ceil(double([distance $source $target]) / $::reach)))}]
+  lassign $source x0 y0
+  lassign $target x1 y1
+  set added {}
+  set driver_net $source_net
+  for {set k 0} {$k < $steps} {incr k} {
+    set name "clock_reach_$::reach_count"
+    incr ::reach_count
+    set left [expr {$steps - $k + 1}]
+    set x [expr {$k == 0 ? $x0 : $x0 + ($x1 - $x0) / $left}]
+    set y [expr {$k == 0 ? $y0 : $y0 + ($y1 - $y0) / $left}]
+    set buffer [new_buffer $name $::reach_master $x $y [list [list $x0 $y0] $target]]
+    lassign [$buffer getLocation] x0 y0
+    set output [new_clock_net "${name}_net"]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $output
+    set driver_net $output
+    lappend added $buffer
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $driver_net
+  return $added
+}
 proc rebuild_top {clock anchor} {
   set block [ord::get_db_block]
   set port_net [map_tree $clock]
@@ -294,33 +326,54 @@ proc rebuild_top {clock anchor} {
     }
   }
 
-  # Trunk: up from the port, then across to the anchor
+  # Trunk: up from the port, then across to the anchor, in equal steps of at most the trunk step along that path.
+  # Stepping up alone left the last hop across to the anchor 97 um long, which the reach pass then cut with two
+  # repeaters, one of them beside the root buffer (R12's placement).
   set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
   set y0 [expr {[$box yMax] + 1000}]
   lassign $anchor x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
   set points [list [list $x0 $y0]]
-  for {set y [expr {$y0 + $::trunk_step}]} {$y < $y1 - $::trunk_step / 2} {incr y $::trunk_step} {
-    lappend points [list $x0 $y]
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / $count}]
+    if {$along <= $rise} {
+      lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - $rise}]
+      lappend points [list [expr {$x0 + ($x1 > $x0 ? $across : -$across)}] $y1]
+    }
   }
-  lappend points [list $x1 $y1]
   set driver_net $port_net
   set index 0
   foreach point $points {
     lassign $point x y
-    set buffer [new_buffer "${clock}_trunk_$index" $::trunk_master $x $y]
+    set buffer [new_buffer "${clock}_trunk_$index" $::trunk_master $x $y [list [list $x0 $y0] $anchor]]
     set output [new_clock_net "${clock}_trunk_${index}_net"]
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $output
     set driver_net $output
     incr index
   }
-  # The heads hang on the root net; those beyond reach get their repeaters from the reach pass below
+  # Heads within 20 um hang on the root net. Each farther head gets a chain of its own that starts beside the
+  # root buffer, so that the root net carries no long wire: hung on the root net with the reach pass's chains and
+  # the slew pass's taps added to it, the egress gate's path from the root zigzagged through eight buffers over
+  # 137 um and came 100 ps later than the datapath gate's, and every other group was delayed to match it (R12's
+  # placement).
+  set root [driver_point $driver_net]
+  set chained 0
   foreach head $heads {
-    $head connect $driver_net
+    if {[distance $root [pin_point $head]] <= $::head_near} {
+      $head connect $driver_net
+    } else {
+      incr chained [llength [chain_to $driver_net $head]]
+    }
   }
   utl::info FLW 961 "Clock $clock: [llength $above] cells above [llength $heads] group heads replaced by a trunk of\
-    $index buffers to [format {%.1f %.1f} [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]."
+    $index buffers to [format {%.1f %.1f} [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] and $chained\
+    buffers in chains to the heads."
 }
 
 # Gates at their trees' roots
@@ -503,8 +556,11 @@ proc reach_net {net} {
     lassign $source x0 y0
     set steps [expr {max(1, int(ceil(double([distance $source [list $x1 $y1]]) / $::reach)))}]
     set driver_net $net
-    # Each buffer is planned from where the one before it landed
-    for {set k 1} {$k <= $steps} {incr k} {
+    # Each buffer is planned from where the one before it landed. The last stands at the cluster's centroid and
+    # drives it; a single load is driven by the repeater before it instead, since a buffer beside it would add
+    # its delay and no reach.
+    set single [expr {[llength $cluster] == 1}]
+    for {set k 1} {$k <= $steps - $single} {incr k} {
       set name "clock_reach_$::reach_count"
       incr ::reach_count
       set left [expr {$steps - $k + 1}]
@@ -721,9 +777,12 @@ proc balance {clock target_seconds} {
     }
     set added 0
     set step 0
-    while {$target_seconds - $mean > 10e-12 && $added < 24 && [llength $heads] > 0} {
-      # One buffer ahead of each head measures the step; the remaining steps are then added at once
-      set count [expr {$step == 0 ? 1 : max(1, int(round(($target_seconds - $mean) / $step)))}]
+    set start $mean
+    # One buffer ahead of each head measures the step; the steps that fit below the target are then added at once,
+    # the step taken again as the mean over all added, until the group is within half a step of the target. The
+    # first buffer's step alone, rounded, left the ungated registers 30 ps past the target (R12's placement).
+    while {$target_seconds - $mean > max(10e-12, $step / 2) && $added < 24 && [llength $heads] > 0} {
+      set count [expr {$step == 0 ? 1 : max(1, int(floor(($target_seconds - $mean) / $step + 0.5 * ($added > 1))))}]
       for {set i 0} {$i < $count} {incr i} {
         foreach head $heads {
           delay_ahead $head $::delay_master
@@ -731,11 +790,8 @@ proc balance {clock target_seconds} {
       }
       incr added $count
       estimate_parasitics -placement
-      set before $mean
       set mean [group_mean $pins]
-      if {$step == 0} {
-        set step [expr {max(5e-12, $mean - $before)}]
-      }
+      set step [expr {max(5e-12, ($mean - $start) / $added)}]
     }
     lappend lines [format "%-32s %5d sinks %2d heads %2d delays  mean %6.1f ps" $group [llength $pins] \
       [llength $heads] $added [expr {$mean * 1e12}]]
@@ -931,31 +987,7 @@ proc ancestor_nets {leaf} {
 # wire: nine chains whose first buffers stood 70 um out on one net loaded it with their wire and pins, and saw
 # 117 ps of slew at TT (R12). The rest of the chain has a buffer every 60 um at most, each driving one load.
 proc feed_leaf {leaf source_net} {
-  set source [driver_point $source_net]
-  set target [pin_point [$leaf findITerm A]]
-  set steps [expr {max(1, int(ceil(double([distance $source $target]) / $::reach)))}]
-  lassign $source x0 y0
-  lassign $target x1 y1
-  set added {}
-  set driver_net $source_net
-  for {set k 0} {$k < $steps} {incr k} {
-    set name "clock_reach_$::reach_count"
-    incr ::reach_count
-    # The first beside the source's driver, each later one planned from where the one before it landed
-    set left [expr {$steps - $k + 1}]
-    set x [expr {$k == 0 ? $x0 : $x0 + ($x1 - $x0) / $left}]
-    set y [expr {$k == 0 ? $y0 : $y0 + ($y1 - $y0) / $left}]
-    set buffer [new_buffer $name $::reach_master $x $y [list [list $x0 $y0] $target]]
-    lassign [$buffer getLocation] x0 y0
-    set output [new_clock_net "${name}_net"]
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $output
-    set driver_net $output
-    lappend added $buffer
-  }
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect $driver_net
-  return $added
+  return [chain_to $source_net [$leaf findITerm A]]
 }
 proc unfeed_leaf {leaf old_net added} {
   [$leaf findITerm A] disconnect
