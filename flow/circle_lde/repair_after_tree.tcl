@@ -778,11 +778,12 @@ proc balance {clock target_seconds} {
     set added 0
     set step 0
     set start $mean
-    # One buffer ahead of each head measures the step; the steps that fit below the target are then added at once,
-    # the step taken again as the mean over all added, until the group is within half a step of the target. The
-    # first buffer's step alone, rounded, left the ungated registers 30 ps past the target (R12's placement).
+    # One buffer ahead of each head measures the step; three quarters of the steps that fit below the target are
+    # then added at once, the step taken again as the mean over all added, until the group is within half a step
+    # of the target. The first buffer's step alone, rounded, left the ungated registers 30 ps past the target,
+    # since the first buffer adds less than the later ones (R12's placement).
     while {$target_seconds - $mean > max(10e-12, $step / 2) && $added < 24 && [llength $heads] > 0} {
-      set count [expr {$step == 0 ? 1 : max(1, int(floor(($target_seconds - $mean) / $step + 0.5 * ($added > 1))))}]
+      set count [expr {$step == 0 ? 1 : max(1, int(floor(0.75 * ($target_seconds - $mean) / $step)))}]
       for {set i 0} {$i < $count} {incr i} {
         foreach head $heads {
           delay_ahead $head $::delay_master
