@@ -200,11 +200,15 @@ set ::head_near 20000
 # A new buffer never lands on a macro or its halo: it moves to the nearest side outside them. Planned on the
 # straight line across a macro, chain buffers were moved up to 40 um by the legalizer, past their reach, after the
 # estimates that placed them had been read (R12's placement).
+# The rows stop 2 um short of each macro (the floorplan's row halo), so a macro counts 2.5 um larger on every side,
+# and boxes that overlap are merged: the macro columns stand their two halos apart, with no row between them, and a
+# buffer moved out of one box into the gap was moved again 40 um by the legalizer (try t11).
 set ::obstacles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::obstacles [list [expr {[$box xMin] - 2500}] [expr {[$box yMin] - 2500}] [expr {[$box xMax] + 2500}] \
+      [expr {[$box yMax] + 2500}]]
   }
 }
 foreach blockage [$block getBlockages] {
@@ -213,6 +217,34 @@ foreach blockage [$block getBlockages] {
     lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+proc merge_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set out {}
+    foreach box $boxes {
+      lassign $box a0 b0 a1 b1
+      set joined 0
+      for {set i 0} {$i < [llength $out]} {incr i} {
+        lassign [lindex $out $i] c0 d0 c1 d1
+        if {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1} {
+          lset out $i [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend out $box
+      }
+    }
+    set boxes $out
+  }
+  return $boxes
+}
+set ::obstacles [merge_boxes $::obstacles]
+utl::info FLW 953 "Obstacles for new tree buffers (um): [join [lmap box $::obstacles {format {(%.1f %.1f %.1f %.1f)} \
+  {*}[lmap v $box {expr {$v / 1000.0}}]}] {, }]."
 # A buffer between two points (its driver and its loads) takes the side that keeps its longer wire shortest:
 # the nearest side put a repeater meant halfway across a macro 90 um from its driver (R12's placement).
 proc free_point {x y width height ends} {
@@ -756,6 +788,13 @@ rebuild_top core_clk [root_point core_clk]
 reach_pass "Reach pass after the trunk"
 slew_pass "Slew pass after the trunk"
 reach_pass "Reach pass after the taps"
+# The tree's new cells are legalized before the groups are balanced, and a net that legalizing pushed over the bar
+# gets its taps then, so that the balance and the port register search read the tree as it will stand
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
+  if {[slew_pass "Slew pass $round after legalizing the tree"] == 0 && $::last_taps == 0} break
+}
+detailed_placement
 
 estimate_parasitics -placement
 proc balance {clock target_seconds} {
@@ -970,8 +1009,10 @@ proc ancestor_nets {leaf} {
   set net [[$leaf findITerm A] getNet]
   while {$net ne "NULL"} {
     set driver [driver_inst $net]
+    # Up to the gate, or for the ungated registers up to the trunk's first net (the port drives one buffer); the
+    # walk had ended with nothing there, and left the ungated port register leaves 34 to 53 ps late (try t11)
     if {$driver eq ""} {
-      return {}
+      return [lrange $nets 0 end-1]
     }
     if {[is_gate $driver]} {
       return $nets
@@ -1140,12 +1181,8 @@ dict for {key group} $groups {
 utl::info FLW 964 "Port register leaves against the mean of [format %.1f [expr {$mean * 1e12}]] ps:\n[join $offsets \n]"
 utl::info FLW 962 "[llength $port_register_insts] port registers; $::inserted delay buffers inserted ahead of them."
 
-# The tree's new cells are legalized before its slew is read for the last time, and a net that legalizing
-# pushed over the bar gets its taps then
-for {set round 0} {$round < 3} {incr round} {
-  detailed_placement
-  if {[slew_pass "Slew pass $round after legalizing the tree"] == 0 && $::last_taps == 0} break
-}
+# The balance's and the port register search's new cells are legalized before the tree's slew is read for the
+# last time
 detailed_placement
 estimate_parasitics -placement
 set left [slow_nets]
