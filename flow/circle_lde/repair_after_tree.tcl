@@ -718,9 +718,17 @@ proc tap_net {net} {
       set x [expr {($x0 + $seed_x) / 2}]
       set y [expr {($y0 + $seed_y) / 2}]
     }
+    # A tap that a macro pushes back beside the driver, or onto its single load, shortens no wire: on R12's
+    # placement such taps were added again in every pass on four nets whose wire crosses the middle macros
+    set cell [[ord::get_db] findMaster $::reach_master]
+    set point [free_point $x $y [$cell getWidth] [$cell getHeight] [list $source [list $seed_x $seed_y]]]
+    if {[distance $point $source] < $::tap_near || ([llength $cluster] == 1 \
+        && [distance $point [list $seed_x $seed_y]] < $::tap_near)} {
+      continue
+    }
     set name "clock_tap_$::tap_count"
     incr ::tap_count
-    set buffer [new_buffer $name $::reach_master $x $y [list $source [list $seed_x $seed_y]]]
+    set buffer [new_buffer $name $::reach_master {*}$point]
     set output [new_clock_net "${name}_net"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
