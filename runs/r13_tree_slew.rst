@@ -47,3 +47,38 @@ Fixes
 * The project's clock check propagates the clocks before its placement estimate: with ideal clocks the estimate
   left the clock nets without wires, and every tree pin read the driver's slew alone (its routed figures come
   from the SPEF and were not affected).
+
+Tries
+-----
+
+Each try ran ``make do-cts`` on R12's placement in a scratch folder; the figures are the tree step's own log and
+the project's clock check on the try's tree database with placement estimates (``signoff/scripts/clock_tree.py``
+without ``--spef``, clock wires at M5's RC). R12's own tree is read the same way for comparison.
+
+====================================  ========  ========  ====================  ==========  ==========
+Try                                   Balanced  Mean at   Port registers from   Worst tree  Hold
+                                      to (SS)   SS        the mean, SS/TT/FF    pin, TT     buffers
+                                                                                            after tree
+====================================  ========  ========  ====================  ==========  ==========
+R12's tree                            456.1 ps  465.4 ps  47.0 / 48.9 / 51.7    103.6 ps    1,751
+t7: slew pass, feeds from beside      462.6 ps  471.1 ps  47.9 / 43.5 / 41.5    62.9 ps     52
+their source
+t9: and new buffers off the macros    516.8 ps  530.3 ps  38.4 / 38.9 / 39.6    53.2 ps     394
+t11: and chains from the root, trunk  483.6 ps  490.9 ps  66.4 / 55.5 / 52.4    51.9 ps     234
+in equal steps
+R13: and row halos as obstacles,      505.0 ps  495.8 ps  28.9 / 20.9 / 22.2    48.6 ps     418
+legalized before the balance,
+balance from below, ungated leaves
+====================================  ========  ========  ====================  ==========  ==========
+
+t7 met the slew bar on its estimate but not once legalized: the legalizer moved chain buffers off the macros by up
+to 40 um after the estimates were read, and the egress port registers came out as late as on R12. t9 placed new
+buffers off the macros first; the egress group, now estimated where it would stand, was the latest by 50 ps, and
+every other group was delayed to it. t11 cut the egress gate's path from the root from eight buffers to four and
+the balance target by 33 ps, but the balance overshot the ungated registers by 30 ps, their port leaves had no net
+to be fed from, and the taps that the last slew pass added after the port register search moved port leaves by up
+to 56 ps. t11 also showed detailed placement still moving new buffers 40 um in every round: cells placed in the
+row halo beside a macro or in the gap between two macro columns. R13 counts each macro 2.5 um larger and merges
+the columns, after which legalizing moved no cell more than 1.5 um. Five single-load nets whose wire crosses the
+middle macro block stay over the 42 ps bar at 42.9 to 51.5 ps: a repeater cannot stand on the macros, and a tap
+that a macro pushes back to either end is not added.
