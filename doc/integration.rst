@@ -8,9 +8,11 @@ macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pcl
 chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
 in the interface specification.
 
-Figures from the layout come from the routed layouts of runs R08, R11 and R12 and name theirs; R12 is release
-1.0. The block is not signed off: R12 meets setup and hold in both modes at every corner and passes routing, DRC
-and LVS, and misses the port register skew at every corner, as listed under `Figures for the chip`_.
+Figures from the layout come from the routed layouts of runs R08, R11, R12 and R13 and name theirs; R12 is release
+1.0, and R13, built after it, is the layout of the committed views. The block is not signed off. R12 meets setup
+and hold in both modes at every corner and passes routing, DRC and LVS, and misses the port register skew. R13
+meets setup, hold and the port register skew at every corner and passes LVS, and its routed ECO left 9 router and
+4 deck spacing markers, as listed under `Figures for the chip`_.
 
 
 Outline and pins
@@ -97,16 +99,17 @@ Clock           Pin (R08)                Func                    Shift          
 
 ``core_clk`` enters under the middle of the datapath spine, where its root gate sits, and ``apb_pclk`` enters
 beside the APB pins. Each tree is balanced from its pin. The table below gives the mean clock arrival at the
-block's registers, which ``make handoff`` measured on R12 with extracted parasitics, the SDC's BUFx4 port driver
-and its derates (R11: 408.36 ps for ``core_clk`` at SS, R08: 453 ps). R12's tree reaches every load within 60 um
-of its driver, so that no tree pin sees a long wire's slew, and its repeaters cost the insertion delay that R11
-had saved.
+block's registers, which ``make handoff`` measured on R13, the layout of the committed views, with extracted
+parasitics, the SDC's BUFx4 port driver and its derates (release 1.0, R12: 466.38 / 350.43 / 285.08 ps for
+``core_clk``; R11: 408.36 ps at SS). R13's tree feeds each group's gate by a chain of its own from the root, keeps
+every net's estimated slew within a bar, and places no tree buffer on a macro; the egress gate's path around the
+middle macros sets the balance, and the insertion delay is 14 ps above R12's at SS.
 
 ==============  ==========  ==========  ==========
-Clock (R12)     SS          TT          FF
+Clock (R13)     SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    466.38 ps   350.43 ps   285.08 ps
-``apb_pclk``    470.33 ps   339.44 ps   261.98 ps
+``core_clk``    480.56 ps   364.44 ps   298.18 ps
+``apb_pclk``    509.81 ps   367.70 ps   283.60 ps
 ==============  ==========  ==========  ==========
 
 The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
@@ -117,7 +120,9 @@ paths.
 The block was closed with a BUFx4_ASAP7_75t_L driving each clock pin. Into ``core_clk``'s pin that gives a
 transition of about 23 ps at SS and 15 ps at TT (an estimate from the kit's table at R08's pin capacitance), and the
 chip's edge at the pin should be no slower. A slower edge lengthens the insertion delay and adds to the clock slew
-in the tree, which the project's clock check holds to 60 ps at TT at every tree pin (R12: 41 of 6,934 tree pins over it, worst 117.0 ps; every register and macro clock pin within 47.4 ps).
+in the tree, which the project's clock check holds to 60 ps at TT at every tree pin (R13: 2 of 7,054 tree pins over
+it, worst 95.3 ps, on a wire across the middle macros; every register and macro clock pin within 27.0 ps; R12: 41
+pins, worst 117.0 ps).
 
 In func the two clocks are asynchronous. Every crossing between them is inside the block, through a synchronizer
 or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
@@ -162,7 +167,7 @@ may not take an output before it. The outputs meet that with at least 32 ps of s
 to the first synchronizer flop.
 
 ``make handoff`` turns both mode SDCs into integration SDCs (``circle_lde_func.sdc`` and ``circle_lde_shift.sdc``)
-that read without sign-off's SDC procedures. Each one holds R12's mean arrivals above as plain numbers per corner
+that read without sign-off's SDC procedures. Each one holds the mean arrivals above as plain numbers per corner
 and picks them by the Tcl variable ``::circle_lde_corner``, which must be SS, TT or FF before the file is read.
 Every port delay is then counted from the edge at the block's clock pin. At SS, for example, the functional SDC
 sets the ``s_axis`` inputs to a maximum of 956.38 ps (466.38 + 490) and a minimum of 466.38 ps. The SDC leaves the
@@ -328,7 +333,8 @@ Hand-off views
 corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
 the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
 ``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. The committed views are those of R12, the release build.
+routed timing at its corner, within 1 ps. The committed views are those of R13 (largest difference 0.69 ps); release
+1.0's, of R12, are those of its commit.
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents
@@ -375,13 +381,16 @@ Figures for the chip
 ==============================================  =============================================================
 Figure                                          Measured
 ==============================================  =============================================================
-core, utilization                               191.2 x 229.5 um, 55.59% with cells, taps and macros (R12)
-standard cells                                  54,634 without taps, 0.33% of them SLVT (R12)
-setup slack, func                               +7.7 / +132.9 / +184.0 ps at SS / TT / FF (R12)
-hold slack, func and shift                      +13.0 / +11.5 / +5.4 ps at SS / TT / FF (R12)
-port registers from the mean clock arrival      44.5 / 49.4 / 53.8 ps at SS / TT / FF against 44.45 ps:
-                                                missed by 1 / 35 / 43 m_axis output registers (R12)
-clock pin slew at TT                            47.4 ps at the worst register or macro pin (R12)
+core, utilization                               191.2 x 229.5 um, 55.79% with cells, taps and macros (R13)
+standard cells                                  55,561 without taps, 0.34% of them SLVT (R13)
+setup slack, func                               +23.7 / +141.0 / +174.7 ps at SS / TT / FF (R13)
+hold slack, func and shift                      func +7.1 / +9.1 / +5.1 ps, shift +6.0 / +9.1 / +5.1 ps at SS /
+                                                TT / FF (R13)
+port registers from the mean clock arrival      39.8 / 37.8 / 37.8 ps at SS / TT / FF against 44.45 ps: met (R13;
+                                                R12 missed, 53.8 ps at FF)
+clock pin slew at TT                            27.0 ps at the worst register or macro pin (R13)
+routing and DRC                                 9 router and 4 deck spacing markers on M2 and M4 where the routed
+                                                ECO's wires meet others (R13; R12 clean)
 cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
 read-to-write latency                           12 cycles against 13 (``latency_tb``)
 ==============================================  =============================================================

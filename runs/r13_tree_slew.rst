@@ -82,3 +82,83 @@ row halo beside a macro or in the gap between two macro columns. R13 counts each
 the columns, after which legalizing moved no cell more than 1.5 um. Five single-load nets whose wire crosses the
 middle macro block stay over the 42 ps bar at 42.9 to 51.5 ps: a repeater cannot stand on the macros, and a tap
 that a macro pushes back to either end is not added.
+
+The build
+---------
+
+``make handoff report-route THREADS=8`` in the release clone of R12 (``git pull`` of commit 21757c9): synthesis,
+floorplan, placement and scan stitch are R12's stages, whose inputs did not change; every stage from the tree
+ran again. Stage times: tree with repair and shift-mode hold 41.4 min (the port register search took about 20 of
+them), global route with repair 13.6, detailed route 37.3, routed ECO 41.5, finish and GDS 3.2, views 3.4, route
+report 6.1.
+
+* Tree: a trunk of 4 BUFx16f and 32 buffers in chains from the root to the group heads; 60 repeaters in 49 reach
+  chains and 12 more after the taps; 32 taps and 6 stronger drivers in the slew passes; legalizing moved no tree
+  cell more than 1.5 um. Groups balanced to 505.0 ps at SS (estimated; egress the latest), no branch moved; 18
+  late port register leaves fed from higher up, 58 delay buffers at early ones (port leaves then between -14.9
+  and +24.0 ps of the mean, estimated). Five single-load nets and one leaf net stayed over the slew bar at 42.9
+  to 51.5 ps, estimated. 418 hold buffers after the tree and 110 in shift mode (R12: 1,751 and 101).
+* Global route: 1,315 hold buffers (R12: 475); setup +8.0 ps at SS and hold +9.1 ps at FF (flow's estimate), no
+  overflow.
+* Detailed route: 0 violations, 37 min.
+* ECO: the functional pass found setup +23.8 ps at SS, hold -12.5 ps at FF (7 endpoints) and 52 / 46 / 87 slew
+  violations at SS / TT / FF in its own extraction; it added 43 cells and routed 34 nets and 106 beside them in
+  446 s with 0 violations (setup +23.7 ps at SS, hold +5.1 ps at FF after). Five marker rounds found 10, 2, 1, 1
+  and 1 markers; the last three were the same one, between ``u_result_shuffle/net6422`` and ``net6427``. The shift
+  pass found hold at -1.8 ps at SS on one endpoint, added 2 cells, and its marker round found none.
+
+Sign-off
+--------
+
+The whole sign-off run from the project's root with ``--record``, the build folder linked to the clone's, with
+``signoff/pending`` brought to R13 after a ``--only clocks`` run had shown the port register rows stale. Its
+groups as they printed: lock, rebuilt, placement, size, structure, design, grid, macros, bench, crossings,
+coverage, electrical, parasitics, slack, corners, equiv, LVS, power, gatesim, clocks, constrained, exceptions,
+sdc, IR, goals and mutants passed (29 of 30 and 19 of 20 caught; lines 100%, branches 98.4%); it printed
+
+    SIGNOFF FAIL circle_lde (not signed off): 27 passed; failed: routing, drc, faults; not applicable: frozen, antenna, levels, record
+
+Faults: 5 of 7 passed. The clock tree check's fault cannot be judged while the check fails without it (pending).
+The idle power check's fault errored because its clean run was ended from outside: a process-name kill meant for
+a stray own-check run also ended the fault's copy of ``check-idle-power``. That is this run's fault, not the
+check's; the faults group was run again on its own (below). DRC and routing failed:
+
+* routing: 9 router markers, on M2 one corner spacing between ``g_unit[3].u_butterfly/net7575`` and ``net7487``,
+  on M4 six end-of-line keep-out and two end-of-line spacing markers, most between
+  ``g_unit[2].u_butterfly/_01866_`` and ``_02192_`` at (84.1, 181.3) um;
+* DRC: 4 markers of M4.S.2 (40 nm) at the same places.
+
+These lie where the routed ECO's wires meet others. Its marker rounds reroute only the nets of markers that touch a
+net the ECO routed; five rounds left one such marker each time on the same two nets, and the markers above were not
+among those it counted.
+
+========================================  ===========================================================
+Figure (sign-off, extracted)              R13 (R12)
+========================================  ===========================================================
+setup, func, SS / TT / FF                 +23.7 / +141.0 / +174.7 ps (+7.7 / +132.9 / +184.0)
+hold, func, SS / TT / FF                  +7.1 / +9.1 / +5.1 ps (+13.0 / +11.5 / +5.4)
+hold, shift, SS / TT / FF                 +6.0 / +9.1 / +5.1 ps (+12.8 / +11.5 / +5.4)
+port registers from the mean              39.8 / 37.8 / 37.8 ps, 0 of 541 over 44.45 (44.5 / 49.4 / 53.8)
+clock pin slew at TT                      27.0 ps at the worst register or macro pin (47.4)
+mean core_clk arrival, SS / TT / FF       480.6 / 364.4 / 298.2 ps (466.4 / 350.4 / 285.1)
+core_clk spread at SS, registers          429.3 to 634.3 ps (423.5 to 542.5)
+router and deck markers                   9 and 4 (0 and 0)
+cells, utilization                        55,561, 55.79% (54,634, 55.59%)
+========================================  ===========================================================
+
+The project's own checks on R13: scan shift PASS (16 chains, 6,260 flops), four-state reset simulation PASS, view
+check PASS (largest difference 0.69 ps), utilization PASS (55.79%), Vt mix PASS (SLVT 0.34%), and the clock tree
+check FAIL on 2 of 7,054 tree pins over 60 ps of slew at TT: ``clock_reach_100/A`` at 95.3 ps and
+``clock_reach_146/A`` at 68.6 ps (R12: 41 pins, 117.0 ps); its port registers are within 39.8 ps.
+``clock_reach_100`` is a reach chain's repeater that stands 82 um east of its driver
+(``clkbuf_1_1__f_table_write_clk``), across the middle macro block, where no repeater can stand; its wire is routed
+around the block, and the 104 registers it clocks (``u_port_twiddle_fwd1`` among them) arrive up to 154 ps after
+the mean at SS, which widens the spread above.
+
+What is left
+------------
+
+* The chains whose wire crosses the middle macro block need a path around it, with repeaters along the channel,
+  rather than a straight line whose repeaters the macros push to either side.
+* The routed ECO's marker rounds should take every marker near a net the ECO routed or moved, not only those that
+  name one, or end with a full check of the router's and the deck's rules.

@@ -9,7 +9,7 @@ AXI4-Stream output on the east edge and APB, the done interrupt and scan on the 
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R12, the release build, drawn by `flow/lib/route_picture.tcl` with the
+The picture is the routed layout of run R13, built after the release, drawn by `flow/lib/route_picture.tcl` with the
 routing hidden. The west column holds tile buffers C and W0, the middle column W1 and twiddle table I, and the
 east column the forward twiddle tables F0 and F1. Cells are coloured by unit: butterfly units cyan, operand and
 result shuffles magenta, ingress and egress red, twiddle ports and selects dark green, control dark magenta,
@@ -19,14 +19,16 @@ end of the spine and the top of the east channel, the twiddle selects the rest o
 the spine, and the ingress bank the west edge.
 
 **Release 1.0, not signed off.** Release 1.0 is run R12: `make signoff THREADS=8` in a clean clone of commit
-169eae2 with an empty build folder, whose views and open items this commit carries. Its whole sign-off run
-printed "SIGNOFF OPEN circle_lde (not signed off): 28 passed; open: clocks, faults; not applicable: frozen, antenna, levels, record", and the `--release` run printed "SIGNOFF FAIL circle_lde (not signed off): 29 passed; failed: clocks, faults; not applicable: frozen, antenna, levels". R12 closes R11's routing, DRC and
-data slew misses: the router's checker and the DRC deck find nothing, and no data pin is over its slew limit.
-One class of the specification's stays open: 43 of 541 port registers are more than 44.45 ps from the mean clock
-arrival at FF (worst 53.8 ps at `u_egress/output_data[31]`, 35 at TT, 1 at SS). The project's own clock check
-also fails, on the same registers and on 41 tree pins over 60 ps of slew at TT (worst 117.0 ps; R11: 82, worst
-197.3 ps), and so the fault of that check cannot be judged. Each open item stands in `signoff/pending` with its
-figure and cause, and the release notes (doc/release.rst) list the known limits.
+169eae2 with an empty build folder; commit 5d5a48b carries its views, release notes and open items. Its whole
+sign-off run printed "SIGNOFF OPEN circle_lde (not signed off): 28 passed; open: clocks, faults; not applicable: frozen, antenna, levels, record", and the `--release` run printed "SIGNOFF FAIL circle_lde (not signed off): 29 passed; failed: clocks, faults; not applicable: frozen, antenna, levels". R12 misses
+the port register skew (53.8 ps at FF against 44.45 ps) and the project's clock check (41 tree pins over 60 ps).
+
+**This commit: run R13, not signed off.** R13 rebuilds the clock tree by estimated slew (runs/r13_tree_slew.rst)
+and meets what R12 missed in the specification: every port register within 39.8 / 37.8 / 37.8 ps of the mean at
+SS / TT / FF, setup +23.7 ps and hold +5.1 ps at worst, every register clock pin within 27.0 ps of slew. The
+project's clock check still fails on 2 tree pins (95.3 and 68.6 ps at TT) whose wire crosses the middle macros,
+and the routed ECO left 9 router and 4 deck spacing markers on M2 and M4, so sign-off's routing and DRC groups
+fail. The whole sign-off run printed "SIGNOFF FAIL circle_lde (not signed off): 27 passed; failed: routing, drc, faults; not applicable: frozen, antenna, levels, record"; its faults group failed also because one fault's clean run was ended from outside during the run (runs/r13_tree_slew.rst). Each open item stands in `signoff/pending` or below with its cause. The committed views are R13's.
 
 **RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R12 all
 use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
@@ -35,7 +37,7 @@ message.
 ## Targets and results
 
 Figures come from commit 3158098's RTL; the run named in the last column made each one. R12 figures are
-sign-off's on the release build.
+sign-off's on the release build, R13 figures sign-off's on the build after it.
 
 | Target (the specification's) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -43,20 +45,20 @@ sign-off's on the release build.
 | Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156; every size at its schedule back to back | R04, R12, `throughput_tb` |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | R04, `latency_tb` |
 | Butterfly units | 2 to 4 | 4 | R01 |
-| Placed cells | about 50,000 | 48,364 synthesized, 54,634 routed (taps aside) | R12 |
+| Placed cells | about 50,000 | 48,364 synthesized, 55,561 routed (taps aside) | R13 |
 | Setup slack at SS, placed, ideal clocks | at least -44 ps | +10.3 ps | R03 |
-| Setup slack, routed, every corner | at least 0 | +7.7 / +132.9 / +184.0 ps at SS / TT / FF | R12 |
-| Hold slack, routed, both modes | at least 0 | +13.0 / +11.5 / +5.4 ps at SS / TT / FF (shift +12.8 at SS) | R12 |
-| Port registers from the mean clock arrival | at most 44.45 ps | **44.5 / 49.4 / 53.8 ps at SS / TT / FF: missed** (R11: 18.4 / 20.1 / 28.9) | R12 |
-| Clock pin slew at TT | at most 60 ps | 47.4 ps at the worst register or macro pin; 41 of 6,934 tree pins over 60 ps, worst 117.0 ps | R12 |
+| Setup slack, routed, every corner | at least 0 | +23.7 / +141.0 / +174.7 ps at SS / TT / FF (R12: +7.7 at SS) | R13 |
+| Hold slack, routed, both modes | at least 0 | +7.1 / +9.1 / +5.1 ps at SS / TT / FF (shift +6.0 at SS) | R13 |
+| Port registers from the mean clock arrival | at most 44.45 ps | 39.8 / 37.8 / 37.8 ps at SS / TT / FF (R12: 44.5 / 49.4 / 53.8, missed) | R13 |
+| Clock pin slew at TT | at most 60 ps | 27.0 ps at the worst register or macro pin; 2 of 7,054 tree pins over 60 ps, worst 95.3 ps (R12: 41, 117.0 ps) | R13 |
 | Data slew, capacitance, fanout | Liberty's and the SDC's | met | R12 |
-| Mean clock arrival at the registers (no limit) | | 466.4 / 350.4 / 285.1 ps at SS / TT / FF (R11: 408.4 / 313.6 / 260.3; R08: 453.0) | R12 |
-| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.59% routed | R03, R12 |
+| Mean clock arrival at the registers (no limit) | | 480.6 / 364.4 / 298.2 ps at SS / TT / FF (R12: 466.4 / 350.4 / 285.1; R08: 453.0) | R13 |
+| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.79% routed | R03, R13 |
 | Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R12 |
-| SLVT share | at most 32% | 0.33% | R12 |
+| SLVT share | at most 32% | 0.34% | R13 |
 | Idle to full-load standard-cell power | at most 15% | 6.03% idle, 10.45% with a job waiting (R11: 5.21%, 9.54%) | R12 |
 | Static IR drop per rail | at most 3% | 0.73% (5.12 mV), fed over every M9 strap | R12 |
-| DRC, LVS, routing | clean | clean: 0 deck and 0 router markers, LVS passes | R12 |
+| DRC, LVS, routing | clean | **R13: 4 deck and 9 router spacing markers where the routed ECO's wires meet others: missed**; LVS passes. R12: clean | R13, R12 |
 | Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R12 |
 | Coverage, lines and branches | at least 90% | 100%, 98.4% | R12 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R12 |
@@ -68,20 +70,18 @@ so those figures are estimates.
 
 Closed: the specification, reference model and test cases; the RTL at full size with four units, frozen; the
 benches; constraints for both modes, with shift mode holding both resets inactive as the tester must; the flow
-from synthesis to GDS with content-stamped stages, a clock tree built by plan (trunk from the port, root at the
-sinks' centroid, every tree net within 60 um of its driver, branch balance, port registers taken from the timing
-graph), shift-mode hold repaired after the tree, hold mended where `repair_timing` stops, and an incremental
+from synthesis to GDS with content-stamped stages, a clock tree built by plan (trunk from the port, a chain from the root to each
+gate, every tree net within 60 um of its driver and within a slew bar on the estimate, no tree buffer on a macro,
+branch balance, port registers taken from the timing graph and balanced), shift-mode hold repaired after the tree, hold mended where `repair_timing` stops, and an incremental
 routed ECO at every corner of both modes whose marker rounds leave the router's checker clean; scan chains and
 their shift simulation; the hand-off views, their check and the release notes; the analyses of throughput,
 latency and idle power; the own checks and their faults; CI.
 
-Open: the port registers of the egress east leaves, up to 53.8 ps from the mean at FF against 44.45 ps, and 41
-clock tree pins over the project's 60 ps at TT. Both come from the same part of the tree: the tree step feeds nine
-late egress leaves by chains from one net, whose load keeps them late and slows their inputs, and the builder's
-own upper nets with many loads within 60 um. The fix has not been run: feeds from a tap beside each source
-buffer, and repeaters by estimated slew rather than by distance alone. R11 met the port registers with long
-unbuffered clock wires, which broke the tree pin slew bar; R12 trades the one for the other in part, at 58 ps
-more insertion delay at SS.
+Open on R13: 2 clock tree pins over the project's 60 ps at TT (95.3 and 68.6 ps), repeaters whose input wire
+crosses the middle macro block, where the tree step can place no repeater; they also leave 104 registers up to
+154 ps after the mean at SS. And 9 router and 4 deck spacing markers on M2 and M4 where the routed ECO's wires meet
+others: its marker rounds reroute only markers that name a net it routed. The fixes, not run: chains around the
+macro block with repeaters along the channel, and marker rounds that take every marker near a changed net.
 
 ## Using the repository
 
