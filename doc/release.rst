@@ -25,6 +25,17 @@ R11 met the port registers (28.9 ps at worst) with long unbuffered clock wires, 
 at 82 pins; no layout yet meets both. Everything else passed, including routing, DRC and LVS, which R11 missed.
 
 
+After release 1.0
+-----------------
+
+Run R13 (``runs/r13_tree_slew.rst``) rebuilt the clock tree of the same RTL and placement after the release. It
+meets the port register skew that R12 misses (39.8 / 37.8 / 37.8 ps at SS / TT / FF against 44.45 ps), with setup
+and hold met at every corner, and is not signed off either: the project's clock check fails on 2 tree pins (95.3
+and 68.6 ps at TT) whose wire crosses the middle macros, and the routed ECO left 9 router and 4 deck spacing
+markers. The views under ``views/`` at the head of the repository are R13's; release 1.0's are those of its commit,
+listed below.
+
+
 What was checked
 ----------------
 

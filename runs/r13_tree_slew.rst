@@ -147,7 +147,8 @@ cells, utilization                        55,561, 55.79% (54,634, 55.59%)
 ========================================  ===========================================================
 
 The project's own checks on R13: scan shift PASS (16 chains, 6,260 flops), four-state reset simulation PASS, view
-check PASS (largest difference 0.69 ps), utilization PASS (55.79%), Vt mix PASS (SLVT 0.34%), and the clock tree
+check PASS (largest difference 0.69 ps), utilization PASS (55.79%), Vt mix PASS (SLVT 0.34%), idle power PASS (idle
+7.36% and wait 11.66% of busy; R12 6.03% and 10.45%, the tree's added buffers), and the clock tree
 check FAIL on 2 of 7,054 tree pins over 60 ps of slew at TT: ``clock_reach_100/A`` at 95.3 ps and
 ``clock_reach_146/A`` at 68.6 ps (R12: 41 pins, 117.0 ps); its port registers are within 39.8 ps.
 ``clock_reach_100`` is a reach chain's repeater that stands 82 um east of its driver

@@ -56,7 +56,7 @@ sign-off's on the release build, R13 figures sign-off's on the build after it.
 | Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.79% routed | R03, R13 |
 | Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R12 |
 | SLVT share | at most 32% | 0.34% | R13 |
-| Idle to full-load standard-cell power | at most 15% | 6.03% idle, 10.45% with a job waiting (R11: 5.21%, 9.54%) | R12 |
+| Idle to full-load standard-cell power | at most 15% | 7.36% idle, 11.66% with a job waiting (R12: 6.03%, 10.45%) | R13 |
 | Static IR drop per rail | at most 3% | 0.73% (5.12 mV), fed over every M9 strap | R12 |
 | DRC, LVS, routing | clean | **R13: 4 deck and 9 router spacing markers where the routed ECO's wires meet others: missed**; LVS passes. R12: clean | R13, R12 |
 | Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R12 |
