@@ -143,6 +143,9 @@ clock pin slew at TT                      27.0 ps at the worst register or macro
 mean core_clk arrival, SS / TT / FF       480.6 / 364.4 / 298.2 ps (466.4 / 350.4 / 285.1)
 core_clk spread at SS, registers          429.3 to 634.3 ps (423.5 to 542.5)
 router and deck markers                   9 and 4 (0 and 0)
+power at TT, clock                        67.1 mW, 5.7 mW (66.1, 5.1)
+IR drop                                   0.79%, 5.53 mV (0.73%, 5.12 mV)
+mutants                                   29 of 30, 19 of 20 (the same)
 cells, utilization                        55,561, 55.79% (54,634, 55.59%)
 ========================================  ===========================================================
 
