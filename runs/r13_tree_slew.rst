@@ -121,7 +121,9 @@ sdc, IR, goals and mutants passed (29 of 30 and 19 of 20 caught; lines 100%, bra
 Faults: 5 of 7 passed. The clock tree check's fault cannot be judged while the check fails without it (pending).
 The idle power check's fault errored because its clean run was ended from outside: a process-name kill meant for
 a stray own-check run also ended the fault's copy of ``check-idle-power``. That is this run's fault, not the
-check's; the faults group was run again on its own (below). DRC and routing failed:
+check's. The faults group run again on its own (``signoff run --only faults``) printed "OPEN faults 6 of 7 items
+passed": the idle power fault turns its check from pass to fail, and only the clock tree check's fault stays open
+under its pending row. DRC and routing failed:
 
 * routing: 9 router markers, on M2 one corner spacing between ``g_unit[3].u_butterfly/net7575`` and ``net7487``,
   on M4 six end-of-line keep-out and two end-of-line spacing markers, most between

@@ -28,7 +28,7 @@ and meets what R12 missed in the specification: every port register within 39.8 
 SS / TT / FF, setup +23.7 ps and hold +5.1 ps at worst, every register clock pin within 27.0 ps of slew. The
 project's clock check still fails on 2 tree pins (95.3 and 68.6 ps at TT) whose wire crosses the middle macros,
 and the routed ECO left 9 router and 4 deck spacing markers on M2 and M4, so sign-off's routing and DRC groups
-fail. The whole sign-off run printed "SIGNOFF FAIL circle_lde (not signed off): 27 passed; failed: routing, drc, faults; not applicable: frozen, antenna, levels, record"; its faults group failed also because one fault's clean run was ended from outside during the run (runs/r13_tree_slew.rst). Each open item stands in `signoff/pending` or below with its cause. The committed views are R13's.
+fail. The whole sign-off run printed "SIGNOFF FAIL circle_lde (not signed off): 27 passed; failed: routing, drc, faults; not applicable: frozen, antenna, levels, record"; its faults group failed also because one fault's clean run was ended from outside during the run; run again on its own, faults printed "OPEN faults 6 of 7 items passed", the seventh being the clock tree check's pending fault (runs/r13_tree_slew.rst). Each open item stands in `signoff/pending` or below with its cause. The committed views are R13's.
 
 **RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R12 all
 use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
