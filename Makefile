@@ -27,7 +27,7 @@ STAGE = $(PYTHON) flow/lib/stage.py --stamps $(STAMPS)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
-SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl
+SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl flow/lib/fanout_bar.tcl
 
 .PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow eco \
 	model-check sim-checks ci

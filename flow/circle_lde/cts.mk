@@ -7,11 +7,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
-# Slew and capacitance are repaired with a margin: R08 left 33 pins over Liberty's 320 ps at FF once extracted,
-# on the scan enables of the result shuffle registers.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 10
-
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # Repeaters every 40 um along the tree's branches (-distance_between_buffers). Set against the 187 ps of clock
 # slew that the branches across the macro columns left at TT; on this tree the builder's group means came out

@@ -58,6 +58,29 @@ proc report_slack {label} {
   }
 }
 
+# Slew by net
+# Each pin over its bar on the extracted parasitics, grouped by net with the net's worst slew over the corners
+proc slew_by_net {label} {
+  set nets {}
+  foreach corner [sta::scenes] {
+    set file [file join $::env(REPORTS_DIR) ${::stem}_${label}_${corner}_slew_pins.rpt]
+    report_check_types -scenes $corner -max_slew -violators > $file
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+[-\d.]+ \(VIOLATED\)\s*$} $line -> name slew]} continue
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict lappend nets $net $name
+      if {![dict exists $nets $net,worst] || $slew > [dict get $nets $net,worst]} {
+        dict set nets $net,worst $slew
+      }
+    }
+    close $stream
+  }
+  return $nets
+}
+
 # Parasitics first, then the SDC, whose port budgets count from the registers' mean arrival
 set label [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? "before" : "final"}]
 extract $label
@@ -100,7 +123,13 @@ if {$mode eq "func"} {
   # Both test ports are held by case analysis here, and the resizer leaves a constant net alone. The scan enable
   # trees therefore get their slew repair with the ports free.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -verbose
+  source [file join $block_dir ../lib/fanout_bar.tcl]
+
+  # repair_design finds its violations on the extracted parasitics read above, but sizes its repeaters on its own
+  # wire estimate (EST-0027), which on high-fanout nets read under half the extracted slew. The fanout bar splits
+  # such a net whatever the estimate says, and the 10% margin leaves room for the estimate on the nets it builds.
+  set slew_nets [slew_by_net before]
+  repair_design -slew_margin 10 -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $hold_margin -repair_tns 100 \
     -verbose
@@ -247,6 +276,42 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 extract after
 report_slack after
+
+# Slew repair's nets before and after, and the cells that the pass added
+if {$mode eq "func"} {
+  set still_over {}
+  set after_nets [slew_by_net after]
+  dict for {key pins} $after_nets {
+    if {[string match *,worst $key]} continue
+    foreach name $pins {
+      dict set still_over $name 1
+    }
+  }
+  set stream [open [file join $::env(REPORTS_DIR) ${stem}_slew_nets.rpt] w]
+  puts $stream "Nets with pins over the slew bar before the ECO, extracted at every corner (ps)"
+  puts $stream [format "%-64s %5s %7s %7s %10s" net pins before after "still over"]
+  foreach key [lsort [dict keys $slew_nets]] {
+    if {[string match *,worst $key]} continue
+    set pins [lsort -unique [dict get $slew_nets $key]]
+    set after 0.0
+    set over 0
+    foreach name $pins {
+      set after [expr {max($after, [get_property [get_pins $name] slew_max])}]
+      if {[dict exists $still_over $name]} {
+        incr over
+      }
+    }
+    puts $stream [format "%-64s %5d %7.1f %7.1f %10d" $key [llength $pins] [dict get $slew_nets $key,worst] \
+      $after $over]
+  }
+  puts $stream "\nCells added by the pass"
+  foreach inst $changed {
+    if {![dict exists $places_before [$inst getName]]} {
+      puts $stream "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  close $stream
+}
 
 # Functional paths within 50 ps of their setup requirement, for the shift session
 if {$mode eq "func"} {

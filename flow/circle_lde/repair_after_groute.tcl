@@ -20,6 +20,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+source [file join [file dirname [info script]] ../lib/fanout_bar.tcl]
 repair_design_helper
 legalize_and_route repair_design
 

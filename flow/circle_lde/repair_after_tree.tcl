@@ -1209,6 +1209,7 @@ source $::env(MODE_SDC_FILE)
 estimate_parasitics -placement
 
 # Slew and capacitance first, then setup at SS and hold at FF
+source [file join [file dirname [info script]] ../lib/fanout_bar.tcl]
 repair_design_helper
 repair_timing_helper
 source [file join [file dirname [info script]] ../lib/mend_hold.tcl]
