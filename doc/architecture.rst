@@ -691,6 +691,8 @@ scan and other ports           20% of the mode's period in and out (178 ps in fu
 Vt                             LVT everywhere, SLVT only where timing repair needs it, at most 32% of cells
 idle power                     standard-cell power at most 15% of the workload's
 IR drop                        3% per rail at the typical supply, with 5 mW per macro
+signal fanout                  at most 48 loads a net, built as a buffer tree by every slew repair
+data slew                      Liberty's 320 ps, repaired to 203 ps of estimated slew before routing
 =============================  ==================================================================================
 
 The stage budget takes the 27 ps setup uncertainty, 5% of the period for derates and 111 ps for the SDFHx1 flop at
@@ -703,6 +705,14 @@ derate (5% of the clock insertion and of the path). For ``s_axis_tready`` that i
 about 215 ps. Each stream's budget applies in both directions because its ready wire runs the same way as its data.
 The capture flops of ``s_axis`` therefore sit in the west channel with only a buffer before them, and ``m_axis`` is
 driven from flops in the east channel. Every macro figure rests on the kit's typical-only view and is an estimate.
+
+The fanout and slew figures come from the routed layout of R14, where the slew at each pin was read twice at SS
+and FF, once on the placement estimate and once on the extracted parasitics. On nets of more than 48 loads the
+extraction read up to 2.16 times the estimate, and those nets held 1,753 of the 2,020 traced pins over 150 ps at
+FF. A 145-load net of the result shuffle, driven by one BUFx24, reached 372 ps at FF in another build of the same
+RTL. On nets of 48 loads or fewer the ratio was at most 1.58, so repair before routing aims at 320 / 1.58 = 203 ps,
+a slew margin of 37%. A net of 48 loads at about 0.5 fF each, with the wire of a 30 um box, carries about 31 fF,
+where a BUFx4f switches in about 95 ps at SS. The routed ECO repairs what is left on the extracted parasitics.
 
 For the IR drop, 3% of the typical supply of 0.7 V is 21 mV on each of VDD and VSS. At 5 mW each macro draws about
 7 mA, 43 mA for the six, through the M5 straps over its stripes. The cells' share comes from the workload's power,
