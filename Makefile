@@ -265,7 +265,7 @@ FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 signoff: handoff report-route
 	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts
 
-# The whole run takes about 45 minutes (43 on R08) and prints its verdict last; SIGNOFF_FLAGS takes --record or
+# The whole run takes about 15 minutes (R15) and prints its verdict last; SIGNOFF_FLAGS takes --record or
 # --release
 SIGNOFF_FLAGS ?=
 signoff-run:

@@ -8,11 +8,10 @@ macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pcl
 chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
 in the interface specification.
 
-Figures from the layout come from the routed layouts of runs R08, R11, R12 and R14 and name theirs; R14 is
-release 1.1, the layout of the committed views, and is signed off: its release run printed "SIGNOFF PASS
-circle_lde: 31 passed; not applicable: frozen, antenna, levels". It meets setup, hold and the port register skew
-in both modes at every corner and passes routing, DRC and LVS. R12 was release 1.0, not signed off: it missed the
-port register skew.
+Figures from the layout come from the routed layouts of runs R08, R11, R12, R14 and R15 and name theirs; R15 is
+release 1.2, the layout of the committed views, built whole from one clean checkout. It is signed off: its release run printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels". It
+meets setup, hold, data slew and the port register skew in both modes at every corner and passes routing, DRC and
+LVS. R14 was release 1.1, signed off; R12 was release 1.0, not signed off: it missed the port register skew.
 
 
 Outline and pins
@@ -35,7 +34,7 @@ APB inputs and outputs in use, ``irq_done``               south   M5     68     
 ``apb_pclk``                                              south   M5     1      x = 84.4
 ``core_rst_n``, ``apb_presetn``                           south   M5     2      x = 86.2 and 86.4
 ``scan_en``, ``test_mode``                                south   M5     2      x = 39.2 and 86.5
-``scan_in``, ``scan_out``                                 south   M5     32     x = 11.7 to 188.4
+``scan_in``, ``scan_out``                                 south   M5     32     x = 11.7 to 187.9
 ``VDD``, ``VSS``                                          above   M9     2      18 straps each
 ========================================================  ======  =====  =====  ======================
 
@@ -99,18 +98,18 @@ Clock           Pin (R08)                Func                    Shift          
 
 ``core_clk`` enters under the middle of the datapath spine, where its root gate sits, and ``apb_pclk`` enters
 beside the APB pins. Each tree is balanced from its pin. The table below gives the mean clock arrival at the
-block's registers, which ``make handoff`` measured on R14, release 1.1, with extracted parasitics, the SDC's
-BUFx4 port driver and its derates (release 1.0, R12: 466.38 / 350.43 / 285.08 ps for ``core_clk``; R11: 408.36 ps
-at SS). The tree (built in R13) feeds each group's gate by a chain of its own from the root, keeps every net's
-estimated slew within a bar, and places no tree buffer on a macro; the egress gate's path around the middle macros
-sets the balance, and the insertion delay is 13 ps above R12's at SS. The routed ECO of R14 routed the four tree
-nets over 50 ps at TT again, with double spacing and on M6 and M7 over the macros.
+block's registers, which ``make handoff`` measured on R15, release 1.2, with extracted parasitics, the SDC's
+BUFx4 port driver and its derates (release 1.1, R14: 479.68 / 363.65 / 297.49 ps for ``core_clk``; release 1.0,
+R12: 466.38 / 350.43 / 285.08 ps). The tree feeds each group's gate by a chain of its own from the root, keeps every
+net's estimated slew within a bar, and places no tree buffer on a macro; the egress gate's path around the middle
+macros sets the balance, and the insertion delay is 34 ps above R14's at SS. The routed ECO of R15 routed the three
+tree nets over 50 ps at TT again, with double spacing and on M6 and M7 over the macros.
 
 ==============  ==========  ==========  ==========
-Clock (R14)     SS          TT          FF
+Clock (R15)     SS          TT          FF
 ==============  ==========  ==========  ==========
-``core_clk``    479.68 ps   363.65 ps   297.49 ps
-``apb_pclk``    509.81 ps   367.70 ps   283.60 ps
+``core_clk``    513.98 ps   390.91 ps   320.28 ps
+``apb_pclk``    504.02 ps   363.88 ps   280.98 ps
 ==============  ==========  ==========  ==========
 
 The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
@@ -121,8 +120,8 @@ paths.
 The block was closed with a BUFx4_ASAP7_75t_L driving each clock pin. Into ``core_clk``'s pin that gives a
 transition of about 23 ps at SS and 15 ps at TT (an estimate from the kit's table at R08's pin capacitance), and the
 chip's edge at the pin should be no slower. A slower edge lengthens the insertion delay and adds to the clock slew
-in the tree, which the project's clock check holds to 60 ps at TT at every tree pin (R14: every one of 7,054 tree
-pins within 55.8 ps, every register and macro clock pin within 27.0 ps; R12: 41 pins over it, worst 117.0 ps).
+in the tree, which the project's clock check holds to 60 ps at TT at every tree pin (R15: every one of 7,078 tree
+pins within 46.0 ps, every register and macro clock pin within 26.2 ps; R12: 41 pins over it, worst 117.0 ps).
 
 In func the two clocks are asynchronous. Every crossing between them is inside the block, through a synchronizer
 or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
@@ -305,7 +304,7 @@ interrupt controller must ignore them while ``test_mode`` is 1. The macros' cloc
 their write enables come from scan flops, so the macros can be written during a shift and software loads the
 twiddle tables again after a test. In func ``scan_en`` and ``test_mode`` must be tied or held at 0.
 
-R14 meets hold in shift at every corner (+5.3 / +9.1 / +5.2 ps at SS / TT / FF; R12 +12.8 / +11.5 / +5.4), with
+R15 meets hold in shift at every corner (+19.6 / +16.0 / +5.9 ps at SS / TT / FF; R14 +5.3 / +9.1 / +5.2), with
 the shift SDC holding both resets at 1. R08, timed before that, missed by up to 55.8 ps.
 
 
@@ -333,8 +332,8 @@ Hand-off views
 corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
 the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
 ``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. The committed views are those of R14, release 1.1 (largest difference
-0.69 ps); release 1.0's, of R12, are those of its commit.
+routed timing at its corner, within 1 ps. The committed views are those of R15, release 1.2 (largest difference
+0.42 ps); each earlier release's are those of its commit.
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents
@@ -381,15 +380,16 @@ Figures for the chip
 ==============================================  =============================================================
 Figure                                          Measured
 ==============================================  =============================================================
-core, utilization                               191.2 x 229.5 um, 55.79% with cells, taps and macros (R14)
-standard cells                                  55,534 without taps, 0.34% of them SLVT (R14)
-setup slack, func                               +24.8 / +141.3 / +174.8 ps at SS / TT / FF (R14)
-hold slack, func and shift                      func +9.4 / +9.1 / +5.2 ps, shift +5.3 / +9.1 / +5.2 ps at SS /
-                                                TT / FF (R14)
-port registers from the mean clock arrival      40.0 / 38.0 / 37.9 ps at SS / TT / FF against 44.45 ps: met (R14;
+core, utilization                               191.2 x 229.5 um, 55.98% with cells, taps and macros (R15)
+standard cells                                  55,971 without taps, 0.51% of them SLVT (R15)
+setup slack, func                               +8.3 / +142.7 / +182.0 ps at SS / TT / FF (R15)
+hold slack, func and shift                      func +23.1 / +16.0 / +5.9 ps, shift +19.6 / +16.0 / +5.9 ps at
+                                                SS / TT / FF (R15)
+port registers from the mean clock arrival      30.4 / 22.1 / 24.2 ps at SS / TT / FF against 44.45 ps: met (R15;
                                                 R12 missed, 53.8 ps at FF)
-clock pin slew at TT                            27.0 ps at the worst register or macro pin (R14)
-routing, DRC and LVS                            0 router and 0 deck markers, LVS clean (R14)
+clock pin slew at TT                            26.2 ps at the worst register or macro pin (R15)
+data slew                                       worst 251 ps at SS and 215 ps at FF against 320 ps (R15)
+routing, DRC and LVS                            0 router and 0 deck markers, LVS clean (R15)
 cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
 read-to-write latency                           12 cycles against 13 (``latency_tb``)
 ==============================================  =============================================================

@@ -1,41 +1,46 @@
-circle_lde release 1.1
+circle_lde release 1.2
 ======================
 
-Release 1.1 is the routed circle_lde block of run R14 (``runs/r14_eco_clock_round.rst``), the first release that
-is signed off. Its RTL is that of the RTL freeze (commit 3158098). It was built by ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` in the release clone, a clean checkout of commit 97eb12e: the stages up to the detailed
-route had inputs equal to R13's and were kept by their content stamps, and the routed ECO and every stage after it
-ran again. A build from an empty build folder was not run for R14; release 1.0 (R12) was built so.
+Release 1.2 is the routed circle_lde block of run R15 (``runs/r15_fanout_bar_clean_build.rst``), built whole from
+one clean checkout. Its RTL is that of the RTL freeze (commit 3158098). ``make signoff THREADS=8`` ran in a fresh
+clone of commit 48fdb2c with an empty build folder and the specification's locked limits beside it, from synthesis
+to the last of the project's own checks in 2 h 41 min. Release 1.2 differs from release 1.1 in its repair bars: a
+fanout bar of 48 loads before every slew repair, a slew margin of 37% before routing, and slew repair in the routed
+ECO on the extracted parasitics. These took apart the 145-load net whose far pins had failed sign-off's data slew
+in a build of the commit after release 1.1.
 
 Verdict
 -------
 
-The whole sign-off run of ``make signoff`` in the release clone printed
+The whole sign-off run of that ``make signoff`` printed
 
-    SIGNOFF PASS circle_lde: 29 passed; not applicable: lock, frozen, antenna, levels, record
+    SIGNOFF FAIL circle_lde (not signed off): 29 passed; failed: rebuilt, faults; not applicable: frozen, antenna, levels
 
-(the clone has no locked limits beside it, so the lock check had nothing to compare), and the release run from the
-project's root, ``signoff run signoff/circle_lde.toml --release`` on the same build with ``signoff/pending``
-empty, printed
+because the committed views were still release 1.1's: sign-off's comparison of the views failed, and so did the
+view check, which the fault ``view_pin_moved`` runs. Every other check passed, electrical and slack among them.
+The build's views were then committed (commit e8ca55d), and on the same build the view check passed and the record
+and release runs printed
+
+    SIGNOFF PASS circle_lde: 30 passed; not applicable: frozen, antenna, levels, record
 
     SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
 
-**Release 1.1 is signed off.** Every check of the specification's limits passed, the lock and the record among
-them, and so did every fault that shows one of the project's own checks turn from pass to fail. The project's own
-checks all passed on the same layout (below).
+The first is ``signoff run signoff/circle_lde.toml --record``, which wrote ``runs/signoff.csv`` (commit c94136a),
+and the second the release run, ``signoff run signoff/circle_lde.toml --release`` with ``signoff/pending`` empty,
+in the same clone at that commit. **Release 1.2 is signed off.** Every check of the specification's limits passed,
+the lock and the record among them, and so did every fault that shows one of the project's own checks turn from
+pass to fail (7 of 7).
 
 
-Release 1.0
------------
+Release 1.1 and 1.0
+-------------------
 
-Release 1.0 was run R12, built from commit 169eae2 in a clean checkout with an empty build folder. Its release run
-printed "SIGNOFF FAIL circle_lde (not signed off): 29 passed; failed: clocks, faults; not applicable: frozen,
-antenna, levels": 43 of its 541 port registers stood more than 44.45 ps from the mean clock arrival at FF (53.8 ps
-at worst), and 41 clock tree pins were over 60 ps of slew at TT. Run R13 rebuilt the clock tree and met the port
-registers (39.8 ps), and left 2 tree pins over 60 ps where a repeater chain crosses the middle macros, and 9 router
-and 4 deck markers from the routed ECO. R14 closes both in the routed ECO: a clock round routes every tree net
-over 50 ps at TT again with double spacing, on M6 and M7 over the macros, and the marker rounds now find nets
-whose names hold brackets. Release 1.0's views are those of its commit 5d5a48b.
+Release 1.1 was run R14, signed off ("SIGNOFF PASS circle_lde: 31 passed" in its release run), but not built by
+one build: its stages up to the detailed route came from R13's build, and the tree step changed after it. A build
+of commit 5dc2869 from an empty build folder then failed sign-off's electrical group on 71 pins of data slew (372
+ps at worst, at FF), which led to R15. Release 1.0 was run R12, not signed off: 43 of its port registers stood
+more than 44.45 ps from the mean clock arrival, and 41 clock tree pins were over 60 ps of slew at TT. Each earlier
+release's views are those of its own commit (5d5a48b for 1.0, 25f3c4f for 1.1).
 
 
 What was checked
@@ -53,29 +58,35 @@ the Vt mix, the clock tree (latency, port registers and slew at every tree pin),
 Sign-off's figures on the release build (extracted parasitics, 5% OCV, the SDC's uncertainty):
 
 ==============================================  ===========================================================
-Figure                                          R14, release 1.1 (R12, release 1.0)
+Figure                                          R15, release 1.2 (R14, release 1.1)
 ==============================================  ===========================================================
-setup slack, func, SS / TT / FF                 +24.8 / +141.3 / +174.8 ps (+7.7 / +132.9 / +184.0)
-hold slack, func, SS / TT / FF                  +9.4 / +9.1 / +5.2 ps (+13.0 / +11.5 / +5.4)
-hold slack, shift, SS / TT / FF                 +5.3 / +9.1 / +5.2 ps (+12.8 / +11.5 / +5.4)
-port registers from the mean clock arrival      40.0 / 38.0 / 37.9 ps at SS / TT / FF against 44.45 ps: met
-                                                (44.5 / 49.4 / 53.8, missed)
-clock pin slew at TT                            27.0 ps at the worst register or macro clock pin (47.4); 55.8 ps at
-                                                the worst tree pin against the project's 60 (117.0)
-mean ``core_clk`` arrival, SS / TT / FF         479.7 / 363.7 / 297.5 ps (466.4 / 350.4 / 285.1)
+setup slack, func, SS / TT / FF                 +8.3 / +142.7 / +182.0 ps (+24.8 / +141.3 / +174.8)
+hold slack, func, SS / TT / FF                  +23.1 / +16.0 / +5.9 ps (+9.4 / +9.1 / +5.2)
+hold slack, shift, SS / TT / FF                 +19.6 / +16.0 / +5.9 ps (+5.3 / +9.1 / +5.2)
+data slew                                       no pin over Liberty's 320 ps; 251 ps at the worst cell pin at SS,
+                                                215 ps at FF (R14: 281 and 279 ps)
+port registers from the mean clock arrival      30.4 / 22.1 / 24.2 ps at SS / TT / FF against 44.45 ps: met
+                                                (40.0 / 38.0 / 37.9)
+clock pin slew at TT                            26.2 ps at the worst register or macro clock pin (27.0); 46.0 ps at
+                                                the worst tree pin against the project's 60 (55.8)
+mean ``core_clk`` arrival, SS / TT / FF         514.0 / 390.9 / 320.3 ps (479.7 / 363.7 / 297.5)
 routing, DRC, LVS                               0 router markers, 0 deck markers, LVS clean (the same)
-power at TT on the workload                     67.0 mW, 5.7 mW of it the clock, 36.1 mW the macros' estimate
-                                                (66.1, 5.1, 36.1)
-static IR drop                                  0.79% (5.53 mV) against 3% (0.73%, 5.12 mV)
-cells, cell area, utilization                   55,534 without taps, 7,568.1 um2, 55.79% (54,634, 7,479.6, 55.59%)
+power at TT on the workload                     66.8 mW, 5.7 mW of it the clock, 36.1 mW the macros' estimate
+                                                (67.0, 5.7, 36.1)
+static IR drop                                  0.79% (5.54 mV) against 3% (0.79%, 5.53 mV)
+cells, cell area, utilization                   55,971, 7,654.0 um2, 55.98% (55,534, 7,568.1, 55.79%)
 die                                             195.534 x 233.820 um (45,720 um2)
-coverage, mutants                               lines 100%, branches 98.4%; 29 of 30 and 19 of 20 caught
+coverage, mutants                               lines 100%, branches 98.4%; 29 of 30 and 19 of 20 caught (the
+                                                same)
 ==============================================  ===========================================================
 
-The project's own checks on the same layout, run by the same ``make signoff``: scan shift PASS (16 chains, 6,260
-flops), four-state reset simulation PASS, view check PASS (largest difference 0.69 ps, at SS), utilization PASS
-(55.79%), Vt mix PASS (SLVT 0.34%), clock tree PASS (every tree pin within 55.8 ps at TT, port registers within
-40.0 ps), idle power PASS (idle 7.36% and wait 11.67% of busy).
+The data slew figures come from the flow's own extraction of the same layout, read with a bar of 200 ps to list
+every pin. The project's own checks on the same layout, run by the same ``make signoff``: scan shift PASS (16
+chains, 6,260 flops), four-state reset simulation PASS, utilization PASS (55.98%, 0.02 points inside the bar of
+56%), Vt mix PASS (SLVT 0.51%), clock tree PASS (every tree pin within 46.0 ps at TT, port registers within
+30.4 ps), idle power PASS (idle 7.09% and wait 11.62% of busy). The view check failed there against release 1.1's
+views (5,503 misses) and passed on the committed R15 views, run again on the same build (largest difference
+0.42 ps, at TT).
 
 
 Delivered views
@@ -111,36 +122,34 @@ Known limits
   on their falling arc, as the integration notes describe; the stock files pass no rising clock edge through a
   gate whose SE is held at 1.
 * **Scan** covers every flop, not the macros; there are no capture patterns and no ATPG run.
-* **A rebuild is not the same layout.** Built again from an empty build folder at 8 threads, synthesis,
-  floorplan, placement and scan stitch came out byte for byte the same, and the clock tree step did not: it takes
-  the port registers in the order of their object handles in memory, so the tree, and everything after it,
-  differs from run to run. Release 1.1 is the build whose files are listed above; a rebuild of its commit has not
-  been judged by sign-off. The flow after the release takes the port registers by name, and two runs of its tree
-  step from the same placement gave byte-identical databases; that tree has not been routed.
+* **A rebuild repeats at eight threads.** A second build of commit 48fdb2c from another empty build folder, at
+  ``THREADS=8``, gave every database, the netlists, the DEF and the views listed above byte for byte, the same
+  SPEF apart from its date line and the same GDS layout apart from its date records (KLayout's ``strmcmp``). A
+  build at another thread count, or on another machine, has not been compared.
+* **Utilization is at the edge of the project's bar.** The routed core is at 55.98% against the utilization
+  check's 54% +- 2, so a later repair that adds cells must come with a larger outline.
 
 
 Stage times
 -----------
 
-Times on this machine (15 cores) at eight threads. The stages up to the detailed route are those of the builds
-that made them: R12's from a clean clone (synthesis to scan stitch), R13's (tree to detailed route); R14 ran the
-rest.
+Times on this machine (15 cores) at eight threads, from the release build R15 in its clean clone. A second build
+of the same commit ran beside it for part of the time.
 
-===============================  ==========  =====
-Stage                            Time        Run
-===============================  ==========  =====
-synthesis                        1.5 min     R12
-floorplan                        0.5 min     R12
-global placement                 6.4 min     R12
-placement with repair            1.2 min     R12
-scan stitch                      0.6 min     R12
-clock tree with repair           41.4 min    R13
-global route with repair         13.6 min    R13
-detailed route                   37.3 min    R13
-routed ECO with its rounds       61 min      R14
-finish and GDS                   2.2 min     R14
-hand-off views                   3.2 min     R14
-route report and picture         7.0 min     R14
-whole sign-off run               16 min      R14, in the release clone, alone
-release run                      23 min      R14, from the project's root, beside CI
-===============================  ==========  =====
+===============================  ==========
+Stage                            Time
+===============================  ==========
+synthesis                        1.4 min
+floorplan                        0.5 min
+global placement                 5.5 min
+placement with repair            1.0 min
+scan stitch                      0.3 min
+clock tree with repair           35.4 min
+global route with repair         12.7 min
+detailed route                   30.9 min
+routed ECO with its rounds       24.9 min
+finish and GDS                   1.5 min
+hand-off views and route report  9.6 min
+own checks and sign-off run      37 min (the sign-off run alone 15 min)
+whole ``make signoff``           2 h 41 min
+===============================  ==========

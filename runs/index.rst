@@ -23,10 +23,12 @@ R12  3158098     release build, signoff      +7.7 (SS)      0         +5.4      
 R13  3158098     tree rebuilt, signoff       +23.7 (SS)     0         +5.1       0         9 router, 4 deck    7,570  r13_tree_slew
 R14  3158098     ECO clock round, release    +24.8 (SS)     0         +5.2       0         0 router, 0 deck    7,568  r14_eco_clock_round
                  1.1, signoff PASS
+R15  3158098     fanout bar, clean build,    +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r15_fanout_bar_clean_build
+                 release 1.2
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
 hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode up to
 R06 and over both modes from R08 (the functional mode alone: -5.0 ps at FF). R06's WNS is the flow's own routed
 report, since sign-off printed only a pass. The main figures as signoff recorded them are in
-``runs/signoff.csv``, re-recorded on R14.
+``runs/signoff.csv``, re-recorded on R15.
