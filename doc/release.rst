@@ -64,7 +64,7 @@ setup slack, func, SS / TT / FF                 +8.3 / +142.7 / +182.0 ps (+24.8
 hold slack, func, SS / TT / FF                  +23.1 / +16.0 / +5.9 ps (+9.4 / +9.1 / +5.2)
 hold slack, shift, SS / TT / FF                 +19.6 / +16.0 / +5.9 ps (+5.3 / +9.1 / +5.2)
 data slew                                       no pin over Liberty's 320 ps; 251 ps at the worst cell pin at SS,
-                                                215 ps at FF (R14: 281 and 279 ps)
+                                                215 ps at FF (R14: 294 and 279 ps)
 port registers from the mean clock arrival      30.4 / 22.1 / 24.2 ps at SS / TT / FF against 44.45 ps: met
                                                 (40.0 / 38.0 / 37.9)
 clock pin slew at TT                            26.2 ps at the worst register or macro clock pin (27.0); 46.0 ps at
@@ -80,13 +80,12 @@ coverage, mutants                               lines 100%, branches 98.4%; 29 o
                                                 same)
 ==============================================  ===========================================================
 
-The data slew figures come from the flow's own extraction of the same layout, read with a bar of 200 ps to list
-every pin. The project's own checks on the same layout, run by the same ``make signoff``: scan shift PASS (16
-chains, 6,260 flops), four-state reset simulation PASS, utilization PASS (55.98%, 0.02 points inside the bar of
-56%), Vt mix PASS (SLVT 0.51%), clock tree PASS (every tree pin within 46.0 ps at TT, port registers within
-30.4 ps), idle power PASS (idle 7.09% and wait 11.62% of busy). The view check failed there against release 1.1's
-views (5,503 misses) and passed on the committed R15 views, run again on the same build (largest difference
-0.42 ps, at TT).
+The data slew figures come from the flow's own extraction of the same layout, read with the bar lowered to 200 ps.
+The project's own checks on the same layout, run by the same ``make signoff``: scan shift PASS (16 chains, 6,260
+flops), four-state reset simulation PASS, utilization PASS (55.98%, 0.02 points inside the bar of 56%), Vt mix PASS
+(SLVT 0.51%), clock tree PASS (every tree pin within 46.0 ps at TT, port registers within 30.4 ps), idle power PASS
+(idle 7.09% and wait 11.62% of busy). The view check failed there against release 1.1's views (5,503 misses) and
+passed on the committed R15 views, run again on the same build (largest difference 0.42 ps, at TT).
 
 
 Delivered views

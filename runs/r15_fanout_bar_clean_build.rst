@@ -12,7 +12,7 @@ Cause
 -----
 
 The worst pin, ``u_result_shuffle/_4437_/A1`` (0.337 / 0.347 / 0.372 ns at SS / TT / FF), is one of 145 loads of
-``net7275``, bit 0 of the column size that feeds the 1/N rotators, driven by one BUFx24 (``place7276``) across a
+``net7275``, bit 0 of the job's log2 size (``job_log_size``), which sets the 1/N rotation, driven by one BUFx24 (``place7276``) across a
 box of 11.5 x 23.5 um. Placement's ``repair_design`` built that net, because neither Liberty nor the SDC limits
 fanout and its estimate saw no slew miss. The far pins are then slow because of the wire, not the driver.
 
@@ -55,15 +55,15 @@ The derivation of the bar and the margin is in the specification's budgets.
 Tries at placement
 ------------------
 
-Each try ran placement with repair (``make do-place do-scan do-report-place``) from the global placement of
-commit 5dc2869, which this build repeats byte for byte. Slack is the flow's own placed report at SS with ideal
+Each try ran placement with repair (``make do-place do-scan do-report-place``) from the global placement of an
+earlier build of commit 25f3c4f, which R14 and this build repeat byte for byte. Slack is the flow's own placed report at SS with ideal
 clocks, on the functional paths.
 
 ===================================  ===============  ==================  ==========================
 Bar and margin                       Buffers added    Cell area (um2)     Worst functional slack
                                      by repair
 ===================================  ===============  ==================  ==========================
-none, 20% (5dc2869, R14)             371              6,892.1             n/r
+none, 20% (R14)                      371              6,892.1             n/r
 32 loads, 30%                        1,040            6,957.3             -0.3 ps
 48 loads, 30%                        642              n/r                 +7.6 ps
 64 loads, 30%                        495              6,912.1             +17.3 ps
@@ -94,9 +94,9 @@ its net                          ``net7275``: 145 loads, one BUFx24,     48 load
 slew at SS / TT / FF             337 / 347 / 372 ps                      105 / 76 / 62 ps
 ===============================  ======================================  ======================================
 
-Over the whole layout, with the bar lowered to 200 ps to list every pin, R15 has 23 pins over 200 ps at FF against
-630 on R14, and its worst cell pin reads 251 ps at SS and 215 ps at FF (R14: 281 and 279 ps). The largest signal
-fanout on R15 is 48 loads.
+Over the whole layout, with the bar lowered to 200 ps, R15 has 23 pins over 200 ps at FF against 630 on R14, and
+its worst cell pin reads 251 ps at SS and 215 ps at FF (R14: 294 and 279 ps). The largest signal fanout on R15 is
+48 loads.
 
 The clean build
 ---------------
