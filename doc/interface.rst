@@ -38,7 +38,7 @@ Name                Dir    Width  Clock         Meaning
 ``apb_prdata``      out    32     apb_pclk      read data, from a flop
 ``apb_pready``      out    1      apb_pclk      access complete, from a flop
 ``apb_pslverr``     out    1      apb_pclk      access refused, from a flop
-``irq_done``        out    1      apb_pclk      done interrupt, active high level, from a flop
+``irq_done``        out    1      apb_pclk      job interrupt, active high level, from a flop
 ``scan_en``         in     1      static        scan shift enable and test enable of every clock gate
 ``test_mode``       in     1      static        1 in test, bypasses the reset synchronizers
 ``scan_in``         in     16     shift clock   scan chain inputs
@@ -164,8 +164,8 @@ Offset    Name             Access                          Reset        Fields
 0x014     ERROR            RO, cleared at accepted START   0            [0] SIZE, [1] EARLY_LAST,
                                                                         [2] MISSING_LAST, [3] NONCANONICAL,
                                                                         [4] CORE_RESET
-0x018     IRQ_STATUS       RW1C                            0            [0] DONE
-0x01C     IRQ_ENABLE       RW                              0            [0] DONE
+0x018     IRQ_STATUS       RW1C                            0            [0] DONE, [1] ERROR (release 1.3)
+0x01C     IRQ_ENABLE       RW                              0            [0] DONE, [1] ERROR (release 1.3)
 ========  ===============  ==============================  ===========  =========================================
 
 STATUS.CORE_READY is 0 after either reset until the APB side sees the core out of reset, and 1 from then on. One exception: after an APB reset so short that its synchronizer samples it low at only one edge, the first read of STATUS can still return CORE_READY = 1 from before the reset, and the next read returns 0. No job is issued on that stale value, because a START written then is held pending until the core is seen out of reset.
@@ -184,7 +184,9 @@ TABLE_LOG_SIZE      log size of the loaded tables, 0 for none
 COLUMNS             columns fully sent by the last job, cleared at an accepted START
 ERROR bits          the last job's error outcomes, described under `Errors`_
 DONE (IRQ_STATUS)   set when a job ends, with or without error. Writing 1 clears it, writing 0 does nothing
+ERROR (IRQ_STATUS)  set when a job ends with ERROR not 0. Writing 1 clears it, writing 0 does nothing
 DONE (IRQ_ENABLE)   1 lets IRQ_STATUS.DONE drive ``irq_done``
+ERROR (IRQ_ENABLE)  1 lets IRQ_STATUS.ERROR drive ``irq_done``
 ==================  ===========================================================================================
 
 Refused accesses
@@ -265,10 +267,21 @@ finished.
 Interrupt
 ---------
 
-``irq_done`` is a flop equal to IRQ_STATUS.DONE AND IRQ_ENABLE.DONE, at most one ``apb_pclk`` cycle behind the two
-fields. DONE is set at every job end whether or not it is enabled, so enabling it later raises ``irq_done`` at
-once. The host clears it by writing 1 to IRQ_STATUS[0]. A core reset does not clear DONE. An APB reset clears both
-fields, and ``irq_done`` is low during it.
+``irq_done`` is a flop equal to (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR),
+at most one ``apb_pclk`` cycle behind the four fields. DONE is set at every job end whether or not it is enabled,
+so enabling it later raises ``irq_done`` at once. The host clears it by writing 1 to IRQ_STATUS[0]. A core reset
+does not clear DONE. An APB reset clears every field, and ``irq_done`` is low during it.
+
+The ERROR fields were added by the functional ECO of release 1.3. Firmware that serves several engines can enable
+ERROR alone and take an interrupt only for a failed job, without reading ERROR at every job end. IRQ_STATUS.ERROR
+is set at the job end whose ERROR register is not 0 afterwards, at the same ``apb_pclk`` edge as DONE, so a job that
+ends with CORE_RESET sets it too. It is cleared by writing 1 to IRQ_STATUS[1], or by an APB reset, and a core
+reset leaves it as it is. Both bits of IRQ_STATUS can be cleared by one write of 0x3. Releases up to 1.2 read 0 in
+bit 1 of both registers.
+
+For example, a host that writes IRQ_ENABLE = 0x2 and runs a good job and then one with NONCANONICAL sees
+``irq_done`` stay low through the first job end, with DONE = 1, and rise one cycle after the second job end, with
+DONE = 1 and ERROR = 1. Writing 0x2 to IRQ_STATUS then lowers ``irq_done`` within one cycle and leaves DONE set.
 
 
 Resets
@@ -344,7 +357,12 @@ core reset while the core is raising the job end                  order free, th
 START, CONFIG or COUNT write whose access completes at the edge   order free, either PSLVERR = 1 and no effect or
 at which the job end is seen                                      PSLVERR = 0 and the write takes effect
 IRQ_STATUS.DONE cleared at the edge at which DONE is set          the set wins, DONE stays 1
+IRQ_STATUS.ERROR cleared at the edge at which ERROR is set        the set wins, ERROR stays 1 (release 1.3)
 IRQ_ENABLE written at the edge at which DONE is set               both take effect, ``irq_done`` follows the result
+IRQ_ENABLE.ERROR written at the edge at which ERROR is set        both take effect, ``irq_done`` follows the result
+                                                                  (release 1.3)
+job end with an error at the edge at which a write clears DONE    DONE stays 1 and ERROR is set, since the set wins
+                                                                  (release 1.3)
 read of STATUS, ERROR or IRQ_STATUS at the job end                order free, all values from before the end or all
                                                                   from after it
 write to IRQ_STATUS or IRQ_ENABLE while BUSY                      takes effect as usual
