@@ -232,8 +232,9 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Simulation and sign-off
-# CI runs the bench through sign-off, the flow through global placement with its own checks, and sign-off's early
-# checks on the placed database. The goals wait for the whole run, since the die area goal needs the routed layout.
+# CI runs the bench through sign-off on the released RTL and on the ECO's patched copy, the flow through global
+# placement with its own checks, and sign-off's early checks on the placed database. The goals wait for the whole
+# run, since the die area goal needs the routed layout.
 model-check:
 	$(PYTHON) model/check_model.py
 
@@ -250,20 +251,23 @@ ci:
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory sim-checks
 	signoff run signoff/circle_lde.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory eco-ci
 	$(MAKE) --no-print-directory ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # Sign-off
-# make signoff rebuilds the routed block and the hand-off views, then runs the signoff command whole and the
-# project's own checks. make -k reports every miss; each check exits non-zero on a miss or when it cannot run.
+# make signoff rebuilds the routed block and the hand-off views, and the error interrupt ECO on top of them
+# (make/eco.mk), then runs the signoff command whole and the project's own checks on both layouts. make -k
+# reports every miss; each check exits non-zero on a miss or when it cannot run.
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/circle_lde
 FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
 .PHONY: signoff signoff-run scan-check check-utilization check-vt-mix check-clock-tree check-idle-power \
 	signoff-scripts
-signoff: handoff report-route
-	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts
+signoff: handoff report-route eco-handoff eco-report-route
+	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts \
+		eco-checks
 
 # The whole run takes about 15 minutes (R15) and prints its verdict last; SIGNOFF_FLAGS takes --record or
 # --release

@@ -1,12 +1,23 @@
 # Functional ECO of release 1.3: the error interrupt
-# The released design builds unchanged. The ECO patches a copy of its RTL and bench, synthesizes the copy and
-# brings the changed registers into the released routed database.
+# The released design builds unchanged. The ECO patches a copy of its RTL and bench, resynthesizes the copy, and
+# brings the new registers and the logic added to two released ones into the released routed database. Its
+# stages keep their results in the flow variant error_irq, beside the released ones.
 ECO_NAME := error_irq
 ECO_PATCHES := eco/$(ECO_NAME)
 ECO_COPY := build/eco/$(ECO_NAME)
 ECO_CONFIG := signoff/circle_lde_eco_$(ECO_NAME).toml
+ECO_RESULTS := $(BUILD)/results/asap7/circle_lde/$(ECO_NAME)
+ECO_HANDOFF := $(CURDIR)/build/handoff_$(ECO_NAME)
+ECO_SIGNOFF_OUT := build/signoff/circle_lde_eco_$(ECO_NAME)
+ECO_VIEWS := views/$(ECO_NAME)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
+# Sub-makes that run the released design's recipes on the variant
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FLOW_VARIANT=$(ECO_NAME)
 
-.PHONY: eco-copy
+.PHONY: eco-copy eco-synth do-eco-synth eco-logic do-eco-logic eco-apply do-eco-apply eco-repair do-eco-repair \
+	eco-finish eco-gds eco-report-route do-eco-report-route eco-handoff eco-update-views eco-checks \
+	eco-sim-checks eco-scan-check eco-check-views eco-signoff-run eco-signoff-scripts eco-ci
+
 eco-copy:
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
@@ -15,3 +26,128 @@ eco-copy:
 		patch -d $(ECO_COPY) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	sed -e 's#"rtl/#"$(ECO_COPY)/rtl/#' -e 's#"tb/#"$(ECO_COPY)/tb/#' design.json > $(ECO_COPY)/design.json
+
+# Resynthesis of the patched RTL, with the released synthesis settings: the netlist that sign-off's equivalence
+# check holds the ECO layout to
+eco-synth:
+	$(STAGE) eco_synth --inputs $(RTL) $(SDC) $(SETUP) $(BLOCK)/synth.mk $(sort $(wildcard $(ECO_PATCHES)/*.patch)) \
+		--settings "$(SYNTH_DONT_USE)" --outputs $(ECO_RESULTS)/1_2_yosys.v \
+		-- $(MAKE) --no-print-directory do-eco-synth
+
+do-eco-synth: eco-copy
+	$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' RTL_FILES='$(addprefix $(CURDIR)/$(ECO_COPY)/,$(RTL))' \
+		do-yosys-canonicalize do-yosys
+
+# The added logic, mapped with the released synthesis's libraries and cell choice
+eco-logic:
+	$(STAGE) eco_logic --inputs $(ECO_PATCHES)/added_logic.sv $(ECO_PATCHES)/map_added_logic.tcl \
+		--settings "$(SYNTH_DONT_USE)" --outputs $(ECO_RESULTS)/7_1_added_logic.v \
+		-- $(MAKE) --no-print-directory do-eco-logic
+
+do-eco-logic:
+	mkdir -p $(ECO_RESULTS)
+	LIB_FILES='$(call orfs_value,LIB_FILES)' DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+		ADDED_LOGIC=$(ECO_PATCHES)/added_logic.sv ADDED_REPORT=$(ECO_RESULTS)/7_1_added_logic.txt \
+		ADDED_NETLIST=$(ECO_RESULTS)/7_1_added_logic.v $(YOSYS) -q -c $(ECO_PATCHES)/map_added_logic.tcl
+
+# Netlist edit, placement, scan and route on the released 6_final.odb, then marker rounds; the result is the
+# variant's 5_route.odb, which the released routed ECO recipe then repairs
+eco-apply: finish eco-synth eco-logic
+	$(STAGE) eco_apply --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt \
+		$(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/7_1_added_logic.v \
+		$(ECO_PATCHES)/apply.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/route_markers.tcl \
+		flow/lib/connect_supplies.tcl $(SETUP) $(BLOCK)/route.mk --settings "$(DONT_USE) $(CORNERS)" \
+		--outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/scan_chains.txt \
+		-- $(MAKE) --no-print-directory do-eco-apply
+
+do-eco-apply:
+	rm -f $(ECO_RESULTS)/7_2_apply_routed.txt $(ECO_RESULTS)/7_2_apply_round*.left
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_released.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/apply.tcl \
+		RUN_LOG_NAME_STEM=7_2_apply ECO_INPUT=7_0_released.odb ECO_OUTPUT=7_2_apply.odb \
+		RELEASED_NETLIST=$(RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+		ADDED_NETLIST=$(ECO_RESULTS)/7_1_added_logic.v CHAINS_INPUT=$(RESULTS)/scan_chains.txt \
+		CHAINS_OUTPUT=$(ECO_RESULTS)/scan_chains.txt ECO_ROUTE_THREADS=$(ROUTE_THREADS)
+	$(ECO_MAKE) do-eco-markers
+	cp $(ECO_RESULTS)/7_2_apply.odb $(ECO_RESULTS)/5_route.odb
+
+.PHONY: do-eco-markers
+do-eco-markers:
+	$(call eco_rounds,7_2_apply,)
+
+# Repair on extracted parasitics by the released recipe (clock round, functional mode, shift mode, each with its
+# marker rounds), with every released cell kept by dont_touch; the flags are then cleared
+eco-repair: eco-apply
+	$(STAGE) eco_repair --inputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(SDC) $(SETUP) \
+		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
+		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl $(ECO_PATCHES)/release_cells.tcl \
+		--settings "$(DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" --outputs $(ECO_RESULTS)/5_4_eco.odb \
+		-- $(MAKE) --no-print-directory do-eco-repair
+
+do-eco-repair:
+	$(ECO_MAKE) do-eco
+	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/release_cells.tcl \
+		RUN_LOG_NAME_STEM=7_3_release_cells RELEASE_DB=5_4_eco.odb
+
+eco-finish: eco-repair
+	$(STAGE) eco_finish --inputs $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.sdc $(SETUP) \
+		--settings "$(DONT_USE) $(CORNERS)" --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+		-- $(ECO_MAKE) do-finish
+
+eco-gds: eco-finish
+	$(STAGE) eco_gds --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
+		--outputs $(ECO_RESULTS)/6_final.gds -- $(ECO_ORFS) do-gds
+
+# Timing and clock report and the layout picture, with the new cells marked
+eco-report-route: eco-finish
+	$(STAGE) eco_report_route --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+		flow/lib/report_tree.tcl $(ECO_PATCHES)/picture.tcl \
+		--outputs $(BUILD)/eco_route_report.txt $(BUILD)/eco_route.png \
+		-- $(MAKE) --no-print-directory do-eco-report-route
+
+do-eco-report-route:
+	$(ECO_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/eco_route_report.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_route.png RELEASED_DB=$(RESULTS)/6_final.odb
+
+.PHONY: do-report-route-variant
+do-report-route-variant:
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
+		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(REPORT_OUT)
+
+# Hand-off views of the ECO layout, by the released recipe
+eco-handoff: eco-gds
+	$(PYTHON) flow/lib/stage.py --stamps $(ECO_HANDOFF)/stamps handoff --inputs $(ECO_RESULTS)/6_final.odb \
+		$(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds \
+		$(SDC) $(SETUP) flow/lib/write_views.tcl flow/lib/write_handoff_sdc.py make/handoff.mk \
+		--outputs $(HANDOFF_VIEWS:$(HANDOFF)/%=$(ECO_HANDOFF)/%) \
+		-- $(ECO_MAKE) HANDOFF=$(ECO_HANDOFF) -j 3 do-handoff
+
+eco-update-views: eco-handoff
+	mkdir -p $(ECO_VIEWS)
+	cp $(ECO_HANDOFF)/circle_lde.lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/circle_lde_%.lib) $(ECO_VIEWS)/
+
+# Checks of the ECO layout: the signoff command on the ECO's configuration, and the project's own scripts
+eco-checks:
+	$(MAKE) --no-print-directory -k eco-sim-checks eco-scan-check eco-check-views eco-signoff-run eco-signoff-scripts
+
+eco-sim-checks: eco-copy
+	$(PYTHON) tb/reset_x_check.py --rtl $(ECO_COPY)/rtl --build build/eco/reset_x
+
+eco-scan-check:
+	$(PYTHON) tb/scan_shift_check.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt \
+		--work $(BUILD)/eco_scan_check --threads $(THREADS)
+
+eco-check-views:
+	$(ECO_MAKE) HANDOFF=$(ECO_HANDOFF) CHECKED_VIEWS=$(ECO_VIEWS) check-views
+
+eco-signoff-run: eco-copy
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+eco-signoff-scripts:
+	$(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) signoff-scripts
+
+# CI: the ECO's function checks on the patched copy
+eco-ci: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)

@@ -8,6 +8,27 @@ synth = "build/flow/results/asap7/circle_lde/error_irq/1_2_yosys.v"
 odb = "build/flow/results/asap7/circle_lde/error_irq/6_final.odb"
 gds = "build/flow/results/asap7/circle_lde/error_irq/6_final.gds"
 
+# The released layout is the start: ports, pins, outline and every placed cell stay, and only the two new
+# registers and the lockup latch that follows one of them join the clock tree
+[frozen]
+start = "build/flow/results/asap7/circle_lde/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_apb_registers/irq_error$_SDFFE_PN0P_", "u_apb_registers/irq_error_enable$_SDFFE_PN0P_", "scan_lockup_11_0"]
+reason = "the error interrupt's registers (IRQ_STATUS.ERROR and IRQ_ENABLE.ERROR) are new sinks of the APB clock, and so is the lockup latch between IRQ_ENABLE.ERROR at the head of scan chain 11 and the chain's core flops"
+
+# The ECO's own targets, on the frozen check's figures
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["build/eco/error_irq/tb/models/sram_trace_pkg.sv", "build/eco/error_irq/tb/models/fakeram7_256x256.sv"]
@@ -73,3 +94,12 @@ reason = "job status held stable while job_done is high, taken by the APB side a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
+
+# Hand-off views of the ECO layout, copied from the build by make eco-update-views
+[[rebuilt]]
+committed = "views/error_irq/circle_lde.lef"
+built = "build/handoff_error_irq/circle_lde.lef"
+
+[[rebuilt]]
+committed = "views/error_irq/circle_lde_*.lib"
+built = "build/handoff_error_irq/circle_lde_*.lib"
