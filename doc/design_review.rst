@@ -3,8 +3,10 @@ circle_lde design review
 
 The architecture plan was checked against the requirements before design work by working concrete cases through it,
 and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check, R10 to R12
-from a second reading of the plan, and R13 and R14 from a review of the RTL change made after the first placement. Every fix is part of the architecture specification, and the last column names
-the test or run that covers it. Whether that run passes is recorded in the run records.
+from a second reading of the plan, and R13 and R14 from a review of the RTL change made after the first placement.
+E1 to E5 come from a review of the error interrupt, the functional ECO of release 1.3, which read the interface
+change, the RTL patch, the added logic and the ECO script and worked cases through them. Every fix is part of the
+architecture specification or the interface, and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +132,44 @@ the test or run that covers it. Whether that run passes is recorded in the run r
      - The specification gives the flop count as built. The gate placement and the hold margin are judged on the
        routed layout.
      - routed hold at FF
+   * - E1
+     - The ECO's first scan stitch put the new IRQ_ENABLE.ERROR register, on ``apb_pclk``, at the end of core chain
+       9, so it drove ``scan_out[9]``. The functional SDC times every scan output on ``core_clk`` with 177.8 ps of
+       output delay, and the path from an ``apb_pclk`` register then has a 5 ps requirement. The same flop, buffer
+       and SDC lines in STA read -249 ps at TT, which no repair can close.
+     - serious
+     - The register starts a core chain of 391 flops instead, followed by a lockup latch on ``apb_pclk`` as in
+       chain 10, so every scan output still comes from a core flop and the existing scan-input and lockup
+       exceptions apply.
+     - the ECO's sign-off timing in both modes, ``make eco-scan-check``
+   * - E2
+     - In that first stitch the step from the chain's last core flop into the ``apb_pclk`` register had no lockup
+       latch. The shift SDC takes both clocks from one tester edge, so STA cannot see a skew between the two clock
+       pins. At TT the step had about 55 ps of margin, and a later ``apb_pclk`` edge than that at the pins would
+       lose one bit at every shift.
+     - moderate
+     - As E1: no chain steps from ``core_clk`` to ``apb_pclk``, and the step from ``apb_pclk`` to ``core_clk``
+       passes the latch, which holds the bit for half a shift cycle.
+     - ``make eco-scan-check``, shift hold
+   * - E3
+     - The same step was timed in the functional mode as a synchronous path from ``core_clk`` to ``apb_pclk``
+       through the scan input, since holding ``scan_en`` at 0 does not remove that check, with a 101 ps requirement
+       and no exception.
+     - moderate
+     - As E1.
+     - the ECO's functional setup
+   * - E4
+     - The integration notes' scan section would be wrong for release 1.3: chains 10 and 11 hold 392 flops, so
+       their outputs are no longer inverted, and chain 11 passes between the clocks as well as chain 10.
+     - minor
+     - The integration notes give the chains of release 1.3.
+     - ``make eco-scan-check``, which reads the chain file
+   * - E5
+     - Releases up to 1.2 ignored unlisted bits, so firmware could write IRQ_ENABLE = 0xFFFF_FFFF and clear with
+       0x1. On release 1.3 the first failed job then leaves ERROR set and enabled, ``irq_done`` stays high after
+       the clear, and the handler is entered again and again.
+     - minor
+     - The interface, the integration notes and the release notes tell firmware to write unlisted bits as 0 and
+       to clear IRQ_STATUS with 0x3 or with the value that it read.
+     - bench run ``apb`` (IRQ_ENABLE written with all ones reads 0x3)
+

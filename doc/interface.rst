@@ -277,7 +277,9 @@ ERROR alone and take an interrupt only for a failed job, without reading ERROR a
 is set at the job end whose ERROR register is not 0 afterwards, at the same ``apb_pclk`` edge as DONE, so a job that
 ends with CORE_RESET sets it too. It is cleared by writing 1 to IRQ_STATUS[1], or by an APB reset, and a core
 reset leaves it as it is. Both bits of IRQ_STATUS can be cleared by one write of 0x3. Releases up to 1.2 read 0 in
-bit 1 of both registers.
+bit 1 of both registers and ignored writes to it. Firmware should therefore write bits that it does not use as 0,
+and clear IRQ_STATUS with 0x3 or with the value that it read: a handler that writes IRQ_ENABLE = 0xFFFF_FFFF and
+clears only DONE is entered again and again after a failed job on release 1.3, since ERROR stays set.
 
 For example, a host that writes IRQ_ENABLE = 0x2 and runs a good job and then one with NONCANONICAL sees
 ``irq_done`` stay low through the first job end, with DONE = 1, and rise one cycle after the second job end, with
