@@ -754,3 +754,39 @@ placed and routed timing at SS         stage budget (DR7), port budgets and port
 The workload gives the activity for the power figures and the measured cycles per column. Sign-off then checks the
 netlists, equivalence, crossings, timing in both modes, the layout and the power grid. Results stand in the run
 records.
+
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the ERROR bits of IRQ_STATUS and IRQ_ENABLE (interface, section Interrupt) to the signed-off
+layout of release 1.2 as an ECO. The released RTL, bench, scripts and database stay as they are, and ``make``
+still builds release 1.2 first. The RTL and bench changes are patches in ``eco/error_irq/`` that ``make eco-copy``
+applies to a copy in ``build/eco/error_irq/``. The copy is resynthesized with the released settings, and its
+netlist is what sign-off's equivalence check holds the ECO layout to.
+
+The change is small, so we write it as logic added to the released netlist rather than as a copy of the new
+synthesis. ``eco/error_irq/added_logic.sv`` reads the released nets (ports after their input and hold buffers,
+register outputs, and the reset and port enable of the APB side) and drives the D inputs of the two new registers.
+It also widens the released D inputs of ``irq_done`` and ``apb_prdata[1]`` by an OR term. The released read data
+is 0 in bit 1 at 0x018 and 0x01C, so the term adds exactly the new fields, and no released cell changes. A copy
+of the resynthesized cones would have left the old cones of those two registers without loads. Yosys maps the
+added logic onto the released libraries and cell choice (31 cells).
+
+``eco/error_irq/apply.tcl`` then works on the released ``6_final.odb``. It takes the new registers' names from the
+resynthesized netlist, so that equivalence pairs them by name, and connects them to the APB clock leaf and scan
+enable of the released register beside them. Every released cell is locked while the detailed placer puts the new
+cells on free sites beside the APB registers, at the south edge around x = 84 to 94 um. The first new register
+(IRQ_STATUS.ERROR) goes into chain 10 between two APB flops. The second (IRQ_ENABLE.ERROR) starts a core chain
+of 391 flops, followed by a lockup latch on its own clock as in chain 10, so that every chain still ends on a
+core flop and no shift step goes from ``core_clk`` to ``apb_pclk`` (review E1 to E3). The 16 chains stay within one
+flop of each other (391 and 392). The nets of the new cells, and the clock nets whose M1 or M2 wires cross a new
+cell, are routed again with every other routed net held. The released routed ECO recipe then repairs slew, setup
+and hold in both modes at all three corners on extracted parasitics, with its clock and marker rounds, before
+fill, GDS and the views.
+
+The ECO has its own sign-off configuration, ``signoff/circle_lde_eco_error_irq.toml``. It includes the same
+locked limits, names the resynthesized netlist as the synthesis result and the patched copy as the design, and its
+``[frozen]`` table holds ports, pins, pin order, outline, placement and the clock tree to the released layout,
+with the new registers and the latch as the only new clock sinks. Its own goals are at most 60 cells added and no
+cell moved or removed.

@@ -77,18 +77,19 @@ do-eco-markers:
 	$(call eco_rounds,7_2_apply,)
 
 # Repair on extracted parasitics by the released recipe (clock round, functional mode, shift mode, each with its
-# marker rounds), with every released cell kept by dont_touch; the flags are then cleared
+# marker rounds), and the list of the cells that the ECO added
 eco-repair: eco-apply
 	$(STAGE) eco_repair --inputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(SDC) $(SETUP) \
 		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
-		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl $(ECO_PATCHES)/release_cells.tcl \
+		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl $(ECO_PATCHES)/added_cells.py \
 		--settings "$(DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" --outputs $(ECO_RESULTS)/5_4_eco.odb \
 		-- $(MAKE) --no-print-directory do-eco-repair
 
 do-eco-repair:
 	$(ECO_MAKE) do-eco
-	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/release_cells.tcl \
-		RUN_LOG_NAME_STEM=7_3_release_cells RELEASE_DB=5_4_eco.odb
+	$(OPENROAD) -python -no_splash -exit $(ECO_PATCHES)/added_cells.py $(RESULTS)/6_final.odb \
+		$(ECO_RESULTS)/5_4_eco.odb --list $(ECO_RESULTS)/7_3_added_cells.txt > $(ECO_RESULTS)/7_3_added_cells.log \
+		&& cat $(ECO_RESULTS)/7_3_added_cells.log
 
 eco-finish: eco-repair
 	$(STAGE) eco_finish --inputs $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.sdc $(SETUP) \

@@ -411,6 +411,41 @@ foreach inst $new_cells {
     add_zone pin_zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+# A clock net is always held by eco_hold.tcl, but the new cells stand on free sites that a tree wire on M1 or M2
+# may cross: on the first try a held M2 wire of a core_clk leaf net shorted the scan enable pin of the new
+# IRQ_STATUS.ERROR register, and no marker round could move it. Such clock nets are routed again here.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $path_itr begin [$net getWire]
+  set crossing 0
+  while {!$crossing && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+      }
+      set zones [expr {$level <= 1 ? "cell_zones" : $level == 2 ? "pin_zones" : ""}]
+      if {$zones ne "" && [in_zone $zones [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set crossing 1
+        break
+      }
+    }
+  }
+  if {$crossing} {
+    lappend clock_nets [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 989 "ECO: [llength $clock_nets] clock nets cross a new cell on M1 or M2 and are routed again: $clock_nets"
+
 set ::routed_now {}
 set violations [hold_and_route route]
 if {$violations > 0} {
@@ -424,13 +459,8 @@ puts $stream [dict keys $::routed_now]
 close $stream
 utl::info FLW 996 "ECO: [dict size $::routed_now] nets routed."
 
-# Fill, supplies, and the released cells kept from the repairs that follow
+# Fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 source [file join $eco_dir ../../flow/lib/connect_supplies.tcl]
-foreach inst [$block getInsts] {
-  if {[dict exists $places_before [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 orfs_write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
