@@ -256,18 +256,25 @@ ci:
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # Sign-off
-# make signoff rebuilds the routed block and the hand-off views, and the error interrupt ECO on top of them
-# (make/eco.mk), then runs the signoff command whole and the project's own checks on both layouts. make -k
-# reports every miss; each check exits non-zero on a miss or when it cannot run.
+# make signoff rebuilds the routed block and the hand-off views, then runs the signoff command whole and the
+# project's own checks on them; and it builds the error interrupt ECO on top of the routed block (make/eco.mk)
+# and checks the ECO layout the same way. make -k reports every miss, and a miss of one layout does not stop the
+# other; each check exits non-zero on a miss or when it cannot run. With -j 2 the released layout's checks run
+# beside the ECO's stages.
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/circle_lde
 FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
-.PHONY: signoff signoff-run scan-check check-utilization check-vt-mix check-clock-tree check-idle-power \
-	signoff-scripts
-signoff: handoff report-route eco-handoff eco-report-route
-	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts \
-		eco-checks
+.PHONY: signoff signoff-released signoff-eco signoff-run scan-check check-utilization check-vt-mix \
+	check-clock-tree check-idle-power signoff-scripts
+signoff:
+	$(MAKE) --no-print-directory -k signoff-released signoff-eco
+
+signoff-released: handoff report-route
+	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts
+
+signoff-eco: eco-handoff eco-report-route
+	$(MAKE) --no-print-directory eco-checks
 
 # The whole run takes about 15 minutes (R15) and prints its verdict last; SIGNOFF_FLAGS takes --record or
 # --release

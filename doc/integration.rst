@@ -226,13 +226,20 @@ Offset    Register        Access                         Fields
                                                          [31:16] COLUMNS
 0x014     ERROR           RO, cleared at accepted START  [0] SIZE, [1] EARLY_LAST, [2] MISSING_LAST,
                                                          [3] NONCANONICAL, [4] CORE_RESET
-0x018     IRQ_STATUS      RW1C                           [0] DONE
-0x01C     IRQ_ENABLE      RW                             [0] DONE
+0x018     IRQ_STATUS      RW1C                           [0] DONE, [1] ERROR (release 1.3)
+0x01C     IRQ_ENABLE      RW                             [0] DONE, [1] ERROR (release 1.3)
 ========  ==============  =============================  ===========================================================
 
-``irq_done`` is an active-high level from a flop on ``apb_pclk``, equal to IRQ_STATUS.DONE AND IRQ_ENABLE.DONE.
-DONE is set at every job end and cleared by writing 1 to IRQ_STATUS.DONE. A core reset leaves it set, and an APB
-reset clears it. An interrupt controller on another clock must synchronize ``irq_done``.
+``irq_done`` is an active-high level from a flop on ``apb_pclk``, equal to (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE)
+OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR). DONE is set at every job end, and ERROR at every job end that leaves
+the ERROR register not 0, at the same edge. Each is cleared by writing 1 to its bit. A core reset leaves both set,
+and an APB reset clears them. An interrupt controller on another clock must synchronize ``irq_done``.
+
+The ERROR bits came with release 1.3, as an ECO on release 1.2's layout. Releases up to 1.2 read 0 there and
+ignored writes. Firmware that serves many engines can enable ERROR alone and take an interrupt only for a failed
+job. Firmware should write bits that it does not use as 0 and clear IRQ_STATUS with 0x3 or with the value that it
+read, since a handler that enables every bit and clears only DONE is entered again and again on release 1.3 after
+a failed job.
 
 
 Software sequence
@@ -240,7 +247,7 @@ Software sequence
 
 The host works with one job at a time.
 
-1. After a reset, set IRQ_ENABLE.DONE to 1. A START written while STATUS.CORE_READY is still 0 is kept pending, so
+1. After a reset, write IRQ_ENABLE = 0x1. A START written while STATUS.CORE_READY is still 0 is kept pending, so
    there is no need to wait for it.
 2. Load the twiddles for the column size. Write CONFIG with LOG_SIZE = n and LOAD = 1, write 1 to CONTROL.START,
    and send the 3N/8 table beats (tables I, F0, F1) on ``s_axis`` with ``tlast`` on the last one.
