@@ -100,17 +100,19 @@ eco-gds: eco-finish
 	$(STAGE) eco_gds --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def \
 		--outputs $(ECO_RESULTS)/6_final.gds -- $(ECO_ORFS) do-gds
 
-# Timing and clock report and the layout picture, with the new cells marked
+# Timing and clock report, the layout picture, and a picture of the APB corner with the added cells marked
 eco-report-route: eco-finish
 	$(STAGE) eco_report_route --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
-		flow/lib/report_tree.tcl $(ECO_PATCHES)/picture.tcl \
-		--outputs $(BUILD)/eco_route_report.txt $(BUILD)/eco_route.png \
+		flow/lib/report_tree.tcl flow/lib/route_picture.tcl $(ECO_PATCHES)/picture.tcl \
+		--outputs $(BUILD)/eco_route_report.txt $(BUILD)/eco_route.png $(BUILD)/eco_added_cells.png \
 		-- $(MAKE) --no-print-directory do-eco-report-route
 
 do-eco-report-route:
 	$(ECO_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/eco_route_report.txt
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
-		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_route.png RELEASED_DB=$(RESULTS)/6_final.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_route.png
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/picture.tcl RUN_LOG_NAME_STEM=6_4_added_cells \
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_added_cells.png
 
 .PHONY: do-report-route-variant
 do-report-route-variant:
@@ -152,3 +154,8 @@ eco-signoff-scripts:
 # CI: the ECO's function checks on the patched copy
 eco-ci: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_OUT)
+
+# The release notes' table of delivered views, from the ECO's hand-off folder; RUN names the run that built them
+.PHONY: eco-release-views
+eco-release-views:
+	$(PYTHON) flow/lib/list_views.py $(ECO_HANDOFF) --run $(RUN) -o doc/release_views.rst
