@@ -5,7 +5,7 @@ trace column of 2^4 to 2^11 M31 elements on its canonical circle domain, runs an
 and evaluates the result on both twin cosets of the blowup-2 domain, so that 2N values leave for the commitment
 hash engine. Four butterfly units work out of six fakeram7_256x256 macros (three tile buffers, three twiddle
 tables). The block is flat on ASAP7 at 1.125 GHz (889 ps), with an AXI4-Stream input on the west edge, an
-AXI4-Stream output on the east edge and APB, the done interrupt and scan on the south edge.
+AXI4-Stream output on the east edge and APB, the job interrupt and scan on the south edge.
 
 ![Routed layout](runs/route.png)
 
