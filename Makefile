@@ -260,7 +260,7 @@ ci:
 # project's own checks on them; and it builds the error interrupt ECO on top of the routed block (make/eco.mk)
 # and checks the ECO layout the same way. make -k reports every miss, and a miss of one layout does not stop the
 # other; each check exits non-zero on a miss or when it cannot run. With -j 2 the released layout's checks run
-# beside the ECO's stages.
+# beside the ECO's stages. The scripts that read sign-off's parasitics run after sign-off.
 FINAL_ODB := $(RESULTS)/6_final.odb
 SIGNOFF_OUT := build/signoff/circle_lde
 FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
@@ -271,7 +271,8 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-released signoff-eco
 
 signoff-released: handoff report-route
-	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run signoff-scripts
+	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run; \
+		status=$$?; $(MAKE) --no-print-directory signoff-scripts && exit $$status
 
 signoff-eco: eco-handoff eco-report-route
 	$(MAKE) --no-print-directory eco-checks

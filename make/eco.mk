@@ -132,8 +132,10 @@ eco-update-views: eco-handoff
 	cp $(ECO_HANDOFF)/circle_lde.lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/circle_lde_%.lib) $(ECO_VIEWS)/
 
 # Checks of the ECO layout: the signoff command on the ECO's configuration, and the project's own scripts
+# The scripts that read sign-off's parasitics start once its run has ended, also under make -j
 eco-checks:
-	$(MAKE) --no-print-directory -k eco-sim-checks eco-scan-check eco-check-views eco-signoff-run eco-signoff-scripts
+	$(MAKE) --no-print-directory -k eco-sim-checks eco-scan-check eco-check-views eco-signoff-run; \
+		status=$$?; $(MAKE) --no-print-directory eco-signoff-scripts && exit $$status
 
 eco-sim-checks: eco-copy
 	$(PYTHON) tb/reset_x_check.py --rtl $(ECO_COPY)/rtl --build build/eco/reset_x

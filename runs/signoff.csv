@@ -21,3 +21,25 @@ circle_lde,setup_slack_ns,0.008337
 circle_lde,synth_cells,48364
 circle_lde,timed_endpoints,28757
 circle_lde,wire_length_um,529789
+circle_lde_eco_error_irq,bench_busy_end_ns,32854
+circle_lde_eco_error_irq,bench_busy_start_ns,17227
+circle_lde_eco_error_irq,bench_column_cycles,8789
+circle_lde_eco_error_irq,bench_idle_end_ns,55096
+circle_lde_eco_error_irq,bench_idle_start_ns,52596
+circle_lde_eco_error_irq,bench_units,4
+circle_lde_eco_error_irq,bench_wait_end_ns,44046
+circle_lde_eco_error_irq,bench_wait_start_ns,41546
+circle_lde_eco_error_irq,cell_area_um2,7657.72
+circle_lde_eco_error_irq,column_cycles_times_units,35156
+circle_lde_eco_error_irq,core_area_um2,43883.6
+circle_lde_eco_error_irq,die_area_um2,45719.8
+circle_lde_eco_error_irq,excepted_endpoints,198
+circle_lde_eco_error_irq,exceptions,20
+circle_lde_eco_error_irq,hold_slack_ns,0.005286
+circle_lde_eco_error_irq,max_delays_ns,10.889
+circle_lde_eco_error_irq,period_ns,0.889
+circle_lde_eco_error_irq,power_mw,66.7395
+circle_lde_eco_error_irq,setup_slack_ns,0.008337
+circle_lde_eco_error_irq,synth_cells,48368
+circle_lde_eco_error_irq,timed_endpoints,28767
+circle_lde_eco_error_irq,wire_length_um,529975
