@@ -8,8 +8,10 @@ macros run on ``core_clk`` at 1.125 GHz (889 ps), and its registers on ``apb_pcl
 chip integration needs to place, clock, connect, program and test the block. The ports and registers are specified
 in the interface specification.
 
-Figures from the layout come from the routed layouts of runs R08, R11, R12, R14 and R15 and name theirs; R15 is
-release 1.2, the layout of the committed views, built whole from one clean checkout. It is signed off: its release run printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels". It
+Figures from the layout come from the routed layouts of runs R08, R11, R12, R14, R15 and R16 and name theirs. R16
+is release 1.3, release 1.2's layout with the error interrupt added as an ECO, whose views are in
+``views/error_irq/``; its timing, power and clock figures differ from R15's only where stated. R15 is release 1.2,
+the layout of the views in ``views/``, built whole from one clean checkout. It is signed off: its release run printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels". It
 meets setup, hold, data slew and the port register skew in both modes at every corner and passes routing, DRC and
 LVS. R14 was release 1.1, signed off; R12 was release 1.0, not signed off: it missed the port register skew.
 
@@ -112,6 +114,9 @@ Clock (R15)     SS          TT          FF
 ``apb_pclk``    504.02 ps   363.88 ps   280.98 ps
 ==============  ==========  ==========  ==========
 
+On the ECO layout of release 1.3 (R16) ``core_clk`` is unchanged and ``apb_pclk``, with its three new sinks, reads
+505.24 / 364.58 / 281.46 ps.
+
 The port budgets count from these means, so the chip tree should deliver ``core_clk`` to the block's pin earlier
 than to the neighbours' registers by the block's own insertion delay. Any difference comes straight off the stream
 budgets. The Liberty views carry the insertion delay in their arcs, together with the tree's shortest and longest
@@ -127,8 +132,10 @@ In func the two clocks are asynchronous. Every crossing between them is inside t
 or on data held by a handshake, and is timed without regard to clock latency, so the chip need not balance one
 clock against the other. In shift both clocks come from the same tester edge, and the shift SDC times the paths
 between them as synchronous, with both edges at the pins together. The chip should therefore drive both pins from
-the tester's edge with equal delay. The block's own trees differ by 28 ps at SS and 8 ps at TT with ``apb_pclk``
-later, and by 7 ps at FF with ``core_clk`` later (R08). Both clocks must run whenever either reset is low.
+the tester's edge with equal delay. The block's own trees differ by 9 ps at SS, 26 ps at TT and 39 ps at FF, with
+``core_clk`` later (R16, from the means above). Every step of a scan chain between the clocks goes from
+``apb_pclk`` to ``core_clk`` through a lockup latch, which holds its bit for half a shift period. Both clocks must
+run whenever either reset is low.
 
 
 Port budgets
@@ -274,25 +281,31 @@ with a slow sink).
 Scan
 ----
 
-Every flop of the block is a scan flop, 6,260 in all, stitched by location into 16 chains that run from
-``scan_in[k]`` to ``scan_out[k]``. The RTL ties ``scan_out`` low, so only the hand-off netlist has the chains. The
+Every flop of the block is a scan flop, 6,260 in all (6,262 in release 1.3), stitched by location into 16 chains
+that run from ``scan_in[k]`` to ``scan_out[k]``. The RTL ties ``scan_out`` low, so only the hand-off netlist has the chains. The
 SRAM macros are not in the chains. Each scan port has a buffer and sits on the south edge near its chain's ends.
 The chain order is written by the scan stitch stage (``scan_chains.txt`` beside the final database).
 
 ==================================  ======================  ===================================================
-Chains (R08)                        Length                  At ``scan_out``
+Chains, release 1.3 (R16)           Length                  At ``scan_out``
 ==================================  ======================  ===================================================
 0 to 3                              392 flops               the bit shifted in, after 392 edges
-4 to 9 and 11 to 15                 391 flops               the bit shifted in, inverted, after 391 edges
-10                                  97 ``apb_pclk`` flops,  the bit shifted in, inverted, after 391 edges
+4 to 9 and 12 to 15                 391 flops               the bit shifted in, inverted, after 391 edges
+10                                  98 ``apb_pclk`` flops,  the bit shifted in, after 392 edges
                                     a lockup latch,
                                     294 ``core_clk`` flops
+11                                  1 ``apb_pclk`` flop,    the bit shifted in, after 392 edges
+                                    a lockup latch,
+                                    391 ``core_clk`` flops
 ==================================  ======================  ===================================================
 
 The scan flop has only an inverted output, so a chain inverts at every flop, and the chains of odd length return
-the inverse of what went in. Chain 10 is the only one that passes between the clocks. Its lockup latch is a
-DLLx1 on ``apb_pclk``, which holds the last APB bit through the clock's high phase, so the first ``core_clk`` flop
-takes it at the same tester edge.
+the inverse of what went in. Chains 10 and 11 pass between the clocks, each once, from ``apb_pclk`` to
+``core_clk``. Each lockup latch is a DLLx1 on ``apb_pclk``, which holds the last APB bit through the clock's high
+phase, so the first ``core_clk`` flop takes it at the same tester edge. No chain passes from ``core_clk`` to
+``apb_pclk``, and every ``scan_out`` comes from a ``core_clk`` flop. Release 1.3's ECO added IRQ_STATUS.ERROR's
+register to chain 10 and put IRQ_ENABLE.ERROR's register and its latch at the head of chain 11. Up to release
+1.2, chains 10 and 11 held 391 flops, returned the inverse, and only chain 10 passed between the clocks.
 
 A shift runs as follows.
 
@@ -305,13 +318,14 @@ A shift runs as follows.
    ``scan_out`` half a period from the rising edge. A full load takes 392 edges, and the chains of 391 flops take
    one filler bit first.
 
-The scan shift check simulates exactly this on R08's netlist and passes on all 16 chains. No capture patterns have
+The scan shift check simulates exactly this on the layout's netlist and passes on all 16 chains (R16, release
+1.3, and R15 before it). No capture patterns have
 been generated. During a test the functional outputs follow the shifting flops, so the neighbours and the
 interrupt controller must ignore them while ``test_mode`` is 1. The macros' clock gates are open as well, and
 their write enables come from scan flops, so the macros can be written during a shift and software loads the
 twiddle tables again after a test. In func ``scan_en`` and ``test_mode`` must be tied or held at 0.
 
-R15 meets hold in shift at every corner (+19.6 / +16.0 / +5.9 ps at SS / TT / FF; R14 +5.3 / +9.1 / +5.2), with
+R16 meets hold in shift at every corner (+18.3 / +11.9 / +5.3 ps at SS / TT / FF; R15 +19.6 / +16.0 / +5.9), with
 the shift SDC holding both resets at 1. R08, timed before that, missed by up to 55.8 ps.
 
 
@@ -339,8 +353,11 @@ Hand-off views
 corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
 the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
 ``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. The committed views are those of R15, release 1.2 (largest difference
-0.42 ps); each earlier release's are those of its commit.
+routed timing at its corner, within 1 ps. ``views/`` holds those of R15, release 1.2 (largest difference 0.42 ps),
+and ``views/error_irq/`` those of the ECO layout of R16, release 1.3, which ``make eco-handoff`` and ``make
+eco-update-views`` write by the same recipe (largest difference 0.42 ps). The LEF of release 1.3 is byte for byte
+that of release 1.2; its Liberty views differ in the APB ports' arcs and capacitances. Each earlier release's views
+are those of its commit.
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents

@@ -1,5 +1,85 @@
-circle_lde release 1.2
+circle_lde release 1.3
 ======================
+
+Release 1.3 is the layout of run R16 (``runs/r16_error_irq_eco.rst``): release 1.2's signed-off layout with the
+error interrupt added as a functional ECO. IRQ_STATUS[1] ERROR is set at every job end that leaves the ERROR
+register not 0, IRQ_ENABLE[1] ERROR enables it onto ``irq_done``, and nothing else at the ports or registers
+changes (interface specification, section Interrupt). Release 1.2's RTL, bench, scripts and database are
+unchanged; the RTL and bench changes are patches in ``eco/error_irq/``, applied to a copy, and the ECO is a script
+stage on release 1.2's routed database. Its sign-off configuration is ``signoff/circle_lde_eco_error_irq.toml``.
+
+Verdict
+-------
+
+A fresh clone of commit d7cc91a with an empty build folder and the specification's locked limits beside it built
+release 1.2 (``make handoff report-route THREADS=8``, 2 h 21 min); its final database is byte for byte release
+1.2's. At commit e5fd9c0, which changes no input of those stages, ``make -j2 signoff THREADS=8`` in the same clone
+kept them, built the ECO and ran both configurations and the project's own checks on both layouts (67 min):
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+
+    SIGNOFF FAIL circle_lde_eco_error_irq (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+The ECO's run failed only because its views and recorded figures were not committed yet. With the views committed
+(commit e1acccc), a whole run with ``--record`` on the same build printed
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: antenna, levels, faults, record
+
+and its ``runs/signoff.csv`` was committed (commit 3cb0859). The release run, ``signoff run
+signoff/circle_lde_eco_error_irq.toml --release`` with ``signoff/pending`` empty, in the same clone at that commit,
+printed
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+**Release 1.3 is signed off.** The ECO configuration lists no fault of its own: its own checks are the released
+ones, run on the ECO layout, and the released configuration's run in the same ``make signoff`` planted all seven of
+their faults and saw each one fail (7 of 7).
+
+The ECO's own goals were met: 37 cells added against at most 60, none moved or removed, and none resized. Its
+``[frozen]`` check held ports, pins, pin order, outline, placement and the clock tree to release 1.2's layout, with
+the two new registers and the lockup latch as the only new clock sinks. Equivalence held the ECO netlist to the
+resynthesized patched RTL, and the bench, coverage (100% of lines, 98.4% of branches) and mutants (29 of 30, 19 of
+20) ran on the patched copy.
+
+===========================================  ===================================  ===================================
+Figure                                       release 1.2 (R15 layout)             release 1.3 (R16 ECO layout)
+===========================================  ===================================  ===================================
+setup, func, SS / TT / FF                    +8.3 / +142.7 / +182.0 ps            +8.3 / +142.7 / +182.0 ps
+hold, func, SS / TT / FF                     +23.1 / +16.0 / +5.9 ps              +20.9 / +11.9 / +5.3 ps
+hold, shift, SS / TT / FF                    +19.6 / +16.0 / +5.9 ps              +18.3 / +11.9 / +5.3 ps
+port registers from the mean arrival         30.4 ps                              30.4 ps
+clock pin slew at TT                         26.2 ps                              26.2 ps
+placed cells, cell area, utilization         55,971, 7,654.0 um2, 55.98%          56,008, 7,657.7 um2, 55.99%
+power at TT, IR drop                         66.8 mW, 0.79%                       66.7 mW, 0.79%
+routing, DRC, LVS                            0 router, 0 deck markers, clean      the same
+===========================================  ===================================  ===================================
+
+The project's own checks on the ECO layout passed: scan shift through all 16 chains (6,262 flops), the four-state
+reset simulation on the patched RTL, utilization (55.99%), Vt mix (SLVT 0.51%), clock tree, idle power (7.09% idle,
+11.62% wait) and the view check of ``views/error_irq/`` (largest difference 0.42 ps).
+
+What changes for the chip
+-------------------------
+
+* Two register bits, described in the interface specification and the integration notes. Firmware should write
+  bits that it does not use as 0 and clear IRQ_STATUS with 0x3 or with the value that it read: a handler that
+  enables every bit and clears only DONE is entered again and again after a failed job.
+* The LEF is byte for byte release 1.2's. The Liberty views differ in the APB ports' arcs and capacitances, by
+  the added loads and a hold buffer on ``apb_paddr[1]``.
+* Scan chains 10 and 11 hold 392 flops and a lockup latch each; the integration notes give the chains.
+
+Delivered views
+---------------
+
+``make eco-handoff`` writes the ECO layout's views into ``build/handoff_error_irq`` by the released recipe. The
+LEF abstract and the three Liberty files are committed under ``views/error_irq/``, where sign-off's ECO
+configuration rebuilds and compares them; ``views/`` keeps release 1.2's for its own configuration.
+
+.. include:: release_views.rst
+
+
+Release 1.2
+===========
 
 Release 1.2 is the routed circle_lde block of run R15 (``runs/r15_fanout_bar_clean_build.rst``), built whole from
 one clean checkout. Its RTL is that of the RTL freeze (commit 3158098). ``make signoff THREADS=8`` ran in a fresh
@@ -93,9 +173,8 @@ Delivered views
 
 ``make handoff`` writes the views into ``build/handoff``, each corner's timing view in an OpenROAD session of its
 own. The LEF abstract and the three Liberty files are also committed under ``views/``; sign-off rebuilds and
-compares them. The integration notes describe each view and how to use it.
-
-.. include:: release_views.rst
+compares them. The integration notes describe each view and how to use it. The table above lists release 1.3's
+files; release 1.2's are those of commit e8ca55d.
 
 
 Known limits

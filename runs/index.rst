@@ -25,10 +25,14 @@ R14  3158098     ECO clock round, release    +24.8 (SS)     0         +5.2      
                  1.1, signoff PASS
 R15  3158098     fanout bar, clean build,    +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r15_fanout_bar_clean_build
                  release 1.2
+R16  3158098     error interrupt ECO on      +8.3 (SS)      0         +5.3       0         0 router, 0 deck    7,658  r16_error_irq_eco
+     and ECO     R15, clean build, release
+     patch       1.3
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
 hold are signoff's, with extracted parasitics; hold is the worst over the corners of the functional mode up to
 R06 and over both modes from R08 (the functional mode alone: -5.0 ps at FF). R06's WNS is the flow's own routed
 report, since sign-off printed only a pass. The main figures as signoff recorded them are in
-``runs/signoff.csv``, re-recorded on R15.
+``runs/signoff.csv``, re-recorded on R15; R16 added the ECO configuration's rows (``circle_lde_eco_error_irq``),
+with the RTL patched by ``eco/error_irq``.

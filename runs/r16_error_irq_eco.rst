@@ -53,3 +53,95 @@ Each try ran at four threads on a copy of R15's ``6_final.odb`` (the release 1.2
    finish, GDS and views, and its whole sign-off run printed ``SIGNOFF FAIL circle_lde_eco_error_irq (not signed
    off): 29 passed; failed: rebuilt, record``, both for want of committed views and recorded figures. The own
    checks passed on it.
+
+The clean build
+---------------
+
+A fresh clone of commit d7cc91a (``/work/r16``) built release 1.2 from an empty build folder with ``make handoff
+report-route THREADS=8`` (12:45 to 15:06). Its ``6_final.odb`` is byte for byte that of R15, the release 1.2 build.
+The clone was then brought to commit e5fd9c0, which changes no input of those stages, and ``make -j2 signoff
+THREADS=8`` kept every released stage, built the ECO and ran the checks of both layouts (15:06 to 16:13).
+
+========================  =======  =============================================================================
+ECO stage                 Time     Result
+========================  =======  =============================================================================
+resynthesis               72 s     467 cells in the APB register module (463 released)
+added logic               3 s      31 cells
+apply                     676 s    69 nets touched, 3 clock nets over new cells, 133 nets routed with 57,361
+                                   held (route 151 s, 0 violations), one marker round (3 markers, route 50 s)
+repair                    883 s    clock round: no tree net over 50 ps; functional mode: 3 hold buffers, route
+                                   41 s; shift mode: nothing to repair
+finish, GDS               102 s
+report and pictures       409 s
+views                     230 s    the LEF is byte for byte release 1.2's; the Liberty views differ in the APB
+                                   ports' arcs and capacitances
+========================  =======  =============================================================================
+
+IRQ_STATUS.ERROR's register sits between ``job_cfg_log_size[2]`` and its successor in chain 10, and IRQ_ENABLE.ERROR's
+register and ``scan_lockup_11_0`` start chain 11, ahead of ``u_job_control/u_apb_ready_sync/first_stage``. The
+picture ``runs/r16_added_cells.png`` shows the APB corner with the 37 added cells highlighted. Each ECO route held
+every untouched net, and none of them lost its wire.
+
+Sign-off, release 1.2 against the ECO
+--------------------------------------
+
+Both from the same ``make signoff``, extracted parasitics and 5% OCV:
+
+===========================================  ===================================  ===================================
+Figure                                       R15 layout (release 1.2)             R16 ECO layout (release 1.3)
+===========================================  ===================================  ===================================
+setup, func, SS / TT / FF                    +8.3 / +142.7 / +182.0 ps            +8.3 / +142.7 / +182.0 ps
+hold, func, SS / TT / FF                     +23.1 / +16.0 / +5.9 ps              +20.9 / +11.9 / +5.3 ps
+setup, shift, SS / TT / FF                   +4,786.7 / +4,872.8 / +4,917.9 ps    +4,785.6 / +4,872.0 / +4,917.2 ps
+hold, shift, SS / TT / FF                    +19.6 / +16.0 / +5.9 ps              +18.3 / +11.9 / +5.3 ps
+port registers from the mean arrival         30.4 ps                              30.4 ps
+clock pin slew at TT                         26.2 ps                              26.2 ps
+placed cells, cell area                      55,971, 7,654.0 um2                  56,008, 7,657.7 um2
+utilization (own check)                      55.98%                               55.99%
+wire length                                  529,789 um                           529,975 um
+power at TT, IR drop                         66.8 mW, 0.79%                       66.7 mW, 0.79%
+cells added / moved / removed / resized                                           37 / 0 / 0 / 0
+nets rerouted                                                                     132
+===========================================  ===================================  ===================================
+
+The worst hold at TT and FF in both modes is now a new path, from ``apb_paddr[0]`` through the added address
+decode into IRQ_ENABLE.ERROR's register (+11.9 and +5.3 ps), which the repair's 5 ps hold margin left alone.
+Setup is unchanged, since the new paths run on ``apb_pclk`` at 10 ns.
+
+::
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF FAIL circle_lde_eco_error_irq (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+The second line is the ECO's run in ``make signoff``, which found no committed ECO views and no recorded figures.
+The views were then committed (commit e1acccc), and a whole run with ``--record`` on the same build printed
+``SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: antenna, levels, faults, record``. Its
+``runs/signoff.csv`` was committed (commit 3cb0859). The release run, ``signoff run
+signoff/circle_lde_eco_error_irq.toml --release`` with ``signoff/pending`` empty, in the same clone at that
+commit, then printed
+
+::
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+The ECO configuration lists no fault: its own checks are the released ones, whose seven faults the released
+configuration's run planted in the same ``make signoff`` (7 of 7).
+
+Own checks on the ECO layout, from the same ``make signoff``: scan shift PASS (16 chains, 6,262 flops; chains 10
+and 11 have 392 flops and a lockup latch each), four-state reset simulation on the patched RTL PASS, utilization
+PASS (55.99%), Vt mix PASS (SLVT 0.51% of 56,008 cells), clock tree PASS, idle power PASS (idle 7.09%, wait 11.62%
+of busy). Under ``make -j2`` the scripts that read sign-off's parasitics ran beside the sign-off run in that
+``make signoff``; the Makefile now starts them after it, and ``make eco-signoff-scripts`` run again on the same
+build after the sign-off run had ended gave the same five passes. The view check failed there because the ECO views were not
+yet committed, and passed on the committed views on the same build (largest difference 0.42 ps, at TT).
+
+What went unchecked
+-------------------
+
+* The ECO ran at eight threads on this machine only; the tries at four threads gave the same cell counts and
+  slacks, but their databases were not compared with the clean build's.
+* The resynthesized netlist also differs from release 1.2's, attributes aside, in two modules that the patch does
+  not touch (butterfly unit 3 and the result shuffle). The cause was not traced; the copy's source paths are the
+  only other input that differs. Equivalence holds the whole ECO netlist to the resynthesized one and passed, so
+  the ECO layout's function is proved either way.
+* Utilization is 55.99% against the own check's 56%, so a later ECO that adds cells needs a larger outline.

@@ -9,14 +9,30 @@ AXI4-Stream output on the east edge and APB, the job interrupt and scan on the s
 
 ![Routed layout](runs/route.png)
 
-The picture is the routed layout of run R15, release 1.2, drawn by `flow/lib/route_picture.tcl` with the routing
-hidden. The west column holds tile buffers C and W0, the middle column W1 and twiddle table I, and the
+The picture is the routed layout of run R16, release 1.3, drawn by `flow/lib/route_picture.tcl` with the routing
+hidden. It is release 1.2's layout with the error interrupt's 37 cells added beside the APB registers at the south
+edge (runs/r16_added_cells.png shows them). The west column holds tile buffers C and W0, the middle column W1 and twiddle table I, and the
 east column the forward twiddle tables F0 and F1. Cells are coloured by unit: butterfly units cyan, operand and
 result shuffles magenta, ingress and egress red, twiddle ports and selects dark green, control dark magenta,
 clock buffers and gates green, hold buffers yellow, and repair buffers blue. The shuffles and butterfly units
 fill the spine between the west and middle columns and the band along the south edge, the egress bank the north
 end of the spine and the top of the east channel, the twiddle selects the rest of the east channel and part of
 the spine, and the ingress bank the west edge.
+
+**Release 1.3, the error interrupt ECO.** Release 1.3 adds IRQ_STATUS[1] and IRQ_ENABLE[1] ERROR, so that firmware
+can take an interrupt on a failed job alone, as an ECO on release 1.2's signed-off layout (run R16,
+runs/r16_error_irq_eco.rst). The released RTL, bench, scripts and database are unchanged: the RTL and bench
+changes are patches in `eco/error_irq/`, and a script brings 31 cells of added logic, two registers and a lockup
+latch into the released routed database, with every released cell in place. The ECO has its own sign-off
+configuration, `signoff/circle_lde_eco_error_irq.toml`, with the same locked limits and a `[frozen]` table. A
+fresh clone built release 1.2 from an empty build folder and then `make -j2 signoff THREADS=8` built the ECO and
+checked both layouts (3 h 28 min in all). In it the released configuration printed "SIGNOFF PASS circle_lde: 31
+passed; not applicable: frozen, antenna, levels", and the ECO's "SIGNOFF FAIL circle_lde_eco_error_irq (not
+signed off): 29 passed; failed: rebuilt, record", since its views and figures were not yet committed. With them
+committed, its record run printed "SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: antenna,
+levels, faults, record", and its release run, `signoff run signoff/circle_lde_eco_error_irq.toml --release` with `signoff/pending` empty, "SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults" (commit 3cb0859). **Release 1.3 is signed off.** The ECO added 37 cells and moved, removed or resized
+none; 132 nets were routed again. The hand-off views of release 1.3 are in `views/error_irq/`; its LEF is byte for
+byte release 1.2's.
 
 **Release 1.2, signed off.** Release 1.2 is run R15 (runs/r15_fanout_bar_clean_build.rst), built whole by `make
 signoff THREADS=8` in a fresh clone of commit 48fdb2c with an empty build folder and the locked limits beside it
@@ -34,38 +50,40 @@ next commit from an empty build folder then failed sign-off's data slew on a 145
 fanout bar and slew margins in the flow. Release 1.0 was run R12, not signed off (port registers and clock tree
 slew).
 
-**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R15 all
-use it. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
+**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R16 all
+use it, R16 with the ECO's patch on a copy. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
 message.
 
 ## Targets and results
 
 Figures come from commit 3158098's RTL; the run named in the last column made each one. R15 figures are
-sign-off's on release 1.2, R14 figures sign-off's on release 1.1.
+sign-off's on release 1.2, R14 figures sign-off's on release 1.1, and the R16 column sign-off's on the ECO layout
+of release 1.3, from the same `make signoff` as a rebuilt R15.
 
-| Target (the specification's) | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | R04, R15 bench and gatesim |
-| Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156; every size at its schedule back to back | R04, R12, `throughput_tb`, R15 bench |
-| Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | R04, `latency_tb` |
-| Butterfly units | 2 to 4 | 4 | R01 |
-| Placed cells | about 50,000 | 48,364 synthesized, 55,971 routed (taps aside) | R15 |
-| Setup slack at SS, placed, ideal clocks | at least -44 ps | +1.1 ps (R03: +10.3) | R15 |
-| Setup slack, routed, every corner | at least 0 | +8.3 / +142.7 / +182.0 ps at SS / TT / FF (R14: +24.8 at SS) | R15 |
-| Hold slack, routed, both modes | at least 0 | +23.1 / +16.0 / +5.9 ps at SS / TT / FF (shift +19.6 / +16.0 / +5.9) | R15 |
-| Port registers from the mean clock arrival | at most 44.45 ps | 30.4 / 22.1 / 24.2 ps at SS / TT / FF (R14: 40.0 / 38.0 / 37.9) | R15 |
-| Clock pin slew at TT | at most 60 ps | 26.2 ps at the worst register or macro pin; every tree pin within 46.0 ps (R14: 55.8 ps) | R15 |
-| Data slew, capacitance, fanout | Liberty's and the SDC's | met; worst data slew 251 ps at SS and 215 ps at FF (a build of 5dc2869: 71 pins over 320 ps, 372 ps) | R15 |
-| Mean clock arrival at the registers (no limit) | | 514.0 / 390.9 / 320.3 ps at SS / TT / FF (R14: 479.7 / 363.7 / 297.5) | R15 |
-| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.98% routed | R03, R15 |
-| Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | R15 |
-| SLVT share | at most 32% | 0.51% | R15 |
-| Idle to full-load standard-cell power | at most 15% | 7.09% idle, 11.62% with a job waiting (R14: 7.36%, 11.67%) | R15 |
-| Static IR drop per rail | at most 3% | 0.79% (5.54 mV), fed over every M9 strap | R15 |
-| DRC, LVS, routing | clean | 0 deck and 0 router markers, LVS passes | R15 |
-| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | R15 |
-| Coverage, lines and branches | at least 90% | 100%, 98.4% | R15 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | R15 |
+| Target (the specification's) | Limit | Measured | R16, ECO layout | Run |
+| --- | --- | --- | --- | --- |
+| Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | the same, on the patched RTL and its netlists | R04, R15 and R16 bench and gatesim |
+| Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156; every size at its schedule back to back | 8,789 x 4 | R04, R12, `throughput_tb`, R15 and R16 bench |
+| Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | unchanged | R04, `latency_tb` |
+| Butterfly units | 2 to 4 | 4 | 4 | R01 |
+| Placed cells | about 50,000 | 48,364 synthesized, 55,971 routed (taps aside) | 48,368 resynthesized, 56,008 routed | R15, R16 |
+| Setup slack at SS, placed, ideal clocks | at least -44 ps | +1.1 ps (R03: +10.3) | not placed again | R15 |
+| Setup slack, routed, every corner | at least 0 | +8.3 / +142.7 / +182.0 ps at SS / TT / FF (R14: +24.8 at SS) | +8.3 / +142.7 / +182.0 ps | R15, R16 |
+| Hold slack, routed, both modes | at least 0 | +23.1 / +16.0 / +5.9 ps at SS / TT / FF (shift +19.6 / +16.0 / +5.9) | +20.9 / +11.9 / +5.3 ps (shift +18.3 / +11.9 / +5.3) | R15, R16 |
+| Port registers from the mean clock arrival | at most 44.45 ps | 30.4 / 22.1 / 24.2 ps at SS / TT / FF (R14: 40.0 / 38.0 / 37.9) | 30.4 ps at worst | R15, R16 |
+| Clock pin slew at TT | at most 60 ps | 26.2 ps at the worst register or macro pin; every tree pin within 46.0 ps (R14: 55.8 ps) | 26.2 ps; clock tree check passes | R15, R16 |
+| Data slew, capacitance, fanout | Liberty's and the SDC's | met; worst data slew 251 ps at SS and 215 ps at FF (a build of 5dc2869: 71 pins over 320 ps, 372 ps) | met | R15, R16 |
+| Mean clock arrival at the registers (no limit) | | 514.0 / 390.9 / 320.3 ps at SS / TT / FF (R14: 479.7 / 363.7 / 297.5) | 514.0 / 320.3 ps at SS / FF (flow report) | R15, R16 |
+| Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.98% routed | 55.99% | R03, R15, R16 |
+| Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | 45,720 um2 | R15, R16 |
+| SLVT share | at most 32% | 0.51% | 0.51% | R15, R16 |
+| Idle to full-load standard-cell power | at most 15% | 7.09% idle, 11.62% with a job waiting (R14: 7.36%, 11.67%) | 7.09%, 11.62% | R15, R16 |
+| Static IR drop per rail | at most 3% | 0.79% (5.54 mV), fed over every M9 strap | 0.79% (5.54 mV) | R15, R16 |
+| DRC, LVS, routing | clean | 0 deck and 0 router markers, LVS passes | the same | R15, R16 |
+| Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | 16 of 391 or 392 flops (6,262), passes | R15, R16 |
+| Coverage, lines and branches | at least 90% | 100%, 98.4% | 100%, 98.4% | R15, R16 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | R15, R16 |
+| ECO: cells added, moved, removed (the ECO's own goals) | at most 60, 0, 0 | | 37, 0, 0 (none resized; 132 nets routed again) | R16 |
 
 Idle power and anything that touches the macros rest on the macros' typical-only timing view and 5 mW per macro,
 so those figures are estimates.
@@ -82,9 +100,21 @@ tree, hold mended where `repair_timing` stops, and an incremental routed ECO at 
 repairs slew on the extracted parasitics and lists each net it finds, with a clock round that routes every tree
 net over 50 ps at TT again with double spacing, on M6 and M7 over the macros, and marker rounds; scan chains and
 their shift simulation; the hand-off views, their check and the release notes; the analyses of throughput,
-latency and idle power; the own checks and their faults; CI.
+latency and idle power; the own checks and their faults; CI; the error interrupt as a functional ECO with its own
+patches, script stage, sign-off configuration, views and release.
 
-Open on R15, none of them a miss of the specification or of sign-off:
+Open on R16, the ECO layout, none of them a miss of the specification or of sign-off:
+
+* **The ECO was built at eight threads only.** Tries at four threads on a copy of release 1.2's build gave the
+  same cells and slacks, but their databases were not compared with the clean build's.
+* **Utilization is 55.99%** against the utilization check's 56%. The ECO's 37 cells took 0.01 points; a later ECO
+  that adds cells needs a larger outline, which the locked die area allows only up to 46,100 um2.
+* The worst hold at TT and FF is now an ECO path, `apb_paddr[0]` into IRQ_ENABLE.ERROR's register (+11.9 and
+  +5.3 ps), which the repair's 5 ps hold margin left alone.
+* The ECO's netlist is added logic on the released nets, not a copy of the resynthesized cones, so that no
+  released cell changes. Sign-off's equivalence check holds it to the resynthesized netlist.
+
+Open on R15, and still so on R16:
 
 * **A rebuild was run at eight threads only.** Two builds of commit 48fdb2c at `THREADS=8` agree byte for byte;
   a build at another thread count, or on another machine, has not been compared.
@@ -117,7 +147,8 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 5.5 min, placement 1.0 min (R15) |
 | `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO with its clock and marker rounds, GDS and hand-off views | scan 0.3 min, tree 35.4 min, global route with repair 12.7 min, detailed route 30.9 min, ECO 24.9 min, finish and GDS 1.5 min, views and route report 9.6 min (R15) |
-| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks | 2 h 41 min from an empty build folder in a clean clone (R15), of which the whole signoff run 15 min and the own checks and view check about 22 min |
+| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks, and the same for the ECO layout after its stages | 2 h 41 min from an empty build folder in a clean clone for release 1.2 alone (R15); with the ECO, 2 h 21 min to release 1.2's views and then 67 min for `make -j2 signoff` (R16) |
+| `make eco-handoff eco-report-route THREADS=8` | the ECO on the released routed database: resynthesis of the patched copy, added logic, apply, repair, finish, GDS, views | 36 min after release 1.2's route (R16: apply 11.3 min, repair 14.7 min, report and pictures 6.8 min, views 3.8 min) |
 | `make analyses` | throughput, latency and idle power analyses into `build/analyses` | 7.3 min |
 
 The project's own checks cover what the signoff command does not measure. Each exits non-zero on a miss or when
@@ -143,8 +174,9 @@ from pass to fail.
 | `constraints/` | the SDC for the functional and scan shift modes |
 | `flow/` | the flow's Tcl and Python, by stage |
 | `signoff/` | the sign-off configuration, the specification's limits, the open items and the project's own checks |
-| `views/` | the committed hand-off LEF and Liberty, copied from the build by `make update-views` |
-| `make/` | the Makefile's parts for hand-off views and analyses |
+| `views/` | the committed hand-off LEF and Liberty of release 1.2, copied from the build by `make update-views`, and in `views/error_irq/` those of release 1.3's ECO layout (`make eco-update-views`) |
+| `eco/error_irq/` | the ECO of release 1.3: RTL and bench patches, the added logic, its mapping, the script that applies it to the released database, and the ECO's picture and cell comparison |
+| `make/` | the Makefile's parts for hand-off views, analyses and the ECO |
 | `tests/faults/` | the deliberate faults that show each own check fail |
 | `doc/` | the specification, the interface, the review table, the integration notes and the analyses |
 | `runs/` | the table of runs and the record of each run that decided something |
