@@ -41,8 +41,7 @@ the committed views were release 1.1's. With the build's views committed (commit
 with `--record` on the same build printed "SIGNOFF PASS circle_lde: 30 passed; not applicable: frozen, antenna,
 levels, record", and the release run, `signoff run signoff/circle_lde.toml --release` with `signoff/pending` empty,
 printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels" (commit c94136a, 24 min).
-Every one of the project's own checks passed on the same layout. The committed views and doc/release.rst are
-release 1.2's. A second build of the same commit from another empty build folder gave the same databases, netlists,
+Every one of the project's own checks passed on the same layout. `views/` keeps release 1.2's views. A second build of the same commit from another empty build folder gave the same databases, netlists,
 DEF and views byte for byte, and the same GDS layout and SPEF apart from their dates of writing.
 
 **Release 1.1 and 1.0.** Release 1.1 was run R14, signed off, whose stages came from three builds; a build of the
