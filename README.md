@@ -141,7 +141,7 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command, which `.ci/run` runs on every landing | 15 min 13 s from a clean clone of commit d1d16d3, with an empty HOME |
+| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement | 10 min 43 s from a clean clone of commit 87bdea3, with an empty HOME |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 5.5 min, placement 1.0 min (R15) |
