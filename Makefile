@@ -23,6 +23,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 	DESIGN_CONFIG=$(CURDIR)/$(BLOCK)/setup.mk WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) OPENSTA_EXE=$(STA)
 ORFS_RUN = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+
+# ORFS's do- goals name no prerequisites among themselves, so one sub-make given several of them runs them side by
+# side under make -j, each before the one it reads has been written. Each goal therefore gets a sub-make of its
+# own, in order.
+orfs_in_order = $(foreach goal,$(2),$(1) $(goal) &&) true
 STAGE = $(PYTHON) flow/lib/stage.py --stamps $(STAMPS)
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -108,7 +113,7 @@ report-place: scan
 		--outputs $(BUILD)/place_timing.txt $(BUILD)/place.png -- $(MAKE) --no-print-directory do-report-place
 
 do-synth:
-	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs_in_order,$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)',do-yosys-canonicalize do-yosys do-1_synth)
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=1_3_count \
 		COUNT_DB=1_synth.odb COUNT_FILE=$(BUILD)/synth_cells.txt
 
@@ -116,15 +121,16 @@ do-floorplan:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/outline.tcl RUN_LOG_NAME_STEM=2_0_outline
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-2_1_floorplan
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/scan_swap.tcl RUN_LOG_NAME_STEM=2_1_scan_swap
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
-		do-2_floorplan do-2_floorplan.sdc
+	$(call orfs_in_order,$(ORFS) DONT_USE_CELLS='$(DONT_USE)',do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+		do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 do-global-place:
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs_in_order,$(ORFS) DONT_USE_CELLS='$(DONT_USE)',do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 # Timing repair after detailed placement, whose database the scan stage stitches
 do-place:
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	$(call orfs_in_order,$(ORFS) DONT_USE_CELLS='$(DONT_USE)',do-3_4_place_resized do-3_5_place_dp do-3_place.sdc \
+		do-3_6_place_repair_timing)
 
 do-scan:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/scan_stitch.tcl RUN_LOG_NAME_STEM=3_7_scan_stitch \
@@ -149,7 +155,7 @@ do-grt:
 	$(LATE) do-5_1_grt
 
 do-route:
-	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs_in_order,$(LATE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The ECO adds the typical corner, and its detailed route runs on ROUTE_THREADS
 ECO_CORNERS := slow typical fast
@@ -160,22 +166,27 @@ ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB
 # The functional mode first, then shift mode's hold, and shift mode's timing is reported on the result. A second
 # functional pass, which repaired what the estimates of the first one missed once routed, added 5 cells on R10 and
 # R11 and was dropped on both for a short that its route left; it is left out.
-# Each pass that routes is followed by up to five marker rounds (eco_round.tcl), each in a session of its own;
-# a round that finds no marker ends them, and a round that fails leaves the database as it was and ends them too.
-# On R11's layout three rounds found 22, 7 and 4 markers.
+# Each pass that routes is followed by up to five marker rounds (eco_round.tcl), each in a session of its own.
+# A round that finds no marker ends them, and so does one that finds the same markers (nets, layer and box) as the
+# round before it. A round that fails leaves the database as it was and ends them too. On R11's layout three
+# rounds found 22, 7 and 4 markers. Markers that remain are listed in the log.
 # A marker round takes the markers of every net that the ECO has routed so far (the second argument names the
 # earlier steps' lists).
 ECO_ROUND = $(ORFS_RUN) ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco_round.tcl
-eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then for round in 1 2 3 4 5; do \
-		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED='$(2) $(1)_routed.txt' || break; \
-		if [ "$$(cat $(RESULTS)/$(1)_round$$round.left)" = 0 ]; then break; fi; \
-	done; fi
+eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then last=; for round in 1 2 3 4 5; do \
+		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED='$(2) $(1)_routed.txt' \
+			ECO_LAST_MARKERS=$$last || break; \
+		last=$(1)_round$$round.markers; \
+		if [ "$$(cat $(RESULTS)/$(1)_round$$round.left)" = 0 ] || [ -f $(RESULTS)/$(1)_round$$round.repeat ]; then \
+			break; fi; \
+	done; \
+	if [ -s "$(RESULTS)/$$last" ]; then echo "Markers left after the rounds of $(1):"; cat "$(RESULTS)/$$last"; echo; fi; fi
 
 # The clock round goes first (eco_round.tcl): tree nets with a pin over 50 ps at the typical corner, 10 ps inside
 # the specification's 60, get double spacing and are routed again, and the repairs then read the tree as it ends.
 ECO_CLOCK_SLEW := 50
 do-eco:
-	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left
+	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left $(RESULTS)/5_4_eco_*.markers $(RESULTS)/5_4_eco_*.repeat
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_clock.odb
 	$(ECO_ROUND) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 		RUN_LOG_NAME_STEM=5_4_eco_clock ECO_DB=5_4_eco_clock.odb ECO_ROUTED=5_4_eco_clock_routed.txt \
@@ -193,7 +204,7 @@ do-eco:
 # ECO's database takes its place
 do-finish:
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
-	$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call orfs_in_order,$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=,do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 do-report-route:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
@@ -234,7 +245,8 @@ clean-flow:
 # Simulation and sign-off
 # CI runs the bench through sign-off on the released RTL and on the ECO's patched copy, the flow through global
 # placement with its own checks, and sign-off's early checks on the placed database. The goals wait for the whole
-# run, since the die area goal needs the routed layout.
+# run, since the die area goal needs the routed layout. The flow part runs under make -j 2, so that a recipe whose
+# steps would run side by side fails here.
 model-check:
 	$(PYTHON) model/check_model.py
 
@@ -252,7 +264,7 @@ ci:
 	$(MAKE) --no-print-directory sim-checks
 	signoff run signoff/circle_lde.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory eco-ci
-	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory -j 2 ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
 
 # Sign-off

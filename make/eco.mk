@@ -35,8 +35,8 @@ eco-synth:
 		-- $(MAKE) --no-print-directory do-eco-synth
 
 do-eco-synth: eco-copy
-	$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' RTL_FILES='$(addprefix $(CURDIR)/$(ECO_COPY)/,$(RTL))' \
-		do-yosys-canonicalize do-yosys
+	$(call orfs_in_order,$(ECO_ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' \
+		RTL_FILES='$(addprefix $(CURDIR)/$(ECO_COPY)/,$(RTL))',do-yosys-canonicalize do-yosys)
 
 # The added logic, mapped with the released synthesis's libraries and cell choice
 eco-logic:
@@ -61,7 +61,8 @@ eco-apply: finish eco-synth eco-logic
 		-- $(MAKE) --no-print-directory do-eco-apply
 
 do-eco-apply:
-	rm -f $(ECO_RESULTS)/7_2_apply_routed.txt $(ECO_RESULTS)/7_2_apply_round*.left
+	rm -f $(ECO_RESULTS)/7_2_apply_routed.txt $(ECO_RESULTS)/7_2_apply_round*.left \
+		$(ECO_RESULTS)/7_2_apply_round*.markers $(ECO_RESULTS)/7_2_apply_round*.repeat
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_released.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/apply.tcl \
@@ -129,7 +130,7 @@ eco-handoff: eco-gds
 
 eco-update-views: eco-handoff
 	mkdir -p $(ECO_VIEWS)
-	cp $(ECO_HANDOFF)/circle_lde.lef $(HANDOFF_CORNERS:%=$(ECO_HANDOFF)/circle_lde_%.lib) $(ECO_VIEWS)/
+	cp $(ECO_HANDOFF)/circle_lde.lef $(HANDOFF_LIBERTY:%=$(ECO_HANDOFF)/%) $(ECO_VIEWS)/
 
 # Checks of the ECO layout: the signoff command on the ECO's configuration, and the project's own scripts
 # The scripts that read sign-off's parasitics start once its run has ended, also under make -j
@@ -160,4 +161,4 @@ eco-ci: eco-copy
 # The release notes' table of delivered views, from the ECO's hand-off folder; RUN names the run that built them
 .PHONY: eco-release-views
 eco-release-views:
-	$(PYTHON) flow/lib/list_views.py $(ECO_HANDOFF) --run $(RUN) -o doc/release_views.rst
+	$(PYTHON) flow/lib/list_views.py $(ECO_HANDOFF) --run $(RUN) -o doc/release_views_$(ECO_NAME).rst

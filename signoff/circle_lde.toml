@@ -125,6 +125,13 @@ command = "make check-views"
 says = "MISS LEF: irq_done shapes"
 needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
 
+[[fault]]
+name = "view_early_arc_off"
+build = "python3 tests/faults/view_early_arc_off.py views/circle_lde_SS_early.lib views/circle_lde_SS_early.lib"
+command = "make check-views"
+says = "MISS SS early: output m_axis_tvalid min rise on core_clk is"
+needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+
 # Hand-off views, copied from the build by make update-views
 [[rebuilt]]
 committed = "views/circle_lde.lef"

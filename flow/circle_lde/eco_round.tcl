@@ -15,7 +15,11 @@
 #
 # ECO_ROUTED names the files of the nets that the ECO's earlier steps routed; the round reads them all and
 # writes its own names with theirs to the last. The number of nets that the round found goes to
-# RUN_LOG_NAME_STEM.left.
+# RUN_LOG_NAME_STEM.left, and a marker round's markers, by nets, layer and box, to RUN_LOG_NAME_STEM.markers.
+#
+# A marker round that finds exactly the markers of the round before it (ECO_LAST_MARKERS) routes nothing and
+# writes RUN_LOG_NAME_STEM.repeat, which ends the rounds: its nets would be routed again on the same guides
+# among the same held wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
@@ -117,6 +121,29 @@ if {$clock_round} {
   }
 } else {
   set names [eco_markers $stem $database]
+  set markers [join [lsort -unique $::round_markers] "\n"]
+  set stream [open [file join $::env(RESULTS_DIR) $stem.markers] w]
+  puts -nonewline $stream $markers
+  close $stream
+  foreach marker [split $markers "\n"] {
+    utl::info FLW 985 "$stem marker: $marker"
+  }
+
+  # Same markers as the round before
+  if {[env_var_exists_and_non_empty ECO_LAST_MARKERS] && [llength $names] > 0} {
+    set stream [open [file join $::env(RESULTS_DIR) $::env(ECO_LAST_MARKERS)]]
+    set last [read $stream]
+    close $stream
+    if {$last eq $markers} {
+      utl::warn FLW 986 "$stem found the [llength $::round_markers] markers of $::env(ECO_LAST_MARKERS) again;\
+        the marker rounds end."
+      close [open [file join $::env(RESULTS_DIR) $stem.repeat] w]
+      set stream [open [file join $::env(RESULTS_DIR) $stem.left] w]
+      puts $stream [llength $names]
+      close $stream
+      exit
+    }
+  }
 }
 set stream [open [file join $::env(RESULTS_DIR) $stem.left] w]
 puts $stream [llength $names]

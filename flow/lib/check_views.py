@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check the hand-off abstract and timing views of circle_lde against the pin plan and the routed block."""
+"""Check the hand-off abstract and the late and early timing views of circle_lde against the pin plan and the
+routed block."""
 
 import argparse
 import fnmatch
@@ -317,31 +318,34 @@ def liberty_pins(cell):
     return pins
 
 
-def check_liberty(corner, path, reference, floorplan, load, tolerance, misses, notes):
+def check_liberty(corner, view, path, reference, floorplan, load, tolerance, misses, notes):
+    """A late view's outputs take the latest paths (max), an early view's the earliest (min)."""
+    path_side = {"late": "max", "early": "min"}[view]
+    label = f"{corner} {view}"
     library = parse_liberty(path)
     cells = [group for group in library[3] if group[0] == "cell"]
     if library[0] != "library" or len(cells) != 1 or cells[0][1] != ["circle_lde"]:
-        misses.append(f"{corner}: {path} does not hold the one cell circle_lde")
+        misses.append(f"{label}: {path} does not hold the one cell circle_lde")
         return 0
     cell = cells[0]
     width, height = floorplan["die"]
     area = float(cell[2].get("area", "0"))
     if abs(area - width * height) > 0.001 * width * height:
-        misses.append(f"{corner}: cell area {area} um2, the die is {width * height:.1f} um2")
+        misses.append(f"{label}: cell area {area} um2, the die is {width * height:.1f} um2")
 
     supplies = {arguments[0]: attributes.get("pg_type") for kind, arguments, attributes, _ in cell[3]
                 if kind == "pg_pin"}
     for name, port in floorplan["pins"].items():
         wanted = {"POWER": "primary_power", "GROUND": "primary_ground"}.get(port["use"])
         if wanted and supplies.get(name) != wanted:
-            misses.append(f"{corner}: supply {name} is no pg_pin of type {wanted}")
+            misses.append(f"{label}: supply {name} is no pg_pin of type {wanted}")
 
     pins = liberty_pins(cell)
     ports = {name: port for name, port in floorplan["pins"].items() if port["use"] not in ("POWER", "GROUND")}
     for name in sorted(set(ports) - set(pins)):
-        misses.append(f"{corner}: no pin {name}")
+        misses.append(f"{label}: no pin {name}")
     for name in sorted(set(pins) - set(ports)):
-        misses.append(f"{corner}: pin {name} is not a port of the database")
+        misses.append(f"{label}: pin {name} is not a port of the database")
     clock_ports = set(floorplan["clocks"].values())
 
     stated = {}
@@ -351,10 +355,10 @@ def check_liberty(corner, path, reference, floorplan, load, tolerance, misses, n
             continue
         direction = {"input": "INPUT", "output": "OUTPUT", "inout": "INOUT"}.get(attributes.get("direction"))
         if direction != ports[name]["direction"]:
-            misses.append(f"{corner}: {name} is {attributes.get('direction')}, the database has "
+            misses.append(f"{label}: {name} is {attributes.get('direction')}, the database has "
                           f"{ports[name]['direction']}")
         if (attributes.get("clock") == "true") != (name in clock_ports):
-            misses.append(f"{corner}: {name} is {'' if name in clock_ports else 'not '}a clock in the SDC, "
+            misses.append(f"{label}: {name} is {'' if name in clock_ports else 'not '}a clock in the SDC, "
                           f"but the view says clock : {attributes.get('clock', 'false')}")
         capacitance = float(attributes.get("capacitance", "nan"))
         for kind, _, timing, tables in groups:
@@ -377,29 +381,30 @@ def check_liberty(corner, path, reference, floorplan, load, tolerance, misses, n
                     table = by_table[f"cell_{transition}"][0]
                     axis = numbers(table["index_1"][0])
                     values = numbers(table["values"][0])
-                    stated[("output", name, "max", transition, related)] = interpolate(axis, values,
-                                                                                       capacitance + load)
+                    stated[("output", name, path_side, transition, related)] = interpolate(axis, values,
+                                                                                      capacitance + load)
             else:
-                misses.append(f"{corner}: {name} has a {arc} arc, which the check does not cover")
+                misses.append(f"{label}: {name} has a {arc} arc, which the check does not cover")
 
-    measured = {key: value for key, value in reference.items() if key[0] in ("check", "output") and key[2] != "min"}
+    measured = {key: value for key, value in reference.items()
+                if key[0] == "check" or (key[0] == "output" and key[2] == path_side)}
     for key in sorted(set(measured) | set(stated)):
         what = f"{key[0]} {key[1]} {key[2]} {key[3]} on {key[4]}"
         if key not in stated:
-            misses.append(f"{corner}: no arc for {what}, which the routed block has ({measured[key]:.2f} ps)")
+            misses.append(f"{label}: no arc for {what}, which the routed block has ({measured[key]:.2f} ps)")
         elif key not in measured:
-            misses.append(f"{corner}: arc {what} ({stated[key]:.2f} ps) has no path in the routed block")
+            misses.append(f"{label}: arc {what} ({stated[key]:.2f} ps) has no path in the routed block")
         else:
             compared += 1
             difference = stated[key] - measured[key]
             if abs(difference) > tolerance:
-                misses.append(f"{corner}: {what} is {stated[key]:.2f} ps in the view, {measured[key]:.2f} ps "
+                misses.append(f"{label}: {what} is {stated[key]:.2f} ps in the view, {measured[key]:.2f} ps "
                               f"in the routed block ({difference:+.2f})")
-            notes.setdefault(corner, []).append(abs(difference))
+            notes.setdefault(label, []).append(abs(difference))
     spread = [reference[key] - reference[key[:2] + ("min",) + key[3:]] for key in reference
               if key[0] == "output" and key[2] == "max" and key[:2] + ("min",) + key[3:] in reference]
     if spread:
-        notes.setdefault(f"{corner} spread", []).append(max(spread))
+        notes.setdefault(f"{label} spread", []).append(max(spread))
     return compared
 
 
@@ -444,7 +449,10 @@ def read_reference(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True)
+    parser.add_argument("--liberty", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
+                        help="a corner's late view")
+    parser.add_argument("--early", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
+                        help="a corner's early view")
     parser.add_argument("--kit", nargs="+", action="append", metavar="CORNER FILES", required=True,
                         help="the corner, then the kit's Liberty files for it")
     parser.add_argument("--odb", required=True)
@@ -460,7 +468,11 @@ def main():
 
     kits = {entry[0]: entry[1:] for entry in arguments.kit}
     views = dict(arguments.liberty)
-    needed = [arguments.lef, arguments.odb, arguments.spef, arguments.sdc] + list(views.values())
+    early_views = dict(arguments.early)
+    if set(early_views) != set(views):
+        raise CannotRun(f"late views at {' '.join(views)}, early views at {' '.join(early_views)}")
+    needed = [arguments.lef, arguments.odb, arguments.spef, arguments.sdc] + list(views.values()) \
+        + list(early_views.values())
     for corner in views:
         if not kits.get(corner):
             raise CannotRun(f"no kit Liberty for corner {corner}")
@@ -493,15 +505,16 @@ def main():
     floorplan = next(iter(results.values()))[0]
     pin_count = check_lef(arguments.lef, floorplan, misses)
     print(f"LEF {arguments.lef}: {pin_count} pins against the plan and the database")
-    for corner, path in views.items():
-        compared = check_liberty(corner, path, results[corner][1], floorplan, arguments.load, arguments.tolerance,
-                                 misses, notes)
-        if compared == 0:
-            misses.append(f"{corner}: no arc compared")
-        worst = max(notes.get(corner, [0.0]))
-        spread = max(notes.get(f"{corner} spread", [0.0]))
-        print(f"Liberty {corner} {path}: {compared} port arcs, largest difference {worst:.3f} ps "
-              f"(outputs at {arguments.load:g} fF; widest max-min clock-to-output {spread:.1f} ps)")
+    for corner in views:
+        for view, path in (("late", views[corner]), ("early", early_views[corner])):
+            compared = check_liberty(corner, view, path, results[corner][1], floorplan, arguments.load,
+                                     arguments.tolerance, misses, notes)
+            if compared == 0:
+                misses.append(f"{corner} {view}: no arc compared")
+            worst = max(notes.get(f"{corner} {view}", [0.0]))
+            spread = max(notes.get(f"{corner} {view} spread", [0.0]))
+            print(f"Liberty {corner} {view} {path}: {compared} port arcs, largest difference {worst:.3f} ps "
+                  f"(outputs at {arguments.load:g} fF; widest max-min clock-to-output {spread:.1f} ps)")
 
     for miss in misses[:40]:
         print(f"MISS {miss}")

@@ -179,7 +179,9 @@ proc eco_markers {label database} {
   close $stream
   set markers 0
   set nets {}
-  foreach line $lines {
+  set ::round_markers {}
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     set names {}
     foreach source [split [string trim $sources]] {
@@ -207,6 +209,11 @@ proc eco_markers {label database} {
     }
     if {!$ours} continue
     incr markers
+    set place [lindex $lines [expr {$index + 1}]]
+    if {![regexp {bbox = (\(.*\)) on Layer (\S+)} $place -> box layer]} {
+      error "eco_markers: unread marker box '$place'"
+    }
+    lappend ::round_markers [list $names $layer $box]
     # A clock net is routed again only against another clock net
     set signals [lmap name $names {expr {[[$::block findNet $name] getSigType] eq "CLOCK" ? [continue] : $name}}]
     foreach name [expr {[llength $signals] > 0 ? $signals : $names}] {

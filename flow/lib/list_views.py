@@ -8,15 +8,16 @@ import sys
 
 # What each view is, by file name
 KINDS = {
-    "circle_lde.lef": "LEF abstract: pins, obstructions on M1 to M7, supply pins on M9",
-    "circle_lde_SS.lib": "Liberty timing model, functional mode, SS",
-    "circle_lde_TT.lib": "Liberty timing model, functional mode, TT",
-    "circle_lde_FF.lib": "Liberty timing model, functional mode, FF",
+    "circle_lde.lef": "LEF abstract: pins, obstructions on M1 to M8 and on M9 outside the supply pins",
+    "circle_lde_SS.lib": "Liberty timing model, functional mode, SS, late (max library)",
+    "circle_lde_SS_early.lib": "Liberty timing model, functional mode, SS, early (min library)",
+    "circle_lde_TT.lib": "Liberty timing model, functional mode, TT, late (max library)",
+    "circle_lde_TT_early.lib": "Liberty timing model, functional mode, TT, early (min library)",
+    "circle_lde_FF.lib": "Liberty timing model, functional mode, FF, late (max library)",
+    "circle_lde_FF_early.lib": "Liberty timing model, functional mode, FF, early (min library)",
     "circle_lde.v": "gate-level netlist without physical cells",
     "circle_lde_physical.v": "gate-level netlist with the physical cells and supply pins",
-    "circle_lde_SS.spef": "extracted parasitics for SS",
-    "circle_lde_TT.spef": "extracted parasitics for TT",
-    "circle_lde_FF.spef": "extracted parasitics for FF",
+    "circle_lde.spef": "extracted parasitics of the routed block, for SS, TT and FF (the kit's one set of rules)",
     "circle_lde_func.sdc": "integration SDC, functional mode",
     "circle_lde_shift.sdc": "integration SDC, scan shift mode",
     "circle_lde.def": "routed DEF",

@@ -1,4 +1,5 @@
-# Hand-off views of the routed block at one corner; the SS session also writes the abstract and the physical netlist
+# Hand-off views of the routed block at one corner, late and early; the SS session also writes the abstract and the
+# physical netlist
 
 set corner $::env(VIEW_CORNER)
 set out $::env(HANDOFF_DIR)
@@ -16,7 +17,7 @@ foreach library [concat $::env([dict get $library_lists $corner]) $::env(ADDITIO
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $out/circle_lde_$corner.spef
+read_spef $out/circle_lde.spef
 
 # Functional mode without port drivers or derates
 # write_timing_model counts a clock port's driving cell into every arc, and a data port's into that port's own
@@ -52,6 +53,7 @@ file delete $library_file.raw
 # own capacitance plus 0 to 64 fF, with the extra load on the port. OpenSTA does not time an output net again for
 # a load set after its first timing (4 fF more on s_axis_tready moved nothing at SS), so the SPEF is read again
 # for each load.
+# The late view takes each output's latest path and the early view its earliest, with the slews of each.
 set clock_names {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -66,18 +68,20 @@ set extra_loads {0 2 4 8 16 32 64}
 set routed {}
 foreach extra $extra_loads {
   set_load $extra [all_outputs]
-  read_spef $out/circle_lde_$corner.spef
+  read_spef $out/circle_lde.spef
   foreach port [all_outputs] {
     set name [get_full_name $port]
     dict for {clock_port clock} $clock_names {
       foreach transition {rise fall} {
-        set path_end [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay max \
-          -group_path_count 1]
-        if {$path_end eq ""} continue
-        dict lappend routed [list $name $clock_port cell_$transition] \
-          [format "%.5f" [expr {[$path_end data_arrival_time] * 1e12}]]
-        dict lappend routed [list $name $clock_port ${transition}_transition] \
-          [format "%.5f" [get_property $port slew_max_$transition]]
+        foreach {view side} {late max early min} {
+          set path_end [find_timing_paths -from [get_clocks $clock] -${transition}_to $port -path_delay $side \
+            -group_path_count 1]
+          if {$path_end eq ""} continue
+          dict lappend routed [list $view $name $clock_port cell_$transition] \
+            [format "%.5f" [expr {[$path_end data_arrival_time] * 1e12}]]
+          dict lappend routed [list $view $name $clock_port ${transition}_transition] \
+            [format "%.5f" [get_property $port slew_${side}_$transition]]
+        }
       }
     }
   }
@@ -86,30 +90,36 @@ dict for {key values} $routed {
   if {[llength $values] != [llength $extra_loads]} {
     utl::error FLW 956 "Output $key was not timed at every load."
   }
+  if {[lindex $key 0] eq "late" && ![dict exists $routed [lreplace $key 0 0 early]]} {
+    utl::error FLW 957 "Output [lrange $key 1 end] has a latest path and no earliest one."
+  }
 }
 
-set lines {}
-set pin ""
-set related ""
-set table ""
-foreach line [split $text "\n"] {
-  if {[regexp {^ *pin\("([^"]+)"\) \{} $line -> pin]} {
-    set related ""
-  } elseif {[regexp {^ *timing\(\) \{} $line]} {
-    set related ""
-  } elseif {[regexp {^ *related_pin : "([^"]+)";} $line -> related]} {
-  } elseif {[regexp {^ *([a-z_]+)\([a-z_0-9]+\) \{} $line -> table]} {
-  } elseif {[dict exists $routed [list $pin $related $table]]} {
-    if {[regexp {^( *index_1\(")[^"]+("\);)$} $line -> before after]} {
-      set index [lmap extra $extra_loads { format "%.5f" [expr {[dict get $own_load $pin] + $extra}] }]
-      set line "$before[join $index ", "]$after"
-    } elseif {[regexp {^( *values\(")[^"]+("\);)$} $line -> before after]} {
-      set line "$before[join [dict get $routed [list $pin $related $table]] ,]$after"
+# The model's output tables replaced by one view's routed timing
+proc routed_tables {text view} {
+  set lines {}
+  set pin ""
+  set related ""
+  set table ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^ *pin\("([^"]+)"\) \{} $line -> pin]} {
+      set related ""
+    } elseif {[regexp {^ *timing\(\) \{} $line]} {
+      set related ""
+    } elseif {[regexp {^ *related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^ *([a-z_]+)\([a-z_0-9]+\) \{} $line -> table]} {
+    } elseif {[dict exists $::routed [list $view $pin $related $table]]} {
+      if {[regexp {^( *index_1\(")[^"]+("\);)$} $line -> before after]} {
+        set index [lmap extra $::extra_loads { format "%.5f" [expr {[dict get $::own_load $pin] + $extra}] }]
+        set line "$before[join $index ", "]$after"
+      } elseif {[regexp {^( *values\(")[^"]+("\);)$} $line -> before after]} {
+        set line "$before[join [dict get $::routed [list $view $pin $related $table]] ,]$after"
+      }
     }
+    lappend lines $line
   }
-  lappend lines $line
+  return [join $lines "\n"]
 }
-set text [join $lines "\n"]
 
 # Supply pins and area
 # OpenSTA writes the supply ports as signal inputs, and the area as the sum of the instances without a
@@ -139,11 +149,27 @@ set area [format "%.3f" [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_mi
 if {![regsub {\n    area : [0-9.]+ *\n} $text "\n    area : $area;\n" text]} {
   utl::error FLW 950 "No cell area in the timing model."
 }
+
+# Late and early views
+# The early view is the min library beside the late one. Its input checks are the late view's, since setup is
+# already taken from the latest path into the block and hold from the earliest, so only its output tables and
+# its name differ.
 set stream [open $library_file w]
 puts $stream "/* circle_lde at $corner, functional mode, written by $generator from the routed database */"
-puts -nonewline $stream $text
+puts -nonewline $stream [routed_tables $text late]
 close $stream
 report_step "Wrote $library_file"
+
+set early_file $out/circle_lde_${corner}_early.lib
+if {![regsub {^library \(circle_lde_[A-Z]+\)} [routed_tables $text early] "library (circle_lde_${corner}_early)" \
+    early_text]} {
+  utl::error FLW 958 "No library name in the timing model."
+}
+set stream [open $early_file w]
+puts $stream "/* circle_lde at $corner, functional mode, early arcs, written by $generator from the routed database */"
+puts -nonewline $stream $early_text
+close $stream
+report_step "Wrote $early_file"
 
 # Mean clock arrival at the registers, with the SDC's drivers and derates
 rename set_driving_cell {}
