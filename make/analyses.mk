@@ -41,10 +41,11 @@ analyses-latency: $(ANALYSES_SCRATCH)/latency_tb/bench
 	test $$(grep -c "layer turnaround:" $(ANALYSES)/latency.log) -eq 8
 	grep -h "turnaround\|coset 1 after\|FIGURE" $(ANALYSES)/latency.log
 
-# Idle power on the routed layout with sign-off's TT parasitics, and its breakdown by role
-analyses-power:
+# Idle power on the routed layout with the flow's parasitics, and its breakdown by role
+# The flow's SPEF holds the extraction that sign-off makes again, so the analysis needs no sign-off run.
+analyses-power: finish
 	mkdir -p $(ANALYSES)
-	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF)) \
+	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(RESULTS)/6_final.spef \
 		--build $(ANALYSES)/power --breakdown $(ANALYSES)/power_breakdown.txt > $(ANALYSES)/idle_power.log 2>&1 \
 		|| { cat $(ANALYSES)/idle_power.log; exit 1; }
 	cat $(ANALYSES)/idle_power.log

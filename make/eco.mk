@@ -14,11 +14,18 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
 # Sub-makes that run the released design's recipes on the variant
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FLOW_VARIANT=$(ECO_NAME)
 
-.PHONY: eco-copy eco-synth do-eco-synth eco-logic do-eco-logic eco-apply do-eco-apply eco-repair do-eco-repair \
+.PHONY: eco-copy do-eco-copy eco-synth do-eco-synth eco-logic do-eco-logic eco-apply do-eco-apply eco-repair do-eco-repair \
 	eco-finish eco-gds eco-report-route do-eco-report-route eco-handoff eco-update-views eco-checks \
 	eco-sim-checks eco-scan-check eco-check-views eco-signoff-run eco-signoff-scripts eco-ci
 
+# The copy is made again only when its sources change, so that under make -j a check that reads it never sees it
+# removed and written anew
 eco-copy:
+	$(STAGE) eco_copy --inputs $(RTL) $(sort $(wildcard tb/*.sv tb/*.py tb/models/*)) design.json \
+		$(sort $(wildcard $(ECO_PATCHES)/*.patch)) --outputs $(ECO_COPY)/design.json \
+		-- $(MAKE) --no-print-directory do-eco-copy
+
+do-eco-copy:
 	rm -rf $(ECO_COPY)
 	mkdir -p $(ECO_COPY)
 	cp -r rtl tb $(ECO_COPY)/
