@@ -313,4 +313,4 @@ check-idle-power:
 
 signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power
 
-include make/handoff.mk make/analyses.mk make/eco.mk
+include make/handoff.mk make/analyses.mk make/eco.mk make/grade.mk
