@@ -168,4 +168,5 @@ eco-ci: eco-copy
 # The release notes' table of delivered views, from the ECO's hand-off folder; RUN names the run that built them
 .PHONY: eco-release-views
 eco-release-views:
-	$(PYTHON) flow/lib/list_views.py $(ECO_HANDOFF) --run $(RUN) -o doc/release_views_$(ECO_NAME).rst
+	$(PYTHON) flow/lib/list_views.py $(ECO_HANDOFF) --run $(RUN) --layout "release 1.3's ECO layout" \
+		--target "make eco-handoff" -o doc/release_views_$(ECO_NAME).rst
