@@ -145,7 +145,7 @@ Idle power
 The workload run of the main testbench (``+test=workload``) gives the activity. It runs four 2^11 columns back to
 back, then a started job that waits 2.5 us for its second column, then 2.5 us with no job. ``idle_power.py``
 simulates that run on the layout's netlist, writes one activity file per window and has OpenSTA report the power
-at TT (0.7 V, 25 C) with sign-off's TT parasitics.
+at TT (0.7 V, 25 C) with the routed block's extracted parasitics.
 
 ======  ================================================================  ==================
 Window  Span                                                              Activity
@@ -156,9 +156,12 @@ wait    2.5 us from 200 ns after the waiting job's first column has left  ``s_ax
 idle    2.5 us from 200 ns after that job has ended                       no job
 ======  ================================================================  ==================
 
-``make analyses-power`` runs ``signoff/scripts/idle_power.py --breakdown`` on R14's
-``6_final.odb`` with ``build/signoff/circle_lde/parasitics/TT.spef`` and writes ``build/analyses/idle_power.log``
-and ``build/analyses/power_breakdown.txt``. Every pin in every window had simulated activity.
+``make analyses-power`` runs ``signoff/scripts/idle_power.py --breakdown`` on the routed ``6_final.odb`` with
+the flow's ``6_final.spef`` and writes ``build/analyses/idle_power.log`` and ``build/analyses/power_breakdown.txt``.
+It builds the layout first where the build folder has none. The flow's SPEF holds the same extraction as
+sign-off's TT parasitics: on R16's build of release 1.2's layout, the script gave 7.09% idle and 11.62% wait with
+either file. The table below is R14's run, which read sign-off's file. Every pin in every window had simulated
+activity.
 
 ======  ==================  ==================  =============  ============
 Window  From, to (ns)       Standard cells      Macros         Of busy
@@ -226,10 +229,11 @@ Command                       Output under ``build/analyses``                   
 ``make analyses-throughput``  ``throughput.log`` and the slow sink and source runs     2 s after a 7 s build
 ``make analyses-latency``     ``latency.log``                                          1 s after a 15 s build
 ``make analyses-power``       ``idle_power.log``, ``power_breakdown.txt``, ``power/``  6.2 min on 4 threads (R14)
-``make analyses``             all three                                                7.3 min from clean
+``make analyses``             all three                                                7.3 min on a routed build
 ============================  =======================================================  =======================
 
-The power run builds a Verilator model of the netlist (3.5 min on 4 threads for R08's 53,652 cells), runs the
+From an empty build folder ``make analyses`` first builds the routed layout (``make finish``, about 2 h at eight
+threads). The power run builds a Verilator model of the netlist (3.5 min on 4 threads for R08's 53,652 cells), runs the
 workload twice and has OpenSTA report each window, every instance included. ``signoff/scripts/power_breakdown.py``
 can also be run on its own on that work folder. It fails when a clock net is driven by anything but a buffer, an
 inverter, a clock gate or a port, when an instance is missing from the power report, or when its roles do not add up

@@ -185,7 +185,7 @@ read, a timing run of the block alone at SS continues like this:
    set ::circle_lde_corner SS
    read_verilog circle_lde.v
    link_design circle_lde
-   read_spef circle_lde_SS.spef
+   read_spef circle_lde.spef
    read_sdc circle_lde_func.sdc
    set_propagated_clock [all_clocks]
 
@@ -349,15 +349,26 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``build/handoff`` from the final routed database of one build, after
-``make gds``. It writes each corner's timing view in an OpenROAD session of its own, because a session with several
-corners writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and
-the three Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build.
-``make check-views`` compares the abstract with the pin plan and the database, and each Liberty view with the
-routed timing at its corner, within 1 ps. ``views/`` holds those of R15, release 1.2 (largest difference 0.42 ps),
-and ``views/error_irq/`` those of the ECO layout of R16, release 1.3, which ``make eco-handoff`` and ``make
-eco-update-views`` write by the same recipe (largest difference 0.42 ps). The LEF of release 1.3 is byte for byte
-that of release 1.2; its Liberty views differ in the APB ports' arcs and capacitances. Each earlier release's views
-are those of its commit.
+``make gds``. Each corner has two timing views, a late one (``circle_lde_SS.lib``) and an early one
+(``circle_lde_SS_early.lib``), written in an OpenROAD session of their own, because a session with several corners
+writes the slow clock-to-output into every view. ``make update-views`` runs it and copies the abstract and the six
+Liberty views into ``views/``, where they are committed and sign-off compares them with a fresh build. ``make
+check-views`` compares the abstract with the pin plan and the database, and each late and early Liberty view with
+the routed timing at its corner, within 1 ps. ``views/`` holds those of release 1.2 and ``views/error_irq/`` those
+of the ECO layout of release 1.3, which ``make eco-handoff`` and ``make eco-update-views`` write by the same
+recipe. The LEF and the late views are byte for byte those of R15 and R16; the early views were added in release
+1.4 from the same routed databases. The LEF of release 1.3 is byte for byte that of release 1.2, and its Liberty
+views differ in the APB ports' arcs and capacitances.
+
+The view check's largest differences on both layouts (release 1.4, R17):
+
+======  ==========  ===========
+Corner  Late view   Early view
+======  ==========  ===========
+SS      0.303 ps    0.308 ps
+TT      0.423 ps    0.425 ps
+FF      0.153 ps    0.172 ps
+======  ==========  ===========
 
 ==========================  ========================================  ============================================
 View                        Files                                     Contents
@@ -366,25 +377,46 @@ abstract                    ``circle_lde.lef``                        outline, 6
                                                                       marked as clocks, 18 M9 straps per supply,
                                                                       obstructions on M1 to M8 and on M9 outside
                                                                       the straps
-timing                      ``circle_lde_SS.lib``, ``_TT.lib``,       functional timing model at SS (0.63 V,
+late timing                 ``circle_lde_SS.lib``, ``_TT.lib``,       functional timing model at SS (0.63 V,
                             ``_FF.lib``                               100 C), TT (0.70 V, 25 C) and FF (0.77 V,
-                                                                      0 C), with supply pins and the die's area
+                                                                      0 C), with supply pins and the die's area;
+                                                                      each output's latest clock-to-output
+early timing                ``circle_lde_SS_early.lib``,              the same model with each output's earliest
+                            ``_TT_early.lib``, ``_FF_early.lib``      clock-to-output and its slews
 netlist                     ``circle_lde.v``                          routed netlist with the scan chains, without
                                                                       physical cells
 physical netlist            ``circle_lde_physical.v``                 the same with fill, tap and decap cells and
                                                                       the supply connections, for chip LVS
-parasitics                  ``circle_lde_SS.spef``, ``_TT.spef``,     the routed block's one extraction, since the
-                            ``_FF.spef``                              kit has one set of rules, copied per corner
+parasitics                  ``circle_lde.spef``                       the routed block's extraction, for SS, TT
+                                                                      and FF alike
 layout                      ``circle_lde.def``, ``circle_lde.gds``    routed DEF, and the GDS with the macros
 integration SDC             ``circle_lde_func.sdc``,                  constraints per mode, see `Port budgets`_
                             ``circle_lde_shift.sdc``
 ==========================  ========================================  ============================================
 
+There is one SPEF because ASAP7 has one set of extraction rules, with no minimum or maximum RC. The same
+parasitics therefore serve every corner, and only the cell libraries change from SS to TT to FF.
+
+A chip timer reads the late view as the max library and the early view as the min library of the same corner.
+Setup at the block's outputs then uses the latest clock-to-output, and hold the earliest. Both views carry the same
+input checks: the setup requirement comes from the latest path from the pin into the block, and the hold
+requirement from the earliest. The arcs count from the block's clock pin and include its own insertion delay, so
+the chip must propagate its clocks. With ideal clocks OpenSTA subtracts the views' clock tree paths from every arc.
+In OpenSTA, at SS:
+
+.. code-block:: tcl
+
+   read_liberty -max circle_lde_SS.lib
+   read_liberty -min circle_lde_SS_early.lib
+   # the chip's netlist, SDC and parasitics
+   set_propagated_clock [all_clocks]
+
+With several corners in one session, each pair is read with ``-corner`` as well. The earliest output is up to
+44.4 ps before the latest at SS, 30.3 ps at TT and 22.4 ps at FF (R15's layout), which is what a chip that reads
+only the late view would lose from its hold margin.
+
 The Liberty views have these limits.
 
-* Each output carries only the late clock-to-output. The early arrival is 10 to 38 ps earlier (R08, widest at
-  SS), so a neighbour's hold check against the view is optimistic by that much. Hold across the boundary should be
-  checked on the netlist and SPEF, or with that difference as margin.
 * They hold no power data. Use the power figures above.
 * They hold no OCV derates. The views are written without the SDC's derates and port drivers, and the chip applies
   its own.

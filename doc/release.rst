@@ -1,5 +1,138 @@
-circle_lde release 1.3
+circle_lde release 1.4
 ======================
+
+Release 1.4 is a views release. Its two layouts are those of release 1.2 (configuration ``circle_lde``) and
+release 1.3 (``circle_lde_eco_error_irq``), rebuilt from one clean checkout by run R17
+(``runs/r17_views_release.rst``). No cell moved, and the netlists are unchanged. What changes is the hand-off and
+the build that makes it.
+
+* Each corner has an early timing view, ``circle_lde_<corner>_early.lib``, beside the late one. A chip timer
+  reads it as the min library, so that hold at the block's outputs comes from the earliest clock-to-output. On
+  release 1.2's layout the earliest output is up to 44.4 ps before the latest at SS.
+* The hand-off folder holds one parasitics file, ``circle_lde.spef``, for SS, TT and FF, in place of three equal
+  copies under corner names. ASAP7 has one set of extraction rules.
+* The routed ECO's marker rounds end when a round finds the same markers, by nets, layer and box, as the round
+  before, and the log lists any marker left.
+* Every recipe that gave one ORFS sub-make several goals now gives each goal a sub-make of its own, in order. A
+  ``make -j 2`` build from an empty build folder had stopped in the floorplan, and CI now builds its flow part
+  with ``-j 2``.
+* The lock holds the testbench as it stood at release 1.3 and the limits of the 1.2 GHz speed grade, which is
+  not built in this release.
+
+Verdict
+-------
+
+A fresh clone of commit ac3d4bb with an empty build folder and the specification's locked limits beside it ran
+``make signoff THREADS=8`` once (run R17, 4 h 3 min). It built release 1.2's layout, its views and its checks, then
+the ECO of release 1.3 on it, its views and its checks. Its two sign-off runs printed
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+and every project check passed on both layouts, the view check with its early views among them. On the same
+build, the record runs (``--record``) printed
+
+    SIGNOFF PASS circle_lde: 30 passed; not applicable: frozen, antenna, levels, record
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: antenna, levels, faults, record
+
+and left ``runs/signoff.csv`` as it was, since every figure was the same. The release runs, ``signoff run
+signoff/circle_lde.toml --release`` and ``signoff run signoff/circle_lde_eco_error_irq.toml --release`` with
+``signoff/pending`` empty, at commit f330e16, printed
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+**Release 1.4 is signed off.** The released configuration's faults now number eight: the new
+``view_early_arc_off`` adds 5 ps to one early arc and fails the view check, as the other seven fail theirs.
+
+Both layouts are byte for byte those of a build of commit 6148f4f, made beside R17 from another empty build
+folder: the final databases, netlists, DEF, scan chains, LEF and late Liberty views are equal, the SPEF differs
+only in its date line and the GDS only in its date records. The resynthesized ECO netlist (``1_2_yosys.v`` of the
+variant) differs only in the source paths of its attributes, which name the build folder.
+
+What changes for the chip
+-------------------------
+
+* Read ``circle_lde_<corner>.lib`` as the max library and ``circle_lde_<corner>_early.lib`` as the min library
+  of each corner, and propagate the clocks. The integration notes give the commands.
+* Read ``circle_lde.spef`` at every corner. The three per-corner SPEF names of releases 1.2 and 1.3 are gone.
+* The late views, the LEF, the netlists, the DEF and the integration SDCs are byte for byte those of releases 1.2
+  and 1.3, and the GDS has the same layout.
+
+Delivered views
+---------------
+
+``make handoff`` writes release 1.2's layout's views into ``build/handoff`` and ``make eco-handoff`` release 1.3's
+into ``build/handoff_error_irq``. The LEF abstract and the six Liberty files of each are committed under
+``views/`` and ``views/error_irq/``, where sign-off's two configurations rebuild and compare them.
+
+.. include:: release_views.rst
+
+.. include:: release_views_error_irq.rst
+
+
+Known limits
+------------
+
+* **The macros' timing is typical only.** The kit's fakeram7_256x256 has one Liberty view, at the typical corner.
+  The constraints derate its cell delays by 10% early and late, twice the cells' OCV, at every corner; nothing
+  measures how far the macro really moves at SS or FF. Power assumes 5 mW for each macro in the busy window, a
+  figure of the specification and not a measurement, so every power and idle-power figure that includes the
+  macros is an estimate.
+* **IR drop is fed at every M9 strap.** Sign-off holds each rail at its ideal voltage on all 18 of its M9 straps
+  and loads the grid with the workload's power at TT. The chip's bumps or grid above the block are not modelled:
+  a chip grid that reaches fewer strap points, or a drop in the chip grid itself, adds to the block's
+  0.79% of the 3% limit.
+* **What the decks cover.** ASAP7 has no sign-off decks. DRC runs the flow's KLayout deck, and on a die of this
+  size it checks a fifth of the 10 um windows (96 of 480), not every window. LVS holds each cell's layout to its
+  library's and traces the GDS's metal and vias to every pin, supplies included; it extracts no devices. The
+  macros are black boxes: their pins, spacing and shorts to their metal are checked, not their insides.
+* **Shift timing on the netlist** needs a copy of the kit's sequential Liberty without the ICG cells' condition
+  on their falling arc, as the integration notes describe; the stock files pass no rising clock edge through a
+  gate whose SE is held at 1.
+* **Scan** covers every flop, not the macros; there are no capture patterns and no ATPG run.
+* **A rebuild repeats at eight threads.** R17 and a build of commit 6148f4f, both at ``THREADS=8``, gave every
+  database, the netlists, the DEF and the views byte for byte, the same SPEF apart from its date line and the same
+  GDS layout apart from its date records (KLayout's ``strmcmp``), as two builds of commit 48fdb2c did for release
+  1.2. A build at another thread count, or on another machine, has not been compared.
+* **Utilization is at the edge of the project's bar.** The routed core is at 55.98% against the utilization
+  check's 54% +- 2, so a later repair that adds cells must come with a larger outline.
+
+
+Stage times
+-----------
+
+Times on this machine (15 cores) at eight threads, from R17's ``make signoff`` in its clean clone. The build of
+commit 6148f4f ran beside it until its released layout's checks, and the record and release runs beside its ECO
+stages and checks, so several stages took longer than on R15.
+
+===============================  ==========
+Stage                            Time
+===============================  ==========
+synthesis                        1.4 min
+floorplan                        0.5 min
+global placement                 4.5 min
+placement with repair            1.1 min
+scan stitch                      0.4 min
+clock tree with repair           36.2 min
+global route with repair         12.9 min
+detailed route                   35.4 min
+routed ECO with its rounds       28.7 min
+finish and GDS                   1.5 min
+hand-off views                   3.7 min
+route report and picture         6.9 min
+own checks and sign-off run      33.3 min
+ECO of release 1.3, to views     40.0 min
+ECO checks and sign-off run      36.6 min
+whole ``make signoff``           4 h 3 min
+===============================  ==========
+
+
+Release 1.3
+===========
 
 Release 1.3 is the layout of run R16 (``runs/r16_error_irq_eco.rst``): release 1.2's signed-off layout with the
 error interrupt added as a functional ECO. IRQ_STATUS[1] ERROR is set at every job end that leaves the ERROR
@@ -8,8 +141,8 @@ changes (interface specification, section Interrupt). Release 1.2's RTL, bench, 
 unchanged; the RTL and bench changes are patches in ``eco/error_irq/``, applied to a copy, and the ECO is a script
 stage on release 1.2's routed database. Its sign-off configuration is ``signoff/circle_lde_eco_error_irq.toml``.
 
-Verdict
--------
+Verdict of release 1.3
+----------------------
 
 A fresh clone of commit d7cc91a with an empty build folder and the specification's locked limits beside it built
 release 1.2 (``make handoff report-route THREADS=8``, 2 h 21 min); its final database is byte for byte release
@@ -58,8 +191,8 @@ The project's own checks on the ECO layout passed: scan shift through all 16 cha
 reset simulation on the patched RTL, utilization (55.99%), Vt mix (SLVT 0.51%), clock tree, idle power (7.09% idle,
 11.62% wait) and the view check of ``views/error_irq/`` (largest difference 0.42 ps).
 
-What changes for the chip
--------------------------
+What changed for the chip in release 1.3
+----------------------------------------
 
 * Two register bits, described in the interface specification and the integration notes. Firmware should write
   bits that it does not use as 0 and clear IRQ_STATUS with 0x3 or with the value that it read: a handler that
@@ -68,14 +201,8 @@ What changes for the chip
   the added loads and a hold buffer on ``apb_paddr[1]``.
 * Scan chains 10 and 11 hold 392 flops and a lockup latch each; the integration notes give the chains.
 
-Delivered views
----------------
-
-``make eco-handoff`` writes the ECO layout's views into ``build/handoff_error_irq`` by the released recipe. The
-LEF abstract and the three Liberty files are committed under ``views/error_irq/``, where sign-off's ECO
-configuration rebuilds and compares them; ``views/`` keeps release 1.2's for its own configuration.
-
-.. include:: release_views.rst
+Release 1.3's views were those of commit 3cb0859: the LEF abstract and three late Liberty files under
+``views/error_irq/``, and three SPEF copies under corner names.
 
 
 Release 1.2
@@ -175,59 +302,3 @@ Delivered views
 own. The LEF abstract and the three Liberty files are also committed under ``views/``; sign-off rebuilds and
 compares them. The integration notes describe each view and how to use it. The table above lists release 1.3's
 files; release 1.2's are those of commit e8ca55d.
-
-
-Known limits
-------------
-
-* **The macros' timing is typical only.** The kit's fakeram7_256x256 has one Liberty view, at the typical corner.
-  The constraints derate its cell delays by 10% early and late, twice the cells' OCV, at every corner; nothing
-  measures how far the macro really moves at SS or FF. Power assumes 5 mW for each macro in the busy window, a
-  figure of the specification and not a measurement, so every power and idle-power figure that includes the
-  macros is an estimate.
-* **IR drop is fed at every M9 strap.** Sign-off holds each rail at its ideal voltage on all 18 of its M9 straps
-  and loads the grid with the workload's power at TT. The chip's bumps or grid above the block are not modelled:
-  a chip grid that reaches fewer strap points, or a drop in the chip grid itself, adds to the block's
-  0.79% of the 3% limit.
-* **What the decks cover.** ASAP7 has no sign-off decks. DRC runs the flow's KLayout deck, and on a die of this
-  size it checks a fifth of the 10 um windows (96 of 480), not every window. LVS holds each cell's layout to its
-  library's and traces the GDS's metal and vias to every pin, supplies included; it extracts no devices. The
-  macros are black boxes: their pins, spacing and shorts to their metal are checked, not their insides.
-* **The Liberty views carry the late clock-to-output only.** The early arrival of an output is 10 to 38 ps earlier
-  (R08), so a chip that reads hold at the block's outputs from the Liberty views is optimistic by that much;
-  flat timing with the netlist and SPEF is exact.
-* **Shift timing on the netlist** needs a copy of the kit's sequential Liberty without the ICG cells' condition
-  on their falling arc, as the integration notes describe; the stock files pass no rising clock edge through a
-  gate whose SE is held at 1.
-* **Scan** covers every flop, not the macros; there are no capture patterns and no ATPG run.
-* **A rebuild repeats at eight threads.** A second build of commit 48fdb2c from another empty build folder, at
-  ``THREADS=8``, gave every database, the netlists, the DEF and the views listed above byte for byte, the same
-  SPEF apart from its date line and the same GDS layout apart from its date records (KLayout's ``strmcmp``). A
-  build at another thread count, or on another machine, has not been compared.
-* **Utilization is at the edge of the project's bar.** The routed core is at 55.98% against the utilization
-  check's 54% +- 2, so a later repair that adds cells must come with a larger outline.
-
-
-Stage times
------------
-
-Times on this machine (15 cores) at eight threads, from the release build R15 in its clean clone. A second build
-of the same commit ran beside it for part of the time.
-
-===============================  ==========
-Stage                            Time
-===============================  ==========
-synthesis                        1.4 min
-floorplan                        0.5 min
-global placement                 5.5 min
-placement with repair            1.0 min
-scan stitch                      0.3 min
-clock tree with repair           35.4 min
-global route with repair         12.7 min
-detailed route                   30.9 min
-routed ECO with its rounds       24.9 min
-finish and GDS                   1.5 min
-hand-off views and route report  9.6 min
-own checks and sign-off run      37 min (the sign-off run alone 15 min)
-whole ``make signoff``           2 h 41 min
-===============================  ==========

@@ -28,6 +28,11 @@ R15  3158098     fanout bar, clean build,    +8.3 (SS)      0         +5.9      
 R16  3158098     error interrupt ECO on      +8.3 (SS)      0         +5.3       0         0 router, 0 deck    7,658  r16_error_irq_eco
      and ECO     R15, clean build, release
      patch       1.3
+R17  3158098     both layouts rebuilt,       +8.3 (SS)      0         +5.3       0         0 router, 0 deck    7,654  r17_views_release
+     and ECO     early views, release 1.4
+     patch       (ECO layout 7,658 um2)
+R18  3158098     R15's layout timed at       -47.7 (SS)     -3,950    +23.1 SS   n/r       n/r                 7,654  r18_grade_miss_833
+                 833 ps, STA only
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
@@ -35,4 +40,5 @@ hold are signoff's, with extracted parasitics; hold is the worst over the corner
 R06 and over both modes from R08 (the functional mode alone: -5.0 ps at FF). R06's WNS is the flow's own routed
 report, since sign-off printed only a pass. The main figures as signoff recorded them are in
 ``runs/signoff.csv``, re-recorded on R15; R16 added the ECO configuration's rows (``circle_lde_eco_error_irq``),
-with the RTL patched by ``eco/error_irq``.
+with the RTL patched by ``eco/error_irq``. R17 recorded both configurations again, with every figure unchanged.
+R18 is a timing session on R15's layout at the 1.2 GHz grade's period, with no layout built.

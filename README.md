@@ -19,45 +19,52 @@ fill the spine between the west and middle columns and the band along the south 
 end of the spine and the top of the east channel, the twiddle selects the rest of the east channel and part of
 the spine, and the ingress bank the west edge.
 
+**Release 1.4, hand-off views.** Release 1.4 moves no cell. Its layouts are those of release 1.2 and release
+1.3, rebuilt by run R17 (runs/r17_views_release.rst) from one clean checkout, and what changes is the hand-off.
+Each corner now has an early Liberty view beside the late one, to be read as the min library, so that a chip
+timer takes hold at the block's outputs from the earliest clock-to-output. The hand-off folder holds one SPEF for
+every corner, since the kit has one set of extraction rules. The routed ECO's marker rounds end when a round finds
+the same markers as the round before. Every recipe that gives ORFS several goals now runs them in order, so that
+the make commands below also work under `make -j`. The lock now holds the testbench as it stood at release 1.3
+and the limits of the 1.2 GHz grade, which is not built yet. R17's one `make signoff THREADS=8`, in a fresh
+clone of commit ac3d4bb with an empty build folder and the locked limits beside it, printed "SIGNOFF PASS
+circle_lde: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS circle_lde_eco_error_irq: 31
+passed; not applicable: antenna, levels, faults" (4 h 3 min). The record runs left `runs/signoff.csv` as it was,
+and the release runs at commit f330e16, with `signoff/pending` empty, printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels" and "SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults".
+**Release 1.4 is signed off.** Both layouts are byte for byte those of a build of commit 6148f4f, and the views
+that R17 built equal the committed ones.
+
 **Release 1.3, the error interrupt ECO.** Release 1.3 adds IRQ_STATUS[1] and IRQ_ENABLE[1] ERROR, so that firmware
 can take an interrupt on a failed job alone, as an ECO on release 1.2's signed-off layout (run R16,
 runs/r16_error_irq_eco.rst). The released RTL, bench, scripts and database are unchanged: the RTL and bench
 changes are patches in `eco/error_irq/`, and a script brings 31 cells of added logic, two registers and a lockup
 latch into the released routed database, with every released cell in place. The ECO has its own sign-off
-configuration, `signoff/circle_lde_eco_error_irq.toml`, with the same locked limits and a `[frozen]` table. A
-fresh clone built release 1.2 from an empty build folder and then `make -j2 signoff THREADS=8` built the ECO and
-checked both layouts (3 h 28 min in all). In it the released configuration printed "SIGNOFF PASS circle_lde: 31
-passed; not applicable: frozen, antenna, levels", and the ECO's "SIGNOFF FAIL circle_lde_eco_error_irq (not
-signed off): 29 passed; failed: rebuilt, record", since its views and figures were not yet committed. With them
-committed, its record run printed "SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: antenna,
-levels, faults, record", and its release run, `signoff run signoff/circle_lde_eco_error_irq.toml --release` with `signoff/pending` empty, "SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults" (commit 3cb0859). **Release 1.3 is signed off.** The ECO added 37 cells and moved, removed or resized
-none; 132 nets were routed again. The hand-off views of release 1.3 are in `views/error_irq/`; its LEF is byte for
-byte release 1.2's.
+configuration, `signoff/circle_lde_eco_error_irq.toml`, with the same locked limits and a `[frozen]` table. Its
+release run printed "SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults"
+(commit 3cb0859). The ECO added 37 cells and moved, removed or resized none; 132 nets were routed again. The
+hand-off views of release 1.3 are in `views/error_irq/`; its LEF is byte for byte release 1.2's.
 
-**Release 1.2, signed off.** Release 1.2 is run R15 (runs/r15_fanout_bar_clean_build.rst), built whole by `make
-signoff THREADS=8` in a fresh clone of commit 48fdb2c with an empty build folder and the locked limits beside it
-(2 h 41 min). That run printed "SIGNOFF FAIL circle_lde (not signed off): 29 passed; failed: rebuilt, faults", since
-the committed views were release 1.1's. With the build's views committed (commit e8ca55d), a whole sign-off run
-with `--record` on the same build printed "SIGNOFF PASS circle_lde: 30 passed; not applicable: frozen, antenna,
-levels, record", and the release run, `signoff run signoff/circle_lde.toml --release` with `signoff/pending` empty,
-printed "SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels" (commit c94136a, 24 min).
-Every one of the project's own checks passed on the same layout. `views/` keeps release 1.2's views. A second build of the same commit from another empty build folder gave the same databases, netlists,
-DEF and views byte for byte, and the same GDS layout and SPEF apart from their dates of writing.
+**Release 1.2.** Release 1.2 is run R15 (runs/r15_fanout_bar_clean_build.rst), built whole by `make signoff
+THREADS=8` in a fresh clone of commit 48fdb2c with an empty build folder. Its release run printed "SIGNOFF PASS
+circle_lde: 31 passed; not applicable: frozen, antenna, levels" (commit c94136a). A second build of the same
+commit from another empty build folder gave the same databases, netlists, DEF and views byte for byte, and the
+same GDS layout and SPEF apart from their dates of writing.
 
 **Release 1.1 and 1.0.** Release 1.1 was run R14, signed off, whose stages came from three builds; a build of the
 next commit from an empty build folder then failed sign-off's data slew on a 145-load net, which R15 fixed with a
 fanout bar and slew margins in the flow. Release 1.0 was run R12, not signed off (port registers and clock tree
 slew).
 
-**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R16 all
-use it, R16 with the ECO's patch on a copy. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit
-message.
+**RTL freeze.** The RTL is frozen at commit 3158098, the last commit that changed `rtl/`; runs R04 to R18 all
+use it, the ECO layouts of R16 and R17 with the ECO's patch on a copy. From here on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
 Figures come from commit 3158098's RTL; the run named in the last column made each one. R15 figures are
 sign-off's on release 1.2, R14 figures sign-off's on release 1.1, and the R16 column sign-off's on the ECO layout
-of release 1.3, from the same `make signoff` as a rebuilt R15.
+of release 1.3, from the same `make signoff` as a rebuilt R15. Release 1.4's build R17 rebuilt both layouts byte
+for byte, and its sign-off runs gave every one of these figures again.
 
 | Target (the specification's) | Limit | Measured | R16, ECO layout | Run |
 | --- | --- | --- | --- | --- |
@@ -97,12 +104,21 @@ tree net within 60 um of its driver and within a slew bar on the estimate, no tr
 balance, port registers taken from the timing graph by name and balanced), shift-mode hold repaired after the
 tree, hold mended where `repair_timing` stops, and an incremental routed ECO at every corner of both modes, which
 repairs slew on the extracted parasitics and lists each net it finds, with a clock round that routes every tree
-net over 50 ps at TT again with double spacing, on M6 and M7 over the macros, and marker rounds; scan chains and
-their shift simulation; the hand-off views, their check and the release notes; the analyses of throughput,
+net over 50 ps at TT again with double spacing, on M6 and M7 over the macros, and marker rounds that end on a
+round without markers or with the markers of the round before; scan chains and their shift simulation; the
+hand-off views with late and early timing per corner and one SPEF, their check and the release notes; the analyses of throughput,
 latency and idle power; the own checks and their faults; CI; the error interrupt as a functional ECO with its own
 patches, script stage, sign-off configuration, views and release.
 
-Open on R16, the ECO layout, none of them a miss of the specification or of sign-off:
+Open on R17, release 1.4:
+
+* **The marker rounds' repeat rule has acted only in a scratch trial.** On both layouts of R17 every pass's rounds
+  ended with no marker, so the rule did not act in the build; a trial on a copy of R16's layout showed it end
+  the rounds (runs/r17_views_release.rst).
+* **The 1.2 GHz grade is not built.** Its limits are in the lock, and R18 timed release 1.2's layout at 833 ps
+  (-47.7 ps over 288 endpoints at SS, none a multiply stage) as the grade's starting point.
+
+Open on R16, the ECO layout, and still so on R17, none of them a miss of the specification or of sign-off:
 
 * **The ECO was built at eight threads only.** Tries at four threads on a copy of release 1.2's build gave the
   same cells and slacks, but their databases were not compared with the clean build's.
@@ -113,10 +129,11 @@ Open on R16, the ECO layout, none of them a miss of the specification or of sign
 * The ECO's netlist is added logic on the released nets, not a copy of the resynthesized cones, so that no
   released cell changes. Sign-off's equivalence check holds it to the resynthesized netlist.
 
-Open on R15, and still so on R16:
+Open on R15, and still so on R16 and R17:
 
-* **A rebuild was run at eight threads only.** Two builds of commit 48fdb2c at `THREADS=8` agree byte for byte;
-  a build at another thread count, or on another machine, has not been compared.
+* **A rebuild was run at eight threads only.** Two builds of commit 48fdb2c at `THREADS=8` agree byte for byte,
+  and so do R17 and a build of commit 6148f4f; a build at another thread count, or on another machine, has not
+  been compared.
 * **Utilization is 0.02 points inside the project's bar.** The routed core is at 55.98% against the utilization
   check's 54% +- 2. The fanout bar and the slew margin added about 50 um2 of cells at placement (R14: 55.79%), so
   any further repair that adds cells will fail that check unless the outline grows, which the locked die area
@@ -141,14 +158,21 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement | 10 min 43 s from a clean clone of commit 87bdea3, with an empty HOME |
+| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement under `-j 2` | 11 min 17 s from a clean clone of commit ac3d4bb, with an empty HOME |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
-| `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 5.5 min, placement 1.0 min (R15) |
-| `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO with its clock and marker rounds, GDS and hand-off views | scan 0.3 min, tree 35.4 min, global route with repair 12.7 min, detailed route 30.9 min, ECO 24.9 min, finish and GDS 1.5 min, views and route report 9.6 min (R15) |
-| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks, and the same for the ECO layout after its stages | 2 h 41 min from an empty build folder in a clean clone for release 1.2 alone (R15); with the ECO, 2 h 21 min to release 1.2's views and then 67 min for `make -j2 signoff` (R16) |
-| `make eco-handoff eco-report-route THREADS=8` | the ECO on the released routed database: resynthesis of the patched copy, added logic, apply, repair, finish, GDS, views | 36 min after release 1.2's route (R16: apply 11.3 min, repair 14.7 min, report and pictures 6.8 min, views 3.8 min) |
-| `make analyses` | throughput, latency and idle power analyses into `build/analyses` | 7.3 min |
+| `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 4.5 min, placement 1.1 min (R17) |
+| `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO with its clock and marker rounds, GDS and hand-off views | scan 0.4 min, tree 36.2 min, global route with repair 12.9 min, detailed route 35.4 min, ECO 28.7 min, finish and GDS 1.5 min, views 3.7 min and route report 6.9 min (R17, beside another build) |
+| `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks, and the same for the ECO layout after its stages | 4 h 3 min from an empty build folder in a clean clone for both layouts (R17), with a second build and the record and release runs beside it for much of the time; 2 h 41 min for release 1.2 alone (R15) |
+| `make eco-handoff eco-report-route THREADS=8` | the ECO on the released routed database: resynthesis of the patched copy, added logic, apply, repair, finish, GDS, views | 40 min after release 1.2's route (R17: resynthesis 1.4 min, apply 8.9 min, repair 12.1 min, finish and GDS 1.2 min, views 3.1 min, report and pictures 13.2 min beside other runs) |
+| `make analyses` | throughput, latency and idle power analyses into `build/analyses`, after building the routed layout where there is none | 7.3 min on a routed build |
+
+Each command runs from an empty build folder and builds what it needs. Every target may also be run under
+`make -j`. The flow's stages follow one another, so `-j` gains nothing inside the flow, and the hand-off stage
+writes its three corners side by side at any `-j`. With `make -j 2 signoff` the released layout's checks and its
+sign-off run go beside the ECO's stages. In R17's serial run those checks took 33 min, which is what `-j 2` can
+save at most; R17 did not time a `-j 2` run. `THREADS` sets each tool's threads, so `-j 2` with `THREADS=8` asks
+for up to 16 cores. CI builds its flow part under `-j 2`.
 
 The project's own checks cover what the signoff command does not measure. Each exits non-zero on a miss or when
 it cannot run, and each has a `[[fault]]` in `signoff/circle_lde.toml` that plants a bad input and must turn it
@@ -161,7 +185,7 @@ from pass to fail.
 | `signoff/scripts/utilization.py` | cells, taps and macros over the core | 54% +- 2 points |
 | `signoff/scripts/vt_mix.py` | SLVT share of the standard cells | at most 32% |
 | `signoff/scripts/clock_tree.py` | insertion delay and skew per clock, mode and corner, port registers from the mean, slew at every tree pin | 44.45 ps; 60 ps at TT |
-| `flow/lib/check_views.py` (`make check-views`) | the LEF's pins against the floorplan, each Liberty's port arcs against the routed timing of its corner | planned edge and layer; 1 ps |
+| `flow/lib/check_views.py` (`make check-views`) | the LEF's pins against the floorplan, and each late and early Liberty view's port arcs against the routed timing of its corner | planned edge and layer; 1 ps |
 | `signoff/scripts/idle_power.py` | standard-cell power of the workload's busy, wait and idle windows | at most 15% |
 
 | Folder | Contents |
@@ -173,9 +197,9 @@ from pass to fail.
 | `constraints/` | the SDC for the functional and scan shift modes |
 | `flow/` | the flow's Tcl and Python, by stage |
 | `signoff/` | the sign-off configuration, the specification's limits, the open items and the project's own checks |
-| `views/` | the committed hand-off LEF and Liberty of release 1.2, copied from the build by `make update-views`, and in `views/error_irq/` those of release 1.3's ECO layout (`make eco-update-views`) |
+| `views/` | the committed hand-off LEF and the late and early Liberty views of release 1.2's layout, copied from the build by `make update-views`, and in `views/error_irq/` those of release 1.3's ECO layout (`make eco-update-views`) |
 | `eco/error_irq/` | the ECO of release 1.3: RTL and bench patches, the added logic, its mapping, the script that applies it to the released database, and the ECO's picture and cell comparison |
-| `make/` | the Makefile's parts for hand-off views, analyses and the ECO |
+| `make/` | the Makefile's parts for hand-off views, analyses, the ECO and the 1.2 GHz grade's timing study (`make grade-miss`) |
 | `tests/faults/` | the deliberate faults that show each own check fail |
 | `doc/` | the specification, the interface, the review table, the integration notes and the analyses |
 | `runs/` | the table of runs and the record of each run that decided something |
