@@ -284,7 +284,8 @@ close $table
 close $paths
 
 # Mean arrival and spread of the register clock pins
-# The helper's latency of a register is midway between its early and late arrival; macros are left out.
+# The latency of a register, as sign-off's SDC procedures take it, is midway between its early and late arrival;
+# macros are left out.
 lassign [::clock_arrival::measure core_clk] clock_name register_pins means
 puts $summary [format "mean core_clk arrival at the registers %.1f ps" [mean_clock_arrival core_clk]]
 
