@@ -158,7 +158,7 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement under `-j 2` | 11 min 17 s from a clean clone of commit ac3d4bb, with an empty HOME |
+| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement under `-j 2` | 10 min 54 s from a clean clone of commit 841a3d5, with an empty HOME (11 min 17 s at ac3d4bb) |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 4.5 min, placement 1.1 min (R17) |
