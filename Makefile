@@ -306,10 +306,10 @@ check-vt-mix:
 	$(OPENROAD) -python -no_splash -exit signoff/scripts/vt_mix.py $(FINAL_ODB)
 
 check-clock-tree:
-	$(PYTHON) signoff/scripts/clock_tree.py --odb $(FINAL_ODB) --spef '$(FINAL_SPEF)'
+	$(PYTHON) signoff/scripts/clock_tree.py --odb $(FINAL_ODB) --spef '$(FINAL_SPEF)' $(CLOCK_TREE_FLAGS)
 
 check-idle-power:
-	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF))
+	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF)) $(IDLE_POWER_FLAGS)
 
 signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power
 

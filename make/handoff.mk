@@ -6,6 +6,8 @@ HANDOFF := $(CURDIR)/build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_SESSIONS := $(HANDOFF_CORNERS:%=handoff-corner-%)
 HANDOFF_MODES := func shift
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),circle_lde_$(corner).lib circle_lde_$(corner)_early.lib)
 HANDOFF_VIEWS := $(HANDOFF)/circle_lde.lef $(HANDOFF_LIBERTY:%=$(HANDOFF)/%) $(HANDOFF)/circle_lde.spef \
 	$(HANDOFF_MODES:%=$(HANDOFF)/circle_lde_%.sdc) $(HANDOFF)/circle_lde.v $(HANDOFF)/circle_lde_physical.v \
@@ -20,8 +22,8 @@ handoff: gds
 
 ARRIVALS = $(HANDOFF_CORNERS:%=$(HANDOFF)/clock_arrival_%.tsv)
 do-handoff: $(HANDOFF_SESSIONS)
-	$(PYTHON) flow/lib/write_handoff_sdc.py constraints/func.sdc $(ARRIVALS) -o $(HANDOFF)/circle_lde_func.sdc
-	$(PYTHON) flow/lib/write_handoff_sdc.py constraints/shift.sdc $(ARRIVALS) -o $(HANDOFF)/circle_lde_shift.sdc
+	$(PYTHON) flow/lib/write_handoff_sdc.py $(FUNC_SDC) $(ARRIVALS) -o $(HANDOFF)/circle_lde_func.sdc
+	$(PYTHON) flow/lib/write_handoff_sdc.py $(SHIFT_SDC) $(ARRIVALS) -o $(HANDOFF)/circle_lde_shift.sdc
 	cp $(RESULTS)/6_final.v $(HANDOFF)/circle_lde.v
 	cp $(RESULTS)/6_final.def $(HANDOFF)/circle_lde.def
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/circle_lde.gds
@@ -33,7 +35,7 @@ handoff-spef:
 
 $(HANDOFF_SESSIONS): handoff-corner-%: handoff-spef
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$* LOG_DIR=$(HANDOFF)/logs \
-		VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) MODE_SDC_FILE=$(CURDIR)/constraints/func.sdc >/dev/null \
+		VIEW_CORNER=$* HANDOFF_DIR=$(HANDOFF) MODE_SDC_FILE=$(CURDIR)/$(FUNC_SDC) >/dev/null \
 		|| (tail -n 20 $(HANDOFF)/logs/views_$*.log; exit 1)
 
 # Committed copies of the abstract and the timing views, which sign-off compares with a fresh build
@@ -51,7 +53,7 @@ CHECKED_VIEWS ?= views
 orfs_value = $(shell $(ORFS) print-$(1) | sed -n 's/^$(1): //p')
 check-views:
 	$(PYTHON) flow/lib/check_views.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
-		--sdc constraints/func.sdc --lef $(CHECKED_VIEWS)/circle_lde.lef \
+		--sdc $(FUNC_SDC) --lef $(CHECKED_VIEWS)/circle_lde.lef $(CHECK_VIEWS_FLAGS) \
 		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner) $(CHECKED_VIEWS)/circle_lde_$(corner).lib \
 			--early $(corner) $(CHECKED_VIEWS)/circle_lde_$(corner)_early.lib) \
 		--kit SS $(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS) \

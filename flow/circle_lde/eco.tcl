@@ -86,7 +86,7 @@ set label [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? "before" : "final"}
 extract $label
 unset -nocomplain ::env(FLOW_FREE_TEST_PORTS)
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+source [file join [expr {[env_var_exists_and_non_empty CONSTRAINTS_DIR] ? $::env(CONSTRAINTS_DIR) : "constraints"}] $mode.sdc]
 set_propagated_clock [all_clocks]
 report_slack $label
 if {$label eq "final"} {

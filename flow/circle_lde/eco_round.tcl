@@ -58,7 +58,7 @@ proc slow_tree_nets {bar label} {
   if {$label eq "before"} {
     unset -nocomplain ::env(FLOW_FREE_TEST_PORTS)
     set ::clock_tree_built 1
-    source constraints/func.sdc
+    source [file join [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}] func.sdc]
     set_propagated_clock [all_clocks]
   }
 

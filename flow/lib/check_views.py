@@ -446,9 +446,27 @@ def read_reference(path):
     return floorplan, reference
 
 
+def check_same_pins(path, reference_path, misses):
+    """Outline and pin shapes of one abstract against another's."""
+    macro = parse_lef(path)
+    reference = parse_lef(reference_path)
+    if macro["size"] != reference["size"]:
+        misses.append(f"LEF: size {macro['size']} differs from {reference_path}'s {reference['size']}")
+    for name in sorted(set(macro["pins"]) | set(reference["pins"])):
+        if name not in macro["pins"] or name not in reference["pins"]:
+            misses.append(f"LEF: pin {name} is in one of {path} and {reference_path} only")
+            continue
+        shapes = sorted((layer, rounded(box)) for layer, box in macro["pins"][name]["shapes"])
+        reference_shapes = sorted((layer, rounded(box)) for layer, box in reference["pins"][name]["shapes"])
+        if shapes != reference_shapes:
+            misses.append(f"LEF: {name} shapes {shapes} differ from {reference_path}'s {reference_shapes}")
+    return len(reference["pins"])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--same-pins-as", metavar="LEF", help="an abstract whose outline and pin shapes the LEF keeps")
     parser.add_argument("--liberty", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
                         help="a corner's late view")
     parser.add_argument("--early", nargs=2, action="append", metavar=("CORNER", "FILE"), required=True,
@@ -472,7 +490,7 @@ def main():
     if set(early_views) != set(views):
         raise CannotRun(f"late views at {' '.join(views)}, early views at {' '.join(early_views)}")
     needed = [arguments.lef, arguments.odb, arguments.spef, arguments.sdc] + list(views.values()) \
-        + list(early_views.values())
+        + list(early_views.values()) + ([arguments.same_pins_as] if arguments.same_pins_as else [])
     for corner in views:
         if not kits.get(corner):
             raise CannotRun(f"no kit Liberty for corner {corner}")
@@ -505,6 +523,9 @@ def main():
     floorplan = next(iter(results.values()))[0]
     pin_count = check_lef(arguments.lef, floorplan, misses)
     print(f"LEF {arguments.lef}: {pin_count} pins against the plan and the database")
+    if arguments.same_pins_as:
+        pin_count = check_same_pins(arguments.lef, arguments.same_pins_as, misses)
+        print(f"LEF {arguments.lef}: outline and {pin_count} pins against {arguments.same_pins_as}")
     for corner in views:
         for view, path in (("late", views[corner]), ("early", early_views[corner])):
             compared = check_liberty(corner, view, path, results[corner][1], floorplan, arguments.load,

@@ -25,6 +25,7 @@ parser.add_argument("--port-clock", default="core_clk", help="clock whose port r
 parser.add_argument("--port-skew-pct", type=float, default=5.0, help="bar, in percent of the clock's period")
 parser.add_argument("--slew-ps", type=float, default=60.0, help="bar on the slew at every tree pin")
 parser.add_argument("--slew-corner", default="TT", help="corner that the slew bar binds at")
+parser.add_argument("--constraints", default="constraints", help="folder of the modes' SDC files")
 args = parser.parse_args()
 
 os.chdir(ROOT)
@@ -47,7 +48,8 @@ def session(mode, corner):
     slews = build / f"{mode}_{corner}.slews"
     variables = dict(environment, CLOCK_DATABASE=str(Path(args.odb).resolve()), CLOCK_SLEW_REPORT=str(slews),
                      CLOCK_SPEF=str(Path(args.spef.format(corner=corner)).resolve()) if args.spef else "", CLOCK_MODE=mode,
-                     CLOCK_CORNER=corner, CLOCK_LIBERTY=str(liberty), CLOCK_REPORT=str(report))
+                     CLOCK_CORNER=corner, CLOCK_LIBERTY=str(liberty), CLOCK_REPORT=str(report),
+                     CLOCK_SDC=str(Path(args.constraints) / f"{mode}.sdc"))
     with open(build / f"{mode}_{corner}.log", "w") as log:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                  str(SCRIPTS / "clock_tree.tcl")], stdout=log, stderr=subprocess.STDOUT,
@@ -66,7 +68,7 @@ with ThreadPoolExecutor(max_workers=3) as pool:
 
 periods = {}
 for mode in MODES:
-    sdc = (ROOT / "constraints" / f"{mode}.sdc").read_text()
+    sdc = (ROOT / args.constraints / f"{mode}.sdc").read_text()
     periods[mode] = {name: float(period) for period, name in
                      re.findall(r"create_clock -name \S+ -period (\S+) \[get_ports (\S+)\]", sdc)}
 

@@ -14,7 +14,7 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $libraries/fakeram7_256x256.lib
 
-read_sdc constraints/$::env(CLOCK_MODE).sdc
+read_sdc $::env(CLOCK_SDC)
 
 # Parasitics
 # The clocks are propagated first: the placement estimate leaves out the nets of ideal clocks, and then gave every

@@ -22,6 +22,9 @@ parser.add_argument("--netlist", help="netlist to simulate (default: written fro
 parser.add_argument("--spef", help="extracted parasitics (default: estimated from placement)")
 parser.add_argument("--build", default="build/scripts/power", help="work folder")
 parser.add_argument("--limit-pct", type=float, default=15.0)
+parser.add_argument("--design", default="design.json", help="design description, for the bench and the period")
+parser.add_argument("--config", default="signoff/circle_lde.toml", help="sign-off configuration, for the macro models")
+parser.add_argument("--sdc", default="constraints/func.sdc", help="functional mode's SDC")
 parser.add_argument("--breakdown", help="also write each window's power by clock domain and cell role to this file")
 args = parser.parse_args()
 
@@ -94,8 +97,8 @@ modules += [f"module {name};\nendmodule\n" for name in sorted(physical - defined
 (build / "models.v").write_text("".join(modules))
 
 # Testbench, built once with the netlist as dut
-design = json.loads((ROOT / "design.json").read_text())
-signoff = tomllib.loads((ROOT / "signoff" / "circle_lde.toml").read_text())
+design = json.loads((ROOT / args.design).read_text())
+signoff = tomllib.loads((ROOT / args.config).read_text())
 bench = design["bench"]
 macro_models = [file for macro in signoff.get("macro", []) for file in macro["model"]]
 sources = macro_models + sorted(str(path) for path in (ROOT / "tb" / "models").glob("ICG*.sv"))
@@ -161,7 +164,7 @@ for name, (start, end) in windows.items():
 
 # Power of each window
 openroad(SCRIPTS / "window_power.tcl", "window_power.log", POWER_DATABASE=str(database),
-         POWER_SPEF=str(spef or ""), POWER_WINDOWS=" ".join(WINDOWS), POWER_DIR=str(build),
+         POWER_SPEF=str(spef or ""), POWER_SDC=args.sdc, POWER_WINDOWS=" ".join(WINDOWS), POWER_DIR=str(build),
          POWER_INSTANCES="1" if args.breakdown else "0")
 power = {}
 coverage = {}

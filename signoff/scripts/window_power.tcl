@@ -13,7 +13,7 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $libraries/fakeram7_256x256.lib
 
-read_sdc constraints/func.sdc
+read_sdc $::env(POWER_SDC)
 
 # Parasitics
 if {$::env(POWER_SPEF) ne ""} {

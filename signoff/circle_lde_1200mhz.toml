@@ -1,0 +1,91 @@
+# The 1.2 GHz grade: release 1.2's netlist at 833 ps in release 1.2's outline and pins
+include = "signoff/circle_lde_1200mhz.limits.toml"
+design = "build/grade_1200mhz/design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/circle_lde/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.odb"
+gds = "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.gds"
+
+# Release 1.2's layout is the start: the grade takes its place on the chip, so ports, pins and outline stay, and
+# placement and the clock tree are new
+[frozen]
+start = "build/flow/results/asap7/circle_lde/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade takes release 1.2's place on the chip: same die, same pins on the same layers, same macros"
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/sram_trace_pkg.sv", "tb/models/fakeram7_256x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["build/grade_1200mhz/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[extra_bench]]
+top = "latency_tb"
+files = ["tb/latency_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "butterfly_unit_tb"
+files = ["tb/butterfly_unit_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout; the RTL ties scan_out low"
+
+# Crossings by scheme
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets are asserted and released without regard to the clocks and pass a two-flop synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[31]", "m_axis_tdata[63]", "m_axis_tdata[95]", "m_axis_tdata[127]", "m_axis_tdata[159]", "m_axis_tdata[191]", "m_axis_tdata[223]", "m_axis_tdata[255]"]
+reason = "bit 31 of every output lane is zero by the word format"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "PPROT is ignored, and no register has a field in bytes 2 and 3"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.apb_ready", "u_apb_registers.job_req", "u_apb_registers.done_ack",
+        "u_job_control.core_ready", "u_job_control.job_ack", "u_job_control.job_done"]
+reason = "handshake levels between core_clk and apb_pclk, each through its own sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.job_cfg_*"]
+reason = "job configuration held stable while job_req is high, taken by the core after its job_req synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_control.job_done_*"]
+reason = "job status held stable while job_done is high, taken by the APB side after its job_done synchronizer"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
+
+# Hand-off views, copied from the build by make grade-update-views
+[[rebuilt]]
+committed = "views/grade_1200mhz/circle_lde.lef"
+built = "build/handoff_grade_1200mhz/circle_lde.lef"
+
+[[rebuilt]]
+committed = "views/grade_1200mhz/circle_lde_*.lib"
+built = "build/handoff_grade_1200mhz/circle_lde_*.lib"
