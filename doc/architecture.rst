@@ -790,3 +790,80 @@ locked limits, names the resynthesized netlist as the synthesis result and the p
 ``[frozen]`` table holds ports, pins, pin order, outline, placement and the clock tree to the released layout,
 with the new registers and the latch as the only new clock sinks. Its own goals are at most 60 cells added and no
 cell moved or removed.
+
+
+The 1.2 GHz grade
+-----------------
+
+The grade is release 1.2's design with ``core_clk`` at 833 ps in the functional mode, in release 1.2's place on
+the chip. It uses release 1.2's RTL and synthesized netlist unchanged, so its function is release 1.2's, and bit 1
+of IRQ_STATUS and IRQ_ENABLE reads 0 as it did up to release 1.2. Its limits are the specification's with two
+changes, the period and the outline. The stream ports keep their outside budgets (490 and 355 ps), because those
+are wire and logic outside the block, APB stays at 10 ns and scan shift at 100 MHz.
+
+=================================  ======================================  =======================================
+Item                               Release 1.2                             Grade
+=================================  ======================================  =======================================
+``core_clk``, functional mode      889 ps                                  833 ps
+crossing bounds (set_max_delay)    889 ps                                  833 ps
+test ports' budget (20%)           177.8 ps                                166.6 ps
+die, core, macros, pins            derived from synthesis                  release 1.2's, read from its layout
+placement, clock tree, scan order  built                                   built again
+pipeline, turnaround               five edges in the unit, 11 slots        the same
+=================================  ======================================  =======================================
+
+The grade is the flow variant ``grade_1200mhz`` (``make/grade.mk``), with its own sign-off configuration,
+``signoff/circle_lde_1200mhz.toml``. ``make grade-signoff`` builds release 1.2 first, since the grade reads its
+netlist and its routed layout, and then runs the released recipes on the variant with these differences.
+
+* **Constraints.** The functional SDC is made from the released one at build time, with the three values of the
+  table replaced. Each replacement must match as often as the released file holds the value, so a change to the
+  released SDC cannot slip past it.
+* **Floorplan.** The die and core areas and every pin shape (layer, box and placement status) come from release
+  1.2's ``6_final.odb``. The released macro, tap and grid scripts then give the same macro places, rows and
+  straps on the same core. Global placement skips ORFS's pin step, which would otherwise place every pin again.
+* **Scan.** The 32 scan pins are fixed, so the stitch cannot put them at the chain ends as the released stitch does.
+  The grade's stitch plans the 16 chains as the released planner does, gives each chain the pair of ports that
+  makes the total distance least, and opens it at the flop nearest its ``scan_in`` pin and closes it at the flop
+  nearest its ``scan_out`` pin that the lockup rule allows. Chain 10, which holds the APB flops, still starts on
+  them and passes to the core flops through its lockup latch.
+* **Clock tree.** The released tree scripts, with the targets below.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The grade loses 56 ps of period, and on release 1.2's layout the paths that miss at 833 ps lose 43 to 163 ps to
+the clock (R18). The tree balances every group to the latest one with delay buffers ahead of the group heads,
+where OCV derates them with no common-path credit, and on release 1.2 the latest group was the egress gate's.
+Its gate stands at the north edge beside its tree's first buffer. The root buffer, planned at the weighted
+centroid of the group heads, lies on the middle macro column and was moved off it to the column's south end,
+48 um north of the clock pin. The trunk climbed to 103 um and came back down to the root (157 ps at SS), and the
+egress gate's chain from there passed six repeaters (150 ps), so every other group waited behind 7 to 14 delay
+buffers. A shorter tree takes derate out of every path between groups, and out of the hold margins that the hold
+buffers pay for.
+
+=================================================  =================  =====================
+Target at SS, on the routed layout                 Release 1.2 (R15)  Grade
+=================================================  =================  =====================
+mean ``core_clk`` arrival at the registers         514 ps             at most 450 ps
+spread of the register arrivals (max - min)        211 ps             at most 170 ps
+delay buffers ahead of one core group's head       14                 at most 14
+hold buffers                                       5,840              at most 5,000
+port registers from the mean                       30.4 ps            at most 41.65 ps (5%)
+clock slew at TT, every tree pin                   46.0 ps            at most 60 ps
+=================================================  =================  =====================
+
+The grade's tree keeps the released scripts with one change of structure: the root buffer stands in the spine
+directly over the clock pin, at the centroid's height, so that the trunk runs straight north and the root is
+reached without a detour (``CLOCK_ROOT_OVER_PIN``). On the grade's placement the released root balanced the
+groups to 534.5 ps at SS on placement parasitics and the repair after the tree then added 2,878 hold buffers,
+while the root over the pin balanced them to 430.0 ps with the same placement (run R19).
+
+The forward twiddle select's word registers hung below seven reach repeaters on release 1.2 and arrived 140.6 ps
+after the twiddle registers that they feed, the largest clock loss that R18 found. The grade holds them to the
+same bar as the port registers, within 41.65 ps of the twiddle registers' mean arrival at SS, and sign-off's
+setup check on the routed layout covers the path.
+
+The gates stay where the released scripts put them, since the idle target needs them and their enables meet
+timing at 833 ps after the repair that follows the tree (the datapath gate's enable was the worst path before it,
+at -139 ps).

@@ -5,8 +5,10 @@ The architecture plan was checked against the requirements before design work by
 and each fault that could be shown with a failing case is kept here. DR1 to DR9 come from that check, R10 to R12
 from a second reading of the plan, and R13 and R14 from a review of the RTL change made after the first placement.
 E1 to E5 come from a review of the error interrupt, the functional ECO of release 1.3, which read the interface
-change, the RTL patch, the added logic and the ECO script and worked cases through them. Every fix is part of the
-architecture specification or the interface, and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
+change, the RTL patch, the added logic and the ECO script and worked cases through them. G1 to G5 come from a
+review of the 1.2 GHz grade, which read the grade's plan, its make recipes, scripts and configuration and worked
+cases through them, and their fixes are still to be made. Every other fix is part of the architecture specification
+or the interface, and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -172,4 +174,68 @@ architecture specification or the interface, and the last column names the test 
      - The interface, the integration notes and the release notes tell firmware to write unlisted bits as 0 and
        to clear IRQ_STATUS with 0x3 or with the value that it read.
      - bench run ``apb`` (IRQ_ENABLE written with all ones reads 0x3)
-
+   * - G1
+     - The grade keeps release 1.2's register map, in which bit 1 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores
+       writes, and its ID reads 0x4C44_4531 as on releases 1.2 and 1.3, so firmware cannot tell the grade from
+       release 1.3 by ID. Firmware written for release 1.3 may enable ERROR alone, as the interface's example does
+       with IRQ_ENABLE = 0x2. On the grade a job that ends with NONCANONICAL then leaves ``irq_done`` low, and the
+       failure goes unnoticed. The plan asks for no change to the integration or release notes.
+     - moderate
+     - The interface states that bit 1 of both registers is 0 on the 1.2 GHz grade and that ID does not tell the
+       grade from release 1.3. Firmware that uses the ERROR interrupt writes IRQ_ENABLE = 0x3 once and reads it
+       back, and a value of 0x1 means that only DONE can interrupt. The example with IRQ_ENABLE = 0x2 says that it
+       applies to release 1.3 alone. The grade's integration and release notes say the same.
+     - bench run ``apb`` on release 1.2's RTL (IRQ_ENABLE written with all ones reads 0x1), which sign-off's bench
+       check runs at 833 ps from the grade's design description
+   * - G2
+     - The interface and the integration notes give release 1.2's figures that follow the period, and the plan
+       leaves them as they are. The notes tell the chip that the ``m_axis`` outputs are valid 534 ps after the mean
+       clock edge at the latest (889 - 355), ``s_axis_tready`` 399 ps after it, and that the test ports and resets
+       get 177.8 ps. A hash engine integrated to the 534 ps figure gets 299 ps of its 355 ps at 833 ps. The notes
+       also say that each scan port sits near its chain's ends, while on the grade's present placement chain 15
+       starts 96.0 um from ``scan_in[15]`` and ends 98.5 um from ``scan_out[15]``.
+     - minor
+     - The interface gives ``core_clk`` at 833 ps for the grade. The grade's integration notes give 478 ps for the
+       ``m_axis`` outputs, 343 ps for ``s_axis_tready`` and 166.6 ps for the test ports and resets, and take the
+       scan port distances from the grade's chain file.
+     - proposed and not yet written: a comparison of the grade's notes with the integration SDC that
+       ``make grade-handoff`` writes and with the grade's ``scan_chains.txt``
+   * - G3
+     - The plan says that every path that misses at 833 ps on release 1.2's layout loses 75 to 98 ps to the clock,
+       and its targets aim at group balance and insertion delay. R18's own table of the 288 missing endpoints by
+       group gives 162.6 ps for the forward select's word registers into the twiddle registers (``word_lane[1]``
+       to ``twiddle[116]``). Their clock arrives 140.6 ps after the capture's, below seven reach repeaters, and the
+       derates add 81.4 ps against 59.4 ps of common-path credit. The inverse ``word_second`` group loses 42.8 ps.
+       A tree that meets every target of the table, with a spread of up to 170 ps, can keep the 140.6 ps skew, so
+       the targets do not bound the largest clock loss that R18 found.
+     - moderate
+     - The plan gives the loss as 43 to 163 ps and adds a target for the forward select's word registers. Their
+       clock is taken from above the reach repeaters, R18's fix at no area, and their arrival at SS on the routed
+       layout is held near that of the twiddle registers they feed, for example within the 41.65 ps port bar.
+     - the class table of ``flow/lib/miss_by_class.tcl`` on the grade's routed layout, through a copy of the
+       ``grade-miss`` recipe that reads the grade's database and SDC (proposed and not yet written)
+   * - G4
+     - The plan says that chain 10 still holds the APB flops, but ``scan_ends.py`` gives each planned chain the
+       port pair that makes the total distance least, and nothing holds the APB chain or the four 392-flop chains
+       to their release 1.2 ports. On another placement of the grade at 833 ps in the build folder (variant
+       ``grade_t2``), the script with release 1.2's 32 port positions puts the 97 ``apb_pclk`` flops and the
+       lockup latch on chain 11, and the totals with that chain on ports 9, 10 and 11 are equal. The chain that
+       passes between the clocks would then differ from the one that the plan and the notes name.
+     - minor
+     - ``scan_ends.py`` fixes the chain that holds the ``apb_pclk`` flops to port pair 10 and the 392-flop chains
+       to pairs 0 to 3 in its assignment, and stops the stitch when it cannot. The grade's notes give the chain
+       table from the grade's chain file in any case.
+     - proposed and not yet written: a step of ``make grade-scan-check`` that compares each chain's length and
+       count of ``apb_pclk`` flops with release 1.2's ``scan_chains.txt``. The scan shift check passes either way.
+   * - G5
+     - The release 1.2 column of the plan's clock targets does not match the layout. On release 1.2's layout, as
+       rebuilt in the build folder with R18's mean (514.0 ps) and spread (443.3 to 654.4 ps), the project's clock
+       check reads a worst tree pin slew of 53.4 ps at SS and 46.0 ps at TT, so the 53.4 ps of the TT row is the
+       SS figure. It reads the port registers up to 30.4 ps from the mean at SS (22.1 ps at TT, 24.2 ps at FF),
+       not 21.7 ps, which leaves 11.3 ps under the grade's 41.65 ps bar rather than 20 ps. The grade's own tree
+       figures (about 400 ps, 406 ps with the root in the spine, -139 ps on the datapath gate's enable) cite run
+       R19, which has no record in ``runs/`` and no row in the runs table.
+     - minor
+     - The table gives 46.0 ps at TT and 30.4 ps at SS for release 1.2. R19 gets its record and its row, or the
+       plan drops those figures until a run records them.
+     - ``make check-clock-tree`` on release 1.2's layout, which printed these figures, and the runs table

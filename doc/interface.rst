@@ -16,7 +16,7 @@ Ports
 ==================  =====  =====  ============  ================================================================
 Name                Dir    Width  Clock         Meaning
 ==================  =====  =====  ============  ================================================================
-``core_clk``        in     1                    core clock, 889 ps in func, 10 ns in shift
+``core_clk``        in     1                    core clock, 889 ps in func (833 ps on the 1.2 GHz grade), 10 ns in shift
 ``core_rst_n``      in     1      none          core reset, active low, synchronized inside
 ``s_axis_tvalid``   in     1      core_clk      input beat valid
 ``s_axis_tready``   out    1      core_clk      the engine takes the beat
@@ -164,8 +164,10 @@ Offset    Name             Access                          Reset        Fields
 0x014     ERROR            RO, cleared at accepted START   0            [0] SIZE, [1] EARLY_LAST,
                                                                         [2] MISSING_LAST, [3] NONCANONICAL,
                                                                         [4] CORE_RESET
-0x018     IRQ_STATUS       RW1C                            0            [0] DONE, [1] ERROR (release 1.3)
-0x01C     IRQ_ENABLE       RW                              0            [0] DONE, [1] ERROR (release 1.3)
+0x018     IRQ_STATUS       RW1C                            0            [0] DONE, [1] ERROR (release 1.3,
+                                                                        0 on the 1.2 GHz grade)
+0x01C     IRQ_ENABLE       RW                              0            [0] DONE, [1] ERROR (release 1.3,
+                                                                        0 on the 1.2 GHz grade)
 ========  ===============  ==============================  ===========  =========================================
 
 STATUS.CORE_READY is 0 after either reset until the APB side sees the core out of reset, and 1 from then on. One exception: after an APB reset so short that its synchronizer samples it low at only one edge, the first read of STATUS can still return CORE_READY = 1 from before the reset, and the next read returns 0. No job is issued on that stale value, because a START written then is held pending until the core is seen out of reset.
@@ -277,11 +279,15 @@ ERROR alone and take an interrupt only for a failed job, without reading ERROR a
 is set at the job end whose ERROR register is not 0 afterwards, at the same ``apb_pclk`` edge as DONE, so a job that
 ends with CORE_RESET sets it too. It is cleared by writing 1 to IRQ_STATUS[1], or by an APB reset, and a core
 reset leaves it as it is. Both bits of IRQ_STATUS can be cleared by one write of 0x3. Releases up to 1.2 read 0 in
-bit 1 of both registers and ignored writes to it. Firmware should therefore write bits that it does not use as 0,
+bit 1 of both registers and ignored writes to it, and so does the 1.2 GHz grade, which has release 1.2's function:
+on the grade ``irq_done`` follows DONE alone. Firmware should therefore write bits that it does not use as 0,
 and clear IRQ_STATUS with 0x3 or with the value that it read: a handler that writes IRQ_ENABLE = 0xFFFF_FFFF and
-clears only DONE is entered again and again after a failed job on release 1.3, since ERROR stays set.
+clears only DONE is entered again and again after a failed job on release 1.3, since ERROR stays set. ID reads
+0x4C44_4531 on every release and on the grade, so firmware that uses the ERROR interrupt writes IRQ_ENABLE = 0x3
+once and reads it back. A value of 0x1 means that only DONE can interrupt, and the handler must then read ERROR at
+every job end.
 
-For example, a host that writes IRQ_ENABLE = 0x2 and runs a good job and then one with NONCANONICAL sees
+For example, a host on release 1.3 that writes IRQ_ENABLE = 0x2 and runs a good job and then one with NONCANONICAL sees
 ``irq_done`` stay low through the first job end, with DONE = 1, and rise one cycle after the second job end, with
 DONE = 1 and ERROR = 1. Writing 0x2 to IRQ_STATUS then lowers ``irq_done`` within one cycle and leaves DONE set.
 

@@ -16,12 +16,16 @@ GRADE_VIEWS := views/$(GRADE)
 GRADE_BASE ?= finish
 GRADE_SCAN_SCRIPT ?= flow/circle_lde/grade/scan_stitch.tcl
 
+# Clock tree: the root in the spine over the clock pin
+GRADE_TREE := CLOCK_ROOT_OVER_PIN=1
+
 # Sub-makes that run the released recipes on the variant, with the grade's SDC. FOOTPRINT_TCL places the pins
 # in the floorplan.
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE) RESULTS=$(GRADE_RESULTS) \
 	SDC_FILE=$(CURDIR)/$(GRADE_SDC) MODE_SDC_FILE=$(CURDIR)/$(GRADE_SDC) CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) \
 	OUTLINE_FILE=$(BUILD)/outline_$(GRADE).mk GRADE_PINS_FILE=$(GRADE_RESULTS)/reference_pins.txt \
-	GRADE_REFERENCE_ODB=$(RESULTS)/6_final.odb FOOTPRINT_TCL=$(CURDIR)/flow/circle_lde/grade/pins.tcl
+	GRADE_REFERENCE_ODB=$(RESULTS)/6_final.odb FOOTPRINT_TCL=$(CURDIR)/flow/circle_lde/grade/pins.tcl \
+	GRADE_REFERENCE_CHAINS=$(RESULTS)/scan_chains.txt $(GRADE_TREE)
 GRADE_ORFS = $(ORFS) FLOW_VARIANT=$(GRADE) SDC_FILE=$(CURDIR)/$(GRADE_SDC) MODE_SDC_FILE=$(CURDIR)/$(GRADE_SDC)
 GRADE_INPUTS = $(GRADE_SDC) constraints/common.sdc constraints/shift.sdc $(SETUP)
 
@@ -95,7 +99,7 @@ grade-place: grade-global-place
 
 # Scan chains between the fixed scan pins
 grade-scan: grade-place
-	$(STAGE) grade_scan --inputs $(GRADE_RESULTS)/3_6_place_repair_timing.odb $(GRADE_SCAN_SCRIPT) \
+	$(STAGE) grade_scan --inputs $(GRADE_RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/scan_chains.txt $(GRADE_SCAN_SCRIPT) \
 		flow/lib/scan_order.py $(wildcard flow/circle_lde/grade/*.py) flow/lib/connect_supplies.tcl \
 		--outputs $(GRADE_RESULTS)/3_place.odb -- $(GRADE_MAKE) do-grade-scan
 
@@ -117,7 +121,7 @@ do-report-place-variant:
 grade-cts: grade-scan
 	$(STAGE) grade_cts --inputs $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/3_place.sdc $(GRADE_INPUTS) \
 		$(BLOCK)/cts.mk $(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl $(BLOCK)/shift_hold.tcl \
-		flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" \
+		flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS) $(GRADE_TREE)" \
 		--outputs $(GRADE_RESULTS)/4_cts.odb -- $(GRADE_MAKE) do-cts
 
 grade-report-cts: grade-cts
@@ -211,11 +215,21 @@ grade-release-views:
 		--target "make grade-handoff" -o doc/release_views_$(GRADE).rst
 
 # Miss by class
-# Release 1.2's routed layout timed at the grade's period at SS, with its setup miss sorted by class (run R18).
-# The grade's SDC is the functional one with core_clk at 833 ps and every budget as it stands.
+# A routed layout timed at SS with one SDC, its setup paths sorted by class, and the tree's delay chains:
+# arguments are the database, its SPEF, the SDC and the output folder
+miss_by_class = mkdir -p $(4) && \
+	MISS_LIBERTY='$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)' MISS_ODB=$(1) \
+		MISS_SPEF=$(2) MISS_SDC=$(3) MISS_OUT=$(4) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/miss_by_class.tcl \
+		> $(4)/miss_by_class.log 2>&1 || { tail -20 $(4)/miss_by_class.log; exit 1; }; \
+	MISS_ODB=$(1) $(OPENROAD) -no_init -no_splash -exit flow/lib/tree_delay_chains.tcl \
+		> $(4)/tree_delay_chains.txt 2>&1 && cat $(4)/summary.txt
+
+# Release 1.2's routed layout at the grade's period (run R18). Its SDC is the functional one with core_clk at
+# 833 ps and every budget as it stands.
 GRADE_MISS := build/grade_miss
 
-.PHONY: grade-miss do-grade-miss
+.PHONY: grade-miss do-grade-miss grade-classes
 grade-miss: finish
 	$(MAKE) --no-print-directory do-grade-miss
 
@@ -224,10 +238,8 @@ do-grade-miss:
 	sed -e 's/^create_clock -name core_clk -period 889 /create_clock -name core_clk -period $(GRADE_PERIOD) /' \
 		constraints/func.sdc > $(GRADE_MISS)/func.sdc
 	grep -q -- '-period $(GRADE_PERIOD) ' $(GRADE_MISS)/func.sdc
-	MISS_LIBERTY='$(call orfs_value,WC_NLDM_LIB_FILES) $(call orfs_value,ADDITIONAL_LIBS)' MISS_ODB=$(FINAL_ODB) \
-		MISS_SPEF=$(RESULTS)/6_final.spef MISS_SDC=$(GRADE_MISS)/func.sdc MISS_OUT=$(GRADE_MISS) \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/miss_by_class.tcl \
-		> $(GRADE_MISS)/miss_by_class.log 2>&1 || { tail -20 $(GRADE_MISS)/miss_by_class.log; exit 1; }
-	MISS_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit flow/lib/tree_delay_chains.tcl \
-		> $(GRADE_MISS)/tree_delay_chains.txt 2>&1
-	cat $(GRADE_MISS)/summary.txt
+	$(call miss_by_class,$(FINAL_ODB),$(RESULTS)/6_final.spef,$(GRADE_MISS)/func.sdc,$(GRADE_MISS))
+
+# The grade's routed layout by the same classes, with its own SDC
+grade-classes: grade-finish grade-constraints
+	$(call miss_by_class,$(GRADE_RESULTS)/6_final.odb,$(GRADE_RESULTS)/6_final.spef,$(GRADE_SDC),build/$(GRADE)_classes)

@@ -792,7 +792,18 @@ proc root_point {clock} {
   }
   return [list [expr {int($sum_x / $total)}] [expr {int($sum_y / $total)}]]
 }
-rebuild_top core_clk [root_point core_clk]
+set root_anchor [root_point core_clk]
+
+# Root over the clock pin
+# The weighted centroid can lie on the middle macro column, and the root buffer, moved off the column to its
+# south end, made the trunk climb past the root and come back (R17: root at 157 ps at SS, the egress gate six
+# repeaters and 150 ps further on). With CLOCK_ROOT_OVER_PIN set, the root keeps the centroid's height in the
+# spine over the pin, and the trunk runs straight up.
+if {[info exists ::env(CLOCK_ROOT_OVER_PIN)] && $::env(CLOCK_ROOT_OVER_PIN)} {
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  lset root_anchor 0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+}
+rebuild_top core_clk $root_anchor
 reach_pass "Reach pass after the trunk"
 slew_pass "Slew pass after the trunk"
 reach_pass "Reach pass after the taps"

@@ -35,6 +35,22 @@ def read_pins(path, chains):
     return [(pins[("scan_in", index)], pins[("scan_out", index)]) for index in range(chains)]
 
 
+def read_makeup(path, chains):
+    """Flop count of each chain in a chain file, and whether it holds flops off the main clock."""
+    counts = [0] * chains
+    lockups = [False] * chains
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("#") or not line.strip():
+                continue
+            number, _, kind, _, _ = line.rstrip("\n").split("\t")
+            if kind == "flop":
+                counts[int(number)] += 1
+            elif kind == "lockup":
+                lockups[int(number)] = True
+    return list(zip(counts, lockups))
+
+
 def reach(pin, flop):
     return abs(pin[0] - flop["x"]) + abs(pin[1] - flop["y"])
 
@@ -137,6 +153,7 @@ def main():
     parser.add_argument("pins", help="table of scan port, x and y in um")
     parser.add_argument("chain_file")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--reference", help="chain file whose flop count and lockup latch each port pair keeps")
     arguments = parser.parse_args()
 
     flops = scan_order.read_flops(arguments.flops)
@@ -148,8 +165,22 @@ def main():
     planned = scan_order.plan(elements, arguments.chains)
 
     # Chains to port pairs
+    # With a reference, a chain may take only a port pair whose reference chain has its flop count and its lockup
+    # latch, so that the tester sees the same chain lengths on the same ports and the APB flops stay on their chain.
     choices = [[ends(chain, main_clock, pin_in, pin_out) for pin_in, pin_out in pins] for chain in planned]
-    ports_of = assignment([[choice[2] for choice in row] for row in choices])
+    barred = 1e9
+    costs = [[choice[2] for choice in row] for row in choices]
+    if arguments.reference:
+        makeup = read_makeup(arguments.reference, arguments.chains)
+        for plan_index, chain in enumerate(planned):
+            flop_count = sum(len(element.flops) for element in chain)
+            crosses = any(element.clock != main_clock for element in chain)
+            for number in range(arguments.chains):
+                if makeup[number] != (flop_count, crosses):
+                    costs[plan_index][number] = barred
+    ports_of = assignment(costs)
+    if any(costs[plan_index][number] >= barred for plan_index, number in enumerate(ports_of)):
+        sys.exit("scan_ends: the planned chains do not match the reference chains' lengths and lockup latches")
     chains = [None] * arguments.chains
     for plan_index, number in enumerate(ports_of):
         first, last, _ = choices[plan_index][number]

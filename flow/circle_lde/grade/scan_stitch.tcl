@@ -119,7 +119,8 @@ utl::info FLW 944 "$flop_count scan flops."
 # The released plan, with each chain given to a pair of ports and reopened to start and end at the flops nearest
 # to them.
 set order_script [file join [file dirname [info script]] scan_ends.py]
-puts [exec python3 $order_script $flop_file $pin_file $chain_file --chains $chain_count]
+set reference [expr {[info exists ::env(GRADE_REFERENCE_CHAINS)] ? [list --reference $::env(GRADE_REFERENCE_CHAINS)] : {}}]
+puts [exec python3 $order_script $flop_file $pin_file $chain_file --chains $chain_count {*}$reference]
 
 set chains {}
 set stream [open $chain_file]
