@@ -859,6 +859,13 @@ reached without a detour (``CLOCK_ROOT_OVER_PIN``). On the grade's placement the
 groups to 534.5 ps at SS on placement parasitics and the repair after the tree then added 2,878 hold buffers,
 while the root over the pin balanced them to 430.0 ps with the same placement (run R19).
 
+The grade's hold repair may use the delay cell HB4xp67 from the tree on, which the released list bars with every
+other xp cell. At FF it gives about 31 ps in 0.102 um2 against 11 ps in 0.073 um2 for a BUFx2, and the repair
+picks the buffer with the most hold delay per area. On the grade's placement the tree's hold repair then took
+202 um2 of HB4xp67 where it had taken 325 um2 of BUFx2, and utilization after the tree fell from 55.67% to 55.38%
+(R19). Utilization is held to 56% on the same core as release 1.2, so the grade pays for its repair with the area
+that the shorter tree and the delay cells save.
+
 The forward twiddle select's word registers hung below seven reach repeaters on release 1.2 and arrived 140.6 ps
 after the twiddle registers that they feed, the largest clock loss that R18 found. The grade holds them to the
 same bar as the port registers, within 41.65 ps of the twiddle registers' mean arrival at SS, and sign-off's

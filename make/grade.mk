@@ -19,6 +19,14 @@ GRADE_SCAN_SCRIPT ?= flow/circle_lde/grade/scan_stitch.tcl
 # Clock tree: the root in the spine over the clock pin
 GRADE_TREE := CLOCK_ROOT_OVER_PIN=1
 
+# From the clock tree on, hold repair may use the delay cell HB4xp67, which the released list bars with every
+# other xp cell. It gives about twice the hold delay of a BUFx2 for its area at FF (31 ps in 0.102 um2 against
+# 11 ps in 0.073 um2), and repair picks the buffer with the most hold delay per area: on the grade's placement the
+# tree's hold repair took 202 um2 of HB4xp67 against 325 um2 of BUFx2 (run R19).
+GRADE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* HB2xp*_ASAP7* HB3xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+GRADE_LATE_MAKE = $(GRADE_MAKE) DONT_USE='$(GRADE_DONT_USE)'
+
 # Sub-makes that run the released recipes on the variant, with the grade's SDC. FOOTPRINT_TCL places the pins
 # in the floorplan.
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE) RESULTS=$(GRADE_RESULTS) \
@@ -121,8 +129,8 @@ do-report-place-variant:
 grade-cts: grade-scan
 	$(STAGE) grade_cts --inputs $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/3_place.sdc $(GRADE_INPUTS) \
 		$(BLOCK)/cts.mk $(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl $(BLOCK)/shift_hold.tcl \
-		flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS) $(GRADE_TREE)" \
-		--outputs $(GRADE_RESULTS)/4_cts.odb -- $(GRADE_MAKE) do-cts
+		flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl --settings "$(GRADE_DONT_USE) $(CORNERS) $(GRADE_TREE)" \
+		--outputs $(GRADE_RESULTS)/4_cts.odb -- $(GRADE_LATE_MAKE) do-cts
 
 grade-report-cts: grade-cts
 	$(STAGE) grade_report_cts --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
@@ -136,24 +144,24 @@ do-report-cts-variant:
 grade-grt: grade-cts
 	$(STAGE) grade_grt --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc $(GRADE_INPUTS) \
 		$(BLOCK)/route.mk $(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/5_1_grt.odb -- $(GRADE_MAKE) do-grt
+		--settings "$(GRADE_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/5_1_grt.odb -- $(GRADE_LATE_MAKE) do-grt
 
 grade-route: grade-grt
 	$(STAGE) grade_route --inputs $(GRADE_RESULTS)/5_1_grt.odb $(GRADE_RESULTS)/5_1_grt.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/route.mk flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" \
-		--outputs $(GRADE_RESULTS)/5_route.odb -- $(GRADE_MAKE) do-route
+		$(BLOCK)/route.mk flow/lib/connect_supplies.tcl --settings "$(GRADE_DONT_USE) $(CORNERS)" \
+		--outputs $(GRADE_RESULTS)/5_route.odb -- $(GRADE_LATE_MAKE) do-route
 
 grade-eco: grade-route
 	$(STAGE) grade_eco --inputs $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_route.sdc $(GRADE_INPUTS) \
 		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
 		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl \
-		--settings "$(DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
-		--outputs $(GRADE_RESULTS)/5_4_eco.odb -- $(GRADE_MAKE) do-eco
+		--settings "$(GRADE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
+		--outputs $(GRADE_RESULTS)/5_4_eco.odb -- $(GRADE_LATE_MAKE) do-eco
 
 grade-finish: grade-eco
 	$(STAGE) grade_finish --inputs $(GRADE_RESULTS)/5_4_eco.odb $(GRADE_RESULTS)/5_route.sdc $(SETUP) \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
-		-- $(GRADE_MAKE) do-finish
+		--settings "$(GRADE_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
+		-- $(GRADE_LATE_MAKE) do-finish
 
 grade-gds: grade-finish
 	$(STAGE) grade_gds --inputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.def \

@@ -33,6 +33,8 @@ R17  3158098     both layouts rebuilt,       +8.3 (SS)      0         +5.3      
      patch       (ECO layout 7,658 um2)
 R18  3158098     R15's layout timed at       -47.7 (SS)     -3,950    +23.1 SS   n/r       n/r                 7,654  r18_grade_miss_833
                  833 ps, STA only
+R19  3158098     grade: placement and six    +5.1 (tree)    0         +9.1 tree  n/r       n/r                 7,390  r19_grade_tree
+                 tree trials at 833 ps
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
