@@ -243,8 +243,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Simulation and sign-off
-# CI runs the bench through sign-off on the released RTL and on the ECO's patched copy, the flow through global
-# placement with its own checks, and sign-off's early checks on the placed database. The goals wait for the whole
+# CI runs the bench through sign-off on the released RTL, on the ECO's patched copy and at the grade's period, the
+# flow through global placement with its own checks, and sign-off's early checks on the placed database. The goals wait for the whole
 # run, since the die area goal needs the routed layout. The flow part runs under make -j 2, so that a recipe whose
 # steps would run side by side fails here.
 model-check:
@@ -264,6 +264,7 @@ ci:
 	$(MAKE) --no-print-directory sim-checks
 	signoff run signoff/circle_lde.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory eco-ci
+	$(MAKE) --no-print-directory grade-ci
 	$(MAKE) --no-print-directory -j 2 ci-place
 	signoff run signoff/circle_lde.toml --early $(RESULTS)/3_3_place_gp.odb
 

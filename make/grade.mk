@@ -217,6 +217,11 @@ grade-signoff-scripts: grade-constraints
 	$(GRADE_MAKE) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) CLOCK_TREE_FLAGS='--constraints $(GRADE_CONSTRAINTS)' \
 		IDLE_POWER_FLAGS='--design $(GRADE_DESIGN) --config $(GRADE_CONFIG) --sdc $(GRADE_SDC)' signoff-scripts
 
+# CI: the grade's constraints and design description, and the bench at the grade's period
+.PHONY: grade-ci
+grade-ci: grade-constraints
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/circle_lde_1200mhz_ci
+
 # The release notes' table of the grade's delivered views; RUN names the run that built them
 grade-release-views:
 	$(PYTHON) flow/lib/list_views.py $(GRADE_HANDOFF) --run $(RUN) --layout "the 1.2 GHz grade's layout" \
