@@ -238,3 +238,29 @@ workload twice and has OpenSTA report each window, every instance included. ``si
 can also be run on its own on that work folder. It fails when a clock net is driven by anything but a buffer, an
 inverter, a clock gate or a port, when an instance is missing from the power report, or when its roles do not add up
 to OpenSTA's own totals for the window.
+
+
+The 1.2 GHz grade
+-----------------
+
+The grade runs the same schedule, so its cycle counts are release 1.2's, and only the period changes. Its figures
+come from run R20, the grade's routed layout at 833 ps, through sign-off's power and drop checks and the project's
+own scripts with the grade's configuration (``make grade-signoff-scripts``).
+
+=====================================  ===========================  ===========================
+Figure                                 Release 1.2, 889 ps (R15)    Grade, 833 ps (R20)
+=====================================  ===========================  ===========================
+cycles per 2^11 column                 8,789                        8,789
+time per 2^11 column                   7.813 us                     7.321 us
+columns per second, back to back       128,000                      136,600
+workload power, sign-off               66.8 mW                      67.7 mW
+idle window, no job                    7.09% of busy                4.92% of busy
+waiting window, job started            11.62% of busy               9.40% of busy
+static IR drop per rail                0.79% (5.54 mV)              0.85% (5.93 mV)
+SLVT share                             0.51%                        0.50%
+=====================================  ===========================  ===========================
+
+The standard-cell power that the idle and waiting shares count from is the busy window's, and both shares fell
+by about 2 points on the grade. The grade's tree is shorter, holds fewer delay and hold cells, and its layout is
+new, and R20 did not split the change among these. Power and drop rest on the macros' stated 5 mW and on their
+typical-only view, so they are estimates.

@@ -867,9 +867,18 @@ picks the buffer with the most hold delay per area. On the grade's placement the
 that the shorter tree and the delay cells save.
 
 The forward twiddle select's word registers hung below seven reach repeaters on release 1.2 and arrived 140.6 ps
-after the twiddle registers that they feed, the largest clock loss that R18 found. The grade holds them to the
-same bar as the port registers, within 41.65 ps of the twiddle registers' mean arrival at SS, and sign-off's
-setup check on the routed layout covers the path.
+after the twiddle registers that they feed, the largest clock loss that R18 found. The grade's target holds them
+to the port registers' bar, within 41.65 ps of the twiddle registers' arrival at SS.
+
+On the routed layout (R20) the tree meets five of these targets and misses two. The mean arrival is 430.6 ps at
+SS, the port registers lie within 36.9 ps of it, every tree pin's slew is within 50.6 ps at TT, the hold cells
+number 2,710, and no core group's head has more than 13 delay buffers. The spread is 327.9 ps, because one
+table-write register hangs below six reach repeaters that the reach pass stacked beside it across the macro
+columns (R19, R21). The forward select's ``word_lane`` registers still arrive 206 ps after the twiddle registers
+at SS, and their path into ``twiddle[55]`` is the grade's worst setup path at +7.1 ps. A rule that ends such a
+stack (R21) took 100 ps off the latest register but cost setup in the routed ECO and was dropped. Both misses
+come from chains that go around the macro columns, and a tree that crosses them over the macros on M6 and M7 is
+the next step.
 
 The gates stay where the released scripts put them, since the idle target needs them and their enables meet
 timing at 833 ps after the repair that follows the tree (the datapath gate's enable was the worst path before it,

@@ -7,8 +7,8 @@ from a second reading of the plan, and R13 and R14 from a review of the RTL chan
 E1 to E5 come from a review of the error interrupt, the functional ECO of release 1.3, which read the interface
 change, the RTL patch, the added logic and the ECO script and worked cases through them. G1 to G5 come from a
 review of the 1.2 GHz grade, which read the grade's plan, its make recipes, scripts and configuration and worked
-cases through them, and their fixes are still to be made. Every other fix is part of the architecture specification
-or the interface, and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
+cases through them. Every fix is part of the architecture specification, the interface or the integration notes,
+and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -198,8 +198,8 @@ or the interface, and the last column names the test or run that covers it. Whet
      - The interface gives ``core_clk`` at 833 ps for the grade. The grade's integration notes give 478 ps for the
        ``m_axis`` outputs, 343 ps for ``s_axis_tready`` and 166.6 ps for the test ports and resets, and take the
        scan port distances from the grade's chain file.
-     - proposed and not yet written: a comparison of the grade's notes with the integration SDC that
-       ``make grade-handoff`` writes and with the grade's ``scan_chains.txt``
+     - the grade's section of the integration notes, whose budgets and chain distances come from the grade's SDC
+       and ``scan_chains.txt`` (R20). A script that compares the notes with them is not written
    * - G3
      - The plan says that every path that misses at 833 ps on release 1.2's layout loses 75 to 98 ps to the clock,
        and its targets aim at group balance and insertion delay. R18's own table of the 288 missing endpoints by
@@ -212,8 +212,9 @@ or the interface, and the last column names the test or run that covers it. Whet
      - The plan gives the loss as 43 to 163 ps and adds a target for the forward select's word registers. Their
        clock is taken from above the reach repeaters, R18's fix at no area, and their arrival at SS on the routed
        layout is held near that of the twiddle registers they feed, for example within the 41.65 ps port bar.
-     - the class table of ``flow/lib/miss_by_class.tcl`` on the grade's routed layout, through a copy of the
-       ``grade-miss`` recipe that reads the grade's database and SDC (proposed and not yet written)
+     - ``make grade-classes``, the class table of ``flow/lib/miss_by_class.tcl`` on the grade's routed layout. On
+       R20 the target is missed: the ``word_lane`` registers arrive 206 ps after the twiddle registers, and their
+       path is the grade's worst at +7.1 ps
    * - G4
      - The plan says that chain 10 still holds the APB flops, but ``scan_ends.py`` gives each planned chain the
        port pair that makes the total distance least, and nothing holds the APB chain or the four 392-flop chains
@@ -225,8 +226,8 @@ or the interface, and the last column names the test or run that covers it. Whet
      - ``scan_ends.py`` fixes the chain that holds the ``apb_pclk`` flops to port pair 10 and the 392-flop chains
        to pairs 0 to 3 in its assignment, and stops the stitch when it cannot. The grade's notes give the chain
        table from the grade's chain file in any case.
-     - proposed and not yet written: a step of ``make grade-scan-check`` that compares each chain's length and
-       count of ``apb_pclk`` flops with release 1.2's ``scan_chains.txt``. The scan shift check passes either way.
+     - ``scan_ends.py --reference`` with release 1.2's ``scan_chains.txt``, which the grade's scan stage passes.
+       A reference with the latch moved to chain 11 moved the APB chain there. The scan shift check passes on R20
    * - G5
      - The release 1.2 column of the plan's clock targets does not match the layout. On release 1.2's layout, as
        rebuilt in the build folder with R18's mean (514.0 ps) and spread (443.3 to 654.4 ps), the project's clock
@@ -236,6 +237,5 @@ or the interface, and the last column names the test or run that covers it. Whet
        figures (about 400 ps, 406 ps with the root in the spine, -139 ps on the datapath gate's enable) cite run
        R19, which has no record in ``runs/`` and no row in the runs table.
      - minor
-     - The table gives 46.0 ps at TT and 30.4 ps at SS for release 1.2. R19 gets its record and its row, or the
-       plan drops those figures until a run records them.
+     - The table gives 46.0 ps at TT and 30.4 ps at SS for release 1.2, and R19 has its record and its row.
      - ``make check-clock-tree`` on release 1.2's layout, which printed these figures, and the runs table

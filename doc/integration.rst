@@ -449,3 +449,84 @@ routing, DRC and LVS                            0 router and 0 deck markers, LVS
 cycles per 2^11 column, back to back            8,789 against 10,000 with 4 units (``throughput_tb``)
 read-to-write latency                           12 cycles against 13 (``latency_tb``)
 ==============================================  =============================================================
+
+
+The 1.2 GHz grade
+-----------------
+
+The grade is release 1.2's design with ``core_clk`` at 833 ps, for the accelerator's faster bin (run R20, not yet
+a release). It takes release 1.2's place on the chip: the same die (195.534 x 233.820 um), the same 647 pins at
+the same positions on the same layers, and the same six macros. Its abstract, ``views/grade_1200mhz/circle_lde.lef``,
+is byte for byte release 1.2's, and the view check holds its outline and every pin shape to ``views/circle_lde.lef``.
+Its placement, clock tree and scan order are its own, so every other view and the netlist differ from release
+1.2's and come from ``views/grade_1200mhz/`` and ``make grade-handoff``.
+
+Function of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade has release 1.2's function. Bit 1 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes, as on
+releases up to 1.2, so ``irq_done`` follows DONE alone and the ERROR interrupt of release 1.3 is not there. ID
+reads 0x4C44_4531 as on every release, so firmware that uses the ERROR interrupt writes IRQ_ENABLE = 0x3 and reads
+it back. A value of 0x1 means that only DONE can interrupt, and the handler must then read ERROR at every job end.
+
+Clock arrivals of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's tree balances to the grade's own clock arrivals, which ``make grade-handoff`` measured on R20 with
+extracted parasitics. They are earlier than release 1.2's, so the grade is not a drop-in for the clock.
+
+==============  ==========  ==========  ==========
+Clock (R20)     SS          TT          FF
+==============  ==========  ==========  ==========
+``core_clk``    430.55 ps   327.78 ps   269.22 ps
+``apb_pclk``    453.12 ps   327.23 ps   252.81 ps
+==============  ==========  ==========  ==========
+
+Release 1.2 reads 513.98 / 390.91 / 320.28 ps for ``core_clk``. The two trees differ by 23 ps at SS with
+``apb_pclk`` later, by 16 ps at FF with ``core_clk`` later and by under 1 ps at TT, so in shift the chip should
+still drive both pins from the tester's edge with equal delay.
+
+Port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outside budgets are release 1.2's, and the block drives its outputs by the period less the budget.
+
+==============================================  ============  ========  ======================================
+Ports                                           Neighbour     Budget    Inside the block at 833 ps
+==============================================  ============  ========  ======================================
+``s_axis_tdata``, ``tvalid``, ``tlast`` (in)    trace fabric  490 ps    343 ps from the pin to the register
+``s_axis_tready`` (out)                         trace fabric  490 ps    valid 343 ps after the mean edge
+``m_axis_tdata``, ``tvalid``, ``tlast`` (out)   hash engine   355 ps    valid 478 ps after the mean edge
+``m_axis_tready`` (in)                          hash engine   355 ps    478 ps from the pin to the register
+APB inputs and outputs, ``irq_done``            APB fabric    5,000 ps  10 ns period, as release 1.2
+``scan_*``, ``test_mode``, ``core_rst_n``       tester, chip  166.6 ps  20% of the period
+==============================================  ============  ========  ======================================
+
+Scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the 16 chains' lengths and ports: chains 0 to 3 hold 392 flops and the others 391, and chain 10
+starts on the APB flops and passes to the core flops through its lockup latch. The flops in each chain are the
+grade's own, so the chain order comes from the grade's ``scan_chains.txt``. Each chain starts at the flop nearest
+its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin that the lockup rule allows. Since the pins
+stayed where release 1.2's chains ended, some chains now start or end far from their pins, chain 15 farthest at
+96.0 um from ``scan_in[15]`` and 98.5 um from ``scan_out[15]``. The shift timing has 4.8 ns of setup slack at SS,
+and the scan shift check passes on all 16 chains (R20).
+
+Figures of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+==============================================  =============================================================
+Figure (R20, sign-off's unless stated)          Measured
+==============================================  =============================================================
+core, utilization                               191.2 x 229.5 um, 55.61% with cells, taps and macros
+standard cells                                  52,860 placed, 0.50% of them SLVT
+setup slack, func                               +7.1 / +116.1 / +161.1 ps at SS / TT / FF
+hold slack, func and shift                      +2.3 / +11.1 / +4.5 ps at SS / TT / FF in both modes
+port registers from the mean clock arrival      36.9 / 24.2 / 24.9 ps at SS / TT / FF against 41.65 ps
+clock slew at TT                                every tree pin within 50.6 ps (``clock_tree.py``)
+power, busy window at 833 ps                    67.7 mW with the macros at 5 mW each (an estimate)
+idle and waiting windows                        4.92% and 9.40% of the busy standard-cell power
+static IR drop                                  0.85% (5.93 mV)
+routing, DRC and LVS                            0 router and 0 deck markers, LVS clean
+==============================================  =============================================================

@@ -35,6 +35,11 @@ R18  3158098     R15's layout timed at       -47.7 (SS)     -3,950    +23.1 SS  
                  833 ps, STA only
 R19  3158098     grade: placement and six    +5.1 (tree)    0         +9.1 tree  n/r       n/r                 7,390  r19_grade_tree
                  tree trials at 833 ps
+R20  3158098     grade routed, views and     +7.1 (SS)      0         +2.3       0         0 router, 0 deck    7,490  r20_grade_routed
+                 sign-off on a development
+                 build
+R21  3158098     grade with a reach rule,    -3.9 (ECO)     n/r       +5.5 ECO   0         n/r                 n/r    r21_grade_reach_rule
+                 routed, dropped
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and

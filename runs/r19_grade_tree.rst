@@ -61,7 +61,8 @@ the tree fell from 55.67% to 55.38%. The grade takes trial f (``GRADE_DONT_USE``
 Trial f's tree
 --------------
 
-``make grade-report-cts`` on trial f's database, on placement parasitics:
+``make grade-report-cts`` on trial f's database, on placement parasitics. The worst tree slew is at
+``clock_reach_91/A``.
 
 ======================================  ===================  ======================
 Figure                                  SS                   FF
@@ -71,7 +72,7 @@ min and max register arrival            355.0, 676.6 ps      224.7, 423.0 ps
 port registers from the mean            35.0 ps              15.4 ps
 macro clock pins                        432.4 to 446.6 ps    257.3 to 268.3 ps
 setup, hold                             +5.1 ps, +10.1 ps    +148.6 ps, +9.1 ps
-worst clock slew (tree pin)             66.2 ps at ``clock_reach_91/A``
+worst clock slew at a tree pin          66.2 ps              n/r
 ======================================  ===================  ======================
 
 The latest register, ``u_port_twiddle_fwd0/write_word[0]`` at 725.9 ps late, hangs below six ``clock_reach``
