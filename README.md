@@ -19,6 +19,16 @@ fill the spine between the west and middle columns and the band along the south 
 end of the spine and the top of the east channel, the twiddle selects the rest of the east channel and part of
 the spine, and the ingress bank the west edge.
 
+**The 1.2 GHz grade, in progress.** The grade is release 1.2's design with `core_clk` at 833 ps, in release 1.2's
+die, pins and macros, for the accelerator's faster bin. It has its own configuration,
+`signoff/circle_lde_1200mhz.toml`, its own flow variant and `make grade-signoff`, and its views in
+`views/grade_1200mhz/`. Its function is release 1.2's, so bit 1 of IRQ_STATUS and IRQ_ENABLE reads 0 on it. Run R20
+(runs/r20_grade_routed.rst) routed it with two changes to the tree, the root in the spine over the clock pin and the
+delay cell HB4xp67 for hold, and no RTL change. On that layout every design check of the signoff command passed
+(setup +7.1 ps and hold +2.3 ps at SS, the frozen outline and pins, DRC, LVS, IR drop), and so did the project's own
+checks at 833 ps. R20 was built on a development build that took release 1.2 from R17 and its tree stage from a
+trial, so it is not a release: release 1.5 needs the grade's clean build and its whole sign-off run.
+
 **Release 1.4, hand-off views.** Release 1.4 moves no cell. Its layouts are those of release 1.2 and release
 1.3, rebuilt by run R17 (runs/r17_views_release.rst) from one clean checkout, and what changes is the hand-off.
 Each corner now has an early Liberty view beside the late one, to be read as the min library, so that a chip
@@ -91,6 +101,25 @@ for byte, and its sign-off runs gave every one of these figures again.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | R15, R16 |
 | ECO: cells added, moved, removed (the ECO's own goals) | at most 60, 0, 0 | | 37, 0, 0 (none resized; 132 nets routed again) | R16 |
 
+The 1.2 GHz grade's figures on R20, sign-off's unless a script is named:
+
+| Target (the grade's limits) | Limit | R20, grade at 833 ps |
+| --- | --- | --- |
+| Bit-exact on every size, RTL and netlists | all | the locked bench passes at 833 ps on the RTL, the synthesized and the final netlist |
+| Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156 (136,600 columns per second, against 128,000 at 889 ps) |
+| Setup slack, routed, every corner | at least 0 | +7.1 / +116.1 / +161.1 ps at SS / TT / FF |
+| Hold slack, routed, both modes | at least 0 | +2.3 / +11.1 / +4.5 ps at SS / TT / FF in func and shift |
+| Port registers from the mean clock arrival | at most 41.65 ps | 36.9 / 24.2 / 24.9 ps (`clock_tree.py`) |
+| Clock pin slew at TT | at most 60 ps | every tree pin within 50.6 ps (`clock_tree.py`) |
+| Mean clock arrival at the registers (no limit) | | 430.6 / 327.8 / 269.2 ps at SS / TT / FF |
+| Die, pins and outline | release 1.2's | 45,719.8 um2, 195.534 x 233.820 um; frozen ports, pins, pin order and outline pass; LEF byte for byte release 1.2's |
+| Utilization | 54% +- 2 | 55.61% (`utilization.py`) |
+| SLVT share | at most 32% | 0.50% |
+| Idle to full-load standard-cell power | at most 15% | 4.92% idle, 9.40% with a job waiting (`idle_power.py`) |
+| Static IR drop per rail | at most 3% | 0.85% (5.93 mV) |
+| DRC, LVS, routing | clean | 0 deck and 0 router markers, LVS passes |
+| Scan chains | 16, balanced within one flop | release 1.2's 16 ports and lengths, shift simulation passes |
+
 Idle power and anything that touches the macros rest on the macros' typical-only timing view and 5 mW per macro,
 so those figures are estimates.
 
@@ -115,8 +144,15 @@ Open on R17, release 1.4:
 * **The marker rounds' repeat rule has acted only in a scratch trial.** On both layouts of R17 every pass's rounds
   ended with no marker, so the rule did not act in the build; a trial on a copy of R16's layout showed it end
   the rounds (runs/r17_views_release.rst).
-* **The 1.2 GHz grade is not built.** Its limits are in the lock, and R18 timed release 1.2's layout at 833 ps
-  (-47.7 ps over 288 endpoints at SS, none a multiply stage) as the grade's starting point.
+* **The 1.2 GHz grade is not released.** R20 passed every design check of the signoff command and the own checks
+  on a development build, whose release 1.2 came from R17 and whose tree stage came from a four-thread trial of
+  the same flow. Release 1.5 needs `make grade-signoff` in a fresh clone from an empty build folder, its whole
+  sign-off run, the record and release runs, and a byte-for-byte comparison of releases 1.2 and 1.3 with a build
+  of 6148f4f, since the released tree, ECO, hand-off and own-check scripts gained options for the grade.
+* **The grade's tree misses two of its own targets.** One table-write register hangs below six reach repeaters
+  stacked beside it across the macro columns, so the register spread at SS is 327.9 ps against the target of
+  170 ps, and the forward twiddle select's word registers arrive 206 ps after the twiddle registers, whose path
+  is the grade's worst at +7.1 ps (R20, R21).
 
 Open on R16, the ECO layout, and still so on R17, none of them a miss of the specification or of sign-off:
 
@@ -158,13 +194,15 @@ which the project needs and does not contain; only its SIGNOFF PASS counts as si
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, and the flow through global placement under `-j 2` | 10 min 54 s from a clean clone of commit 841a3d5, with an empty HOME (11 min 17 s at ac3d4bb) |
+| `make ci` | the test command, which `.ci/run` runs on every landing: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, the bench at the 1.2 GHz grade's period, and the flow through global placement under `-j 2` | 10 min 54 s from a clean clone of commit 841a3d5, with an empty HOME (11 min 17 s at ac3d4bb) |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 4.5 min, placement 1.1 min (R17) |
 | `make gds handoff THREADS=8` | scan stitch, clock tree, routing, the routed ECO with its clock and marker rounds, GDS and hand-off views | scan 0.4 min, tree 36.2 min, global route with repair 12.9 min, detailed route 35.4 min, ECO 28.7 min, finish and GDS 1.5 min, views 3.7 min and route report 6.9 min (R17, beside another build) |
 | `make signoff THREADS=8` | all of the above, then the view check, the signoff command whole and the project's own checks, and the same for the ECO layout after its stages | 4 h 3 min from an empty build folder in a clean clone for both layouts (R17), with a second build and the record and release runs beside it for much of the time; 2 h 41 min for release 1.2 alone (R15) |
 | `make eco-handoff eco-report-route THREADS=8` | the ECO on the released routed database: resynthesis of the patched copy, added logic, apply, repair, finish, GDS, views | 40 min after release 1.2's route (R17: resynthesis 1.4 min, apply 8.9 min, repair 12.1 min, finish and GDS 1.2 min, views 3.1 min, report and pictures 13.2 min beside other runs) |
+| `make grade-signoff THREADS=8` | the 1.2 GHz grade: release 1.2 first, then the grade's floorplan from release 1.2's layout, placement, scan, tree, routing, ECO, views and its checks | not yet run from an empty build folder; on R20 about 2 h after release 1.2's build: global route 9.0 min, detailed route 31.2 min, ECO 24.7 min, tree 34.5 min at four threads, checks 45 min |
+| `make grade-ci` | the grade's constraints and design description, and the locked bench at 833 ps | 0.5 min |
 | `make analyses` | throughput, latency and idle power analyses into `build/analyses`, after building the routed layout where there is none | 7.3 min on a routed build |
 
 Each command runs from an empty build folder and builds what it needs. Every target may also be run under
@@ -184,8 +222,8 @@ from pass to fail.
 | `tb/reset_x_check.py` | no control output unknown after reset, four-state, Icarus | 0 or 1 |
 | `signoff/scripts/utilization.py` | cells, taps and macros over the core | 54% +- 2 points |
 | `signoff/scripts/vt_mix.py` | SLVT share of the standard cells | at most 32% |
-| `signoff/scripts/clock_tree.py` | insertion delay and skew per clock, mode and corner, port registers from the mean, slew at every tree pin | 44.45 ps; 60 ps at TT |
-| `flow/lib/check_views.py` (`make check-views`) | the LEF's pins against the floorplan, and each late and early Liberty view's port arcs against the routed timing of its corner | planned edge and layer; 1 ps |
+| `signoff/scripts/clock_tree.py` | insertion delay and skew per clock, mode and corner, port registers from the mean, slew at every tree pin | 5% of the period (44.45 ps, 41.65 ps on the grade); 60 ps at TT |
+| `flow/lib/check_views.py` (`make check-views`) | the LEF's pins against the floorplan, and each late and early Liberty view's port arcs against the routed timing of its corner; on the grade also the LEF's outline and pins against release 1.2's | planned edge and layer; 1 ps; equal shapes |
 | `signoff/scripts/idle_power.py` | standard-cell power of the workload's busy, wait and idle windows | at most 15% |
 
 | Folder | Contents |
@@ -195,11 +233,11 @@ from pass to fail.
 | `model/` | the Python reference model, its self-check and the test-case generator |
 | `tests/cases/` | test inputs and expected outputs written by `model/gen_cases.py` |
 | `constraints/` | the SDC for the functional and scan shift modes |
-| `flow/` | the flow's Tcl and Python, by stage |
+| `flow/` | the flow's Tcl and Python, by stage, with the grade's outline, pin and scan scripts in `flow/circle_lde/grade/` |
 | `signoff/` | the sign-off configuration, the specification's limits, the open items and the project's own checks |
-| `views/` | the committed hand-off LEF and the late and early Liberty views of release 1.2's layout, copied from the build by `make update-views`, and in `views/error_irq/` those of release 1.3's ECO layout (`make eco-update-views`) |
+| `views/` | the committed hand-off LEF and the late and early Liberty views of release 1.2's layout, copied from the build by `make update-views`, in `views/error_irq/` those of release 1.3's ECO layout (`make eco-update-views`), and in `views/grade_1200mhz/` those of the 1.2 GHz grade (`make grade-update-views`) |
 | `eco/error_irq/` | the ECO of release 1.3: RTL and bench patches, the added logic, its mapping, the script that applies it to the released database, and the ECO's picture and cell comparison |
-| `make/` | the Makefile's parts for hand-off views, analyses, the ECO and the 1.2 GHz grade's timing study (`make grade-miss`) |
+| `make/` | the Makefile's parts for hand-off views, analyses, the ECO and the 1.2 GHz grade (`make grade-signoff`, `make grade-miss`, `make grade-classes`) |
 | `tests/faults/` | the deliberate faults that show each own check fail |
 | `doc/` | the specification, the interface, the review table, the integration notes and the analyses |
 | `runs/` | the table of runs and the record of each run that decided something |
