@@ -79,3 +79,16 @@ At eight threads, beside one or two other flow runs: global route with repair 9.
 routed ECO 24.7 min, finish and GDS 1.0 min, route report and picture 5.6 min, views 2.6 min, and the checks with the
 whole sign-off run about 45 min. The tree stage took 34.5 min at four threads (R19, trial f), and synthesis is
 release 1.2's.
+
+Sign-off after the views and the record
+---------------------------------------
+
+With the views committed, the view check printed "VIEW CHECK PASS: tolerance 1 ps", with the LEF's outline and
+647 pins equal to ``views/circle_lde.lef`` and the largest view differences 0.263 / 0.432 / 0.176 ps at SS / TT /
+FF. The record run (``--record``) printed "SIGNOFF PASS circle_lde_1200mhz: 30 passed; not applicable: antenna,
+levels, faults, record" and wrote the grade's rows into ``runs/signoff.csv``. The whole sign-off run after it
+(``make grade-signoff-run``) printed
+
+    SIGNOFF PASS circle_lde_1200mhz: 31 passed; not applicable: antenna, levels, faults
+
+This is the development build's verdict, not a release: the grade's clean build has not been run.

@@ -24,9 +24,9 @@ die, pins and macros, for the accelerator's faster bin. It has its own configura
 `signoff/circle_lde_1200mhz.toml`, its own flow variant and `make grade-signoff`, and its views in
 `views/grade_1200mhz/`. Its function is release 1.2's, so bit 1 of IRQ_STATUS and IRQ_ENABLE reads 0 on it. Run R20
 (runs/r20_grade_routed.rst) routed it with two changes to the tree, the root in the spine over the clock pin and the
-delay cell HB4xp67 for hold, and no RTL change. On that layout every design check of the signoff command passed
-(setup +7.1 ps and hold +2.3 ps at SS, the frozen outline and pins, DRC, LVS, IR drop), and so did the project's own
-checks at 833 ps. R20 was built on a development build that took release 1.2 from R17 and its tree stage from a
+delay cell HB4xp67 for hold, and no RTL change. On that layout the signoff command printed "SIGNOFF PASS circle_lde_1200mhz: 31 passed; not
+applicable: antenna, levels, faults" (setup +7.1 ps and hold +2.3 ps at SS, the frozen outline and pins, DRC, LVS,
+IR drop), and the project's own checks passed at 833 ps. R20 was built on a development build that took release 1.2 from R17 and its tree stage from a
 trial, so it is not a release: release 1.5 needs the grade's clean build and its whole sign-off run.
 
 **Release 1.4, hand-off views.** Release 1.4 moves no cell. Its layouts are those of release 1.2 and release
