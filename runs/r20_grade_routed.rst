@@ -23,6 +23,10 @@ the goals, the die's area, width and height among them. The views were then copi
 (``make grade-update-views``), the view check passed, and a record run wrote the grade's rows. The sign-off run
 after them is recorded at the end.
 
+``runs/r20_grade_route.png`` is the routed layout, drawn by ``flow/lib/route_picture.tcl`` with the colours of the
+README's picture. The units sit where release 1.2 has them, the egress bank at the north end of the spine and the
+top of the east channel, and the hold cells (yellow) are fewer along the macro pin edges.
+
 Timing
 ------
 
