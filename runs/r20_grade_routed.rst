@@ -96,3 +96,8 @@ levels, faults, record" and wrote the grade's rows into ``runs/signoff.csv``. Th
     SIGNOFF PASS circle_lde_1200mhz: 31 passed; not applicable: antenna, levels, faults
 
 This is the development build's verdict, not a release: the grade's clean build has not been run.
+
+The grade's configuration then gained its one fault, ``reference_pin_moved``, which moves ``irq_done`` by 2 um in
+release 1.2's abstract, where only the comparison of the two abstracts can find it. ``signoff run
+signoff/circle_lde_1200mhz.toml --only faults`` printed "PASS faults 1 of 1 items passed". The whole run above
+predates it, so it shows faults as not applicable.

@@ -81,6 +81,15 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
 
+# Fault of the grade's own view check: release 1.2's abstract with one pin moved, which the grade's abstract and
+# database still have where they were, so only the comparison of the two abstracts can find it
+[[fault]]
+name = "reference_pin_moved"
+build = "python3 tests/faults/view_pin_moved.py views/circle_lde.lef views/circle_lde.lef"
+command = "make grade-check-views GRADE_BASE="
+says = "differ from views/circle_lde.lef's"
+needs = ["build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.odb", "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.spef"]
+
 # Hand-off views, copied from the build by make grade-update-views
 [[rebuilt]]
 committed = "views/grade_1200mhz/circle_lde.lef"

@@ -214,7 +214,8 @@ for up to 16 cores. CI builds its flow part under `-j 2`.
 
 The project's own checks cover what the signoff command does not measure. Each exits non-zero on a miss or when
 it cannot run, and each has a `[[fault]]` in `signoff/circle_lde.toml` that plants a bad input and must turn it
-from pass to fail.
+from pass to fail. The grade's comparison of its abstract with release 1.2's has one in
+`signoff/circle_lde_1200mhz.toml` (`reference_pin_moved`).
 
 | Check | What it holds | Bar |
 | --- | --- | --- |
