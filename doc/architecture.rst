@@ -817,17 +817,19 @@ The grade is the flow variant ``grade_1200mhz`` (``make/grade.mk``), with its ow
 netlist and its routed layout, and then runs the released recipes on the variant with these differences.
 
 * **Constraints.** The functional SDC is made from the released one at build time, with the three values of the
-  table replaced. Each replacement must match as often as the released file holds the value, so a change to the
-  released SDC cannot slip past it.
+  table replaced. Each replacement must match as often as the released file holds the value, so a change to one
+  of these values in the released SDC stops the build.
 * **Floorplan.** The die and core areas and every pin shape (layer, box and placement status) come from release
   1.2's ``6_final.odb``. The released macro, tap and grid scripts then give the same macro places, rows and
   straps on the same core. Global placement skips ORFS's pin step, which would otherwise place every pin again.
 * **Scan.** The 32 scan pins are fixed, so the stitch cannot put them at the chain ends as the released stitch does.
   The grade's stitch plans the 16 chains as the released planner does, gives each chain the pair of ports that
-  makes the total distance least, and opens it at the flop nearest its ``scan_in`` pin and closes it at the flop
+  makes the total distance least among those whose release 1.2 chain has the same length and lockup latch, and
+  opens it at the flop nearest its ``scan_in`` pin and closes it at the flop
   nearest its ``scan_out`` pin that the lockup rule allows. Chain 10, which holds the APB flops, still starts on
   them and passes to the core flops through its lockup latch.
-* **Clock tree.** The released tree scripts, with the targets below.
+* **Clock tree.** The released tree scripts with the root over the clock pin, and the delay cell HB4xp67 for
+  hold, against the targets below.
 
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
@@ -856,7 +858,7 @@ clock slew at TT, every tree pin                   46.0 ps            at most 60
 The grade's tree keeps the released scripts with one change of structure: the root buffer stands in the spine
 directly over the clock pin, at the centroid's height, so that the trunk runs straight north and the root is
 reached without a detour (``CLOCK_ROOT_OVER_PIN``). On the grade's placement the released root balanced the
-groups to 534.5 ps at SS on placement parasitics and the repair after the tree then added 2,878 hold buffers,
+groups to 534.5 ps at SS on placement parasitics and the hold repair after the tree then made 2,878 moves,
 while the root over the pin balanced them to 430.0 ps with the same placement (run R19).
 
 The grade's hold repair may use the delay cell HB4xp67 from the tree on, which the released list bars with every
