@@ -28,10 +28,11 @@ R20's routed figures are the flow's route report and sign-off's clock check. R21
 report alone (``build/flow/grade_rf_route_report.txt``), whose two-corner session read +4.1 ps of setup at SS.
 
 The rule took about 100 ps off the latest register, but the spread still missed the 170 ps target, the estimated tree
-slew rose, and the routed ECO left one setup endpoint at -3.9 ps at SS. Before the ECO the layout had +11.8 ps of
-setup at SS and 10 slew misses. The ECO's ``repair_design`` mended the slew with 3 added cells, after which setup
-was -3.9 ps at SS and +76.1 ps at TT (+120.1 before), so the wires that the rule left long across the macro
-columns cost the setup, not the rule's own delay. R20 shows the same stacks elsewhere: the forward select's
+slew rose, and the routed ECO left one setup endpoint at -3.9 ps at SS. Before the ECO's functional pass the layout had
++11.8 ps of setup at SS and 10 slew misses. The pass added one slew buffer and two hold buffers, after which setup
+was -3.9 ps at SS and +76.1 ps at TT (+120.1 before); which change cost the setup was not traced. The ECO's clock
+round found the long clock wires that the rule left: its worst tree pin was at 127.5 ps at TT before the round and
+83.2 ps after it, over the 60 ps that the project's clock check allows, so R21 would also have failed that check. R20 shows the same stacks elsewhere: the forward select's
 ``word_lane`` registers hang below seven reach repeaters after their leaf's branch buffer, which put them 206 ps
 late. The grade keeps R20's tree, and the rule
 was taken out of the scripts. A tree that reaches loads across the macro columns over the macros, on M6 and M7,
