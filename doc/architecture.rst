@@ -878,7 +878,8 @@ number 2,710, and no core group's head has more than 13 delay buffers. The sprea
 table-write register hangs below six reach repeaters that the reach pass stacked beside it across the macro
 columns (R19, R21). The forward select's ``word_lane`` registers still arrive 206 ps after the twiddle registers
 at SS, and their path into ``twiddle[55]`` is the grade's worst setup path at +7.1 ps. A rule that ends such a
-stack (R21) took 100 ps off the latest register but cost setup in the routed ECO and was dropped. Both misses
+stack (R21) took 100 ps off the latest register, but it left the long wires across the columns, whose clock slew
+stayed at 83 ps at TT after the routed ECO, and it lost setup there, so it was dropped. Both misses
 come from chains that go around the macro columns, and a tree that crosses them over the macros on M6 and M7 is
 the next step.
 
