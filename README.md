@@ -148,7 +148,9 @@ Open on R17, release 1.4:
   on a development build, whose release 1.2 came from R17 and whose tree stage came from a four-thread trial of
   the same flow. Release 1.5 needs `make grade-signoff` in a fresh clone from an empty build folder, its whole
   sign-off run, the record and release runs, and a byte-for-byte comparison of releases 1.2 and 1.3 with a build
-  of 6148f4f, since the released tree, ECO, hand-off and own-check scripts gained options for the grade.
+  of 6148f4f, since the released tree, ECO, hand-off and own-check scripts gained options for the grade. A fresh
+  clone of ee09bbf built release 1.2 through the clock tree with databases, netlist and scan chains byte for byte
+  those of the 6148f4f build; its later stages had not run when this was written.
 * **The grade's tree misses two of its own targets.** One table-write register hangs below six reach repeaters
   stacked beside it across the macro columns, so the register spread at SS is 327.9 ps against the target of
   170 ps, and the forward twiddle select's word registers arrive 206 ps after the twiddle registers, whose path
