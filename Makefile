@@ -4,9 +4,42 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 BUILD ?= $(CURDIR)/build/flow
 BLOCK := flow/circle_lde
-RESULTS := $(BUILD)/results/asap7/circle_lde/base
-REPORTS := $(BUILD)/reports/asap7/circle_lde/base
-STAMPS := $(BUILD)/stamps
+
+# Release 1.6 in development
+# VARIANT=one_tree builds the next release's clock tree, with hold repair on the delay cell HB4xp67, on the
+# released scripts' stages before it, and every stage, ECO, grade, view and check after it, in results, stamp,
+# view and sign-off folders of its own. Left empty, every stage is the released one.
+VARIANT ?=
+FOLDER := $(if $(VARIANT),$(VARIANT),base)
+RESULTS := $(BUILD)/results/asap7/circle_lde/$(FOLDER)
+REPORTS := $(BUILD)/reports/asap7/circle_lde/$(FOLDER)
+STAMPS := $(BUILD)/stamps$(if $(VARIANT),_$(VARIANT))
+ifneq ($(VARIANT),)
+export FLOW_VARIANT ?= $(VARIANT)
+endif
+VIEWS := views$(if $(VARIANT),/$(VARIANT))
+# A signoff configuration's folders for the variant, and the make variables of its faults' commands: arguments
+# are the results folder, whether the configuration reads the released layout too, and the views folder
+variant_vars = $(if $(VARIANT),-D results=build/flow/results/asap7/circle_lde/$(1) \
+	$(if $(2),-D released=build/flow/results/asap7/circle_lde/$(FOLDER)) -D handoff=build/handoff_$(1) -D views=$(3) \
+	-D make=VARIANT=$(VARIANT))
+SIGNOFF_VARS = $(call variant_vars,$(FOLDER),,$(VIEWS))
+
+# Release 1.2's abstract, copied once from views/circle_lde.lef of commit 9167a8e. Every view check holds each
+# layout's outline and pins to it.
+REFERENCE_LEF := views/reference/circle_lde_release_1_2.lef
+CHECK_VIEWS_FLAGS ?= --same-pins-as $(REFERENCE_LEF)
+
+# The variant's hand-off folder and views, where no sub-make names others. make/handoff.mk is an input of the
+# released hand-off stage, so the variant's folders are set here.
+ifneq ($(VARIANT),)
+ifeq ($(origin HANDOFF),undefined)
+override HANDOFF := $(CURDIR)/build/handoff_$(VARIANT)
+endif
+ifeq ($(origin CHECKED_VIEWS),undefined)
+override CHECKED_VIEWS := $(VIEWS)
+endif
+endif
 
 OPENROAD := $(shell command -v openroad)
 YOSYS := $(shell command -v yosys)
@@ -18,6 +51,23 @@ export TMPDIR := /tmp
 # twin, and synthesis maps with LVT alone so that SLVT comes in only where timing repair needs it.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_SL
+
+# From the clock tree on, hold repair may use the delay cell HB4xp67, which the list above bars with every other
+# xp cell. It gives about twice the hold delay of a BUFx2 for its area at FF (31 ps in 0.102 um2 against 11 ps in
+# 0.073 um2), and repair picks the buffer with the most hold delay per area: on the grade's placement the tree's
+# hold repair took 202 um2 of HB4xp67 against 325 um2 of BUFx2 (run R19).
+HOLD_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+	X*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* HB2xp*_ASAP7* HB3xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+LATE_DONT_USE = $(if $(VARIANT),$(HOLD_DONT_USE),$(DONT_USE))
+
+# Clock tree scripts, and the variant's tree as options of the tree stage
+ifeq ($(VARIANT),)
+TREE_SCRIPTS := $(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl
+TREE_SETTINGS :=
+else
+TREE_SCRIPTS := $(BLOCK)/clock_tree.tcl $(sort $(wildcard $(BLOCK)/tree/*.tcl))
+TREE_SETTINGS := PRE_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/before_tree.tcl POST_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/after_tree.tcl
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(BLOCK)/setup.mk WORK_HOME=$(BUILD) NUM_CORES=$(THREADS) \
@@ -66,9 +116,9 @@ scan: place
 
 cts: scan
 	$(STAGE) cts --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) $(SETUP) $(BLOCK)/cts.mk \
-		$(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl $(BLOCK)/shift_hold.tcl flow/lib/mend_hold.tcl \
-		flow/lib/connect_supplies.tcl \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/4_cts.odb -- $(MAKE) --no-print-directory do-cts
+		$(TREE_SCRIPTS) $(BLOCK)/shift_hold.tcl flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl \
+		--settings "$(LATE_DONT_USE) $(CORNERS)$(if $(VARIANT), $(TREE_SETTINGS))" --outputs $(RESULTS)/4_cts.odb \
+		-- $(MAKE) --no-print-directory do-cts
 
 report-cts: cts
 	$(STAGE) report_cts --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
@@ -77,26 +127,26 @@ report-cts: cts
 grt: cts
 	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
 		$(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
+		--settings "$(LATE_DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
 		-- $(MAKE) --no-print-directory do-grt
 
 route: grt
 	$(STAGE) route --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SETUP) $(BLOCK)/route.mk \
-		flow/lib/connect_supplies.tcl --settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_route.odb \
+		flow/lib/connect_supplies.tcl --settings "$(LATE_DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_route.odb \
 		-- $(MAKE) --no-print-directory do-route
 
 # Routed ECO: the functional mode's slew, setup and hold, then shift mode's hold, on extracted parasitics at all
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
+		$(BLOCK)/eco.tcl $(ECO_ROUND_SCRIPT) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
 		flow/lib/connect_supplies.tcl \
-		--settings "$(DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
+		--settings "$(LATE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
 
 finish: eco
 	$(STAGE) finish --inputs $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc $(SETUP) \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+		--settings "$(LATE_DONT_USE) $(CORNERS)" --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
 		-- $(MAKE) --no-print-directory do-finish
 
 gds: finish
@@ -138,7 +188,7 @@ do-scan:
 
 # From the clock tree on, the flow times setup at SS and hold at FF in every session
 CORNERS := slow fast
-LATE = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)'
+LATE = $(ORFS) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(CORNERS)' $(TREE_SETTINGS)
 LATE_RUN = $(LATE) run
 
 do-cts:
@@ -160,7 +210,7 @@ do-route:
 # The ECO adds the typical corner, and its detailed route runs on ROUTE_THREADS
 ECO_CORNERS := slow typical fast
 ROUTE_THREADS ?= $(THREADS)
-ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+ECO_RUN = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
 
 # The functional mode first, then shift mode's hold, and shift mode's timing is reported on the result. A second
@@ -172,7 +222,9 @@ ECO_RUN = $(ORFS_RUN) CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB
 # rounds found 22, 7 and 4 markers. Markers that remain are listed in the log.
 # A marker round takes the markers of every net that the ECO has routed so far (the second argument names the
 # earlier steps' lists).
-ECO_ROUND = $(ORFS_RUN) ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco_round.tcl
+# The variant's copy of the round prints the tree's slew as its new routes leave it
+ECO_ROUND_SCRIPT := $(BLOCK)/$(if $(VARIANT),next/)eco_round.tcl
+ECO_ROUND = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_SCRIPT)
 eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then last=; for round in 1 2 3 4 5; do \
 		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED='$(2) $(1)_routed.txt' \
 			ECO_LAST_MARKERS=$$last || break; \
@@ -251,13 +303,15 @@ model-check:
 	$(PYTHON) model/check_model.py
 
 # Directed test of the macro model and the four-state reset simulation, both in Icarus
+# SIM_DIR keeps the runs of two layouts' checks apart under make -j
+SIM_DIR ?= build/sim
 sim-checks:
-	mkdir -p build/sim
-	iverilog -g2012 -o build/sim/fakeram_model_tb.vvp -s fakeram_model_tb tb/models/sram_trace_pkg.sv \
+	mkdir -p $(SIM_DIR)
+	iverilog -g2012 -o $(SIM_DIR)/fakeram_model_tb.vvp -s fakeram_model_tb tb/models/sram_trace_pkg.sv \
 		tb/models/fakeram7_256x256.sv tb/fakeram_model_tb.sv
-	vvp -n build/sim/fakeram_model_tb.vvp | tee build/sim/fakeram_model_tb.log
-	grep -qx "BENCH PASS" build/sim/fakeram_model_tb.log && ! grep -q "BENCH FAIL" build/sim/fakeram_model_tb.log
-	$(PYTHON) tb/reset_x_check.py
+	vvp -n $(SIM_DIR)/fakeram_model_tb.vvp | tee $(SIM_DIR)/fakeram_model_tb.log
+	grep -qx "BENCH PASS" $(SIM_DIR)/fakeram_model_tb.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/fakeram_model_tb.log
+	$(PYTHON) tb/reset_x_check.py --build $(SIM_DIR)/reset_x
 
 ci:
 	$(MAKE) --no-print-directory model-check
@@ -275,12 +329,14 @@ ci:
 # other; each check exits non-zero on a miss or when it cannot run. With -j 2 the released layout's checks run
 # beside the ECO's stages. The scripts that read sign-off's parasitics run after sign-off.
 FINAL_ODB := $(RESULTS)/6_final.odb
-SIGNOFF_OUT := build/signoff/circle_lde
+SIGNOFF_OUT := build/signoff/circle_lde$(if $(VARIANT),_$(VARIANT))
 FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
 .PHONY: signoff signoff-released signoff-eco signoff-run scan-check check-utilization check-vt-mix \
 	check-clock-tree check-idle-power signoff-scripts
-signoff:
+# Every layout that the sub-make checks is a prerequisite here, so that under make -j no other goal builds a stage
+# at the same time as the sub-make
+signoff: handoff report-route eco-handoff eco-report-route
 	$(MAKE) --no-print-directory -k signoff-released signoff-eco
 
 signoff-released: handoff report-route
@@ -294,7 +350,7 @@ signoff-eco: eco-handoff eco-report-route
 # --release
 SIGNOFF_FLAGS ?=
 signoff-run:
-	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_VARS)
 
 scan-check:
 	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_check \

@@ -468,6 +468,58 @@ The tree is built in three steps (``flow/circle_lde/clock_tree.tcl`` and ``repai
 The egress gate's tree spans the spine and the east channel and is the latest group, so it sets the mean
 insertion delay for every group; the runs record the figure.
 
+Clock tree of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 builds one tree structure for both grades (``flow/circle_lde/tree/``, the flow variant
+``one_tree`` until it is released). Release 1.2's tree balances every group to the latest one, the egress
+gate's, with delay buffers below the point where launch and capture part, so OCV derates them with no common-path
+credit. The mean arrival was 514 ps at SS and the latest register came at 654.4 ps (R15), and the spread drove
+hold repair to 5,840 BUFx2 (425.7 um2). The new tree reaches the latest groups sooner instead of delaying the
+others. The gates stay at their depth, one level below the root net, because the idle target needs them.
+
+The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
+
+1. The builder's delay chains come out, each macro clock pin gets a BUFx12f beside its gate, and far leaves get
+   siblings, as in release 1.2.
+2. The root buffer stands in the spine over the clock pin, at the height of the heads' weighted centroid, and a
+   trunk of BUFx16f runs straight north to it. Heads within 20 um hang on the root net, farther ones get chains
+   of their own from beside the root buffer.
+3. A branch that lies more than 30 um nearer its buffer's driver than the buffer itself moves to a sibling of
+   the buffer at the branches' centroid, fed one level up. On release 1.5 the table write tree's east branch
+   buffer stood 67 um north of its gate while four of its leaves sat beside the gate.
+4. Every net reaches its loads within 60 um. A cluster that a macro block separates from its driver, with both at
+   heights that the block spans, gets one BUFx16f on the near side at the cluster's height and one straight wire
+   across. The crossing net drives only buffers, so that it is routed as a clock net on M6 and M7 over the
+   macros, whose obstructions stop at M4. The tree's nets above the leaves are routed on M6 and M7, and the tree
+   is estimated with M6's RC.
+5. Taps on nets over 42 ps of estimated slew at TT, legalizing, then the group balance (every group within 10 ps
+   of the latest at SS) and the branch balance, which now also looks below the balance's delay buffers.
+6. Port registers are brought within 15 ps of the mean, and then slew, setup at SS and hold at FF are repaired.
+   Hold repair may use the delay cell HB4xp67 from the tree on, in both grades.
+
+Both grades are judged on the routed layout with the project's own scripts, at SS unless named.
+
+====================================================  ==============  ===============  ==============  ===============
+Figure                                                1.125 GHz,      1.125 GHz        1.2 GHz,        1.2 GHz target
+                                                      release 1.2     target           release 1.5
+====================================================  ==============  ===============  ==============  ===============
+setup at SS                                           +8.3 ps         at least +8.3    +7.1 ps         at least +7.1
+hold, every corner, both modes                        +5.9 ps         at least +5.0    +2.3 ps         at least +5.0
+mean ``core_clk`` register arrival                    514.0 ps        at most 430      430.6 ps        at most 430
+register spread (latest minus earliest)               latest 654.4    at most 170      327.9 ps        at most 170
+``word_lane`` registers after the twiddle registers   n/a             n/a              206 ps          at most 41.65
+port registers from the mean                          30.4 ps         at most 44.45    36.9 ps         at most 41.65
+tree pin slew at TT                                   46.0 ps         at most 60       50.6 ps         at most 60
+hold-cell area                                        425.7 um2       at most 280      276.6 um2       at most 276.6
+routed utilization                                    55.98%          at most 55.4%    55.61%          at most 55.4%
+busy-window standard-cell power at TT                 35.45 mW        at most 34.0 mW  not split       below 1.5's
+idle and waiting shares                               7.09%, 11.62%   no higher        4.92%, 9.40%    no higher
+====================================================  ==============  ===============  ==============  ===============
+
+The area that the shorter tree recovers is kept free, as room for the spare cells of a later ECO. The error
+interrupt ECO is applied to the new 1.125 GHz layout under its own goals.
+
 
 Resets
 ------

@@ -6,13 +6,14 @@ ECO_NAME := error_irq
 ECO_PATCHES := eco/$(ECO_NAME)
 ECO_COPY := build/eco/$(ECO_NAME)
 ECO_CONFIG := signoff/circle_lde_eco_$(ECO_NAME).toml
-ECO_RESULTS := $(BUILD)/results/asap7/circle_lde/$(ECO_NAME)
-ECO_HANDOFF := $(CURDIR)/build/handoff_$(ECO_NAME)
-ECO_SIGNOFF_OUT := build/signoff/circle_lde_eco_$(ECO_NAME)
-ECO_VIEWS := views/$(ECO_NAME)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_NAME)
+ECO_FOLDER := $(if $(VARIANT),$(VARIANT)_)$(ECO_NAME)
+ECO_RESULTS := $(BUILD)/results/asap7/circle_lde/$(ECO_FOLDER)
+ECO_HANDOFF := $(CURDIR)/build/handoff_$(ECO_FOLDER)
+ECO_SIGNOFF_OUT := build/signoff/circle_lde_eco_$(ECO_FOLDER)
+ECO_VIEWS := $(VIEWS)/$(ECO_NAME)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_FOLDER)
 # Sub-makes that run the released design's recipes on the variant
-ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FLOW_VARIANT=$(ECO_NAME)
+ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) FLOW_VARIANT=$(ECO_FOLDER)
 
 .PHONY: eco-copy do-eco-copy eco-synth do-eco-synth eco-logic do-eco-logic eco-apply do-eco-apply eco-repair do-eco-repair \
 	eco-finish eco-gds eco-report-route do-eco-report-route eco-handoff eco-update-views eco-checks \
@@ -62,8 +63,8 @@ do-eco-logic:
 eco-apply: finish eco-synth eco-logic
 	$(STAGE) eco_apply --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(RESULTS)/scan_chains.txt \
 		$(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/7_1_added_logic.v \
-		$(ECO_PATCHES)/apply.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/route_markers.tcl \
-		flow/lib/connect_supplies.tcl $(SETUP) $(BLOCK)/route.mk --settings "$(DONT_USE) $(CORNERS)" \
+		$(ECO_PATCHES)/apply.tcl $(ECO_ROUND_SCRIPT) flow/lib/eco_hold.tcl flow/lib/route_markers.tcl \
+		flow/lib/connect_supplies.tcl $(SETUP) $(BLOCK)/route.mk --settings "$(LATE_DONT_USE) $(CORNERS)" \
 		--outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/scan_chains.txt \
 		-- $(MAKE) --no-print-directory do-eco-apply
 
@@ -72,7 +73,7 @@ do-eco-apply:
 		$(ECO_RESULTS)/7_2_apply_round*.markers $(ECO_RESULTS)/7_2_apply_round*.repeat
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_released.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS='$(CORNERS)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/apply.tcl \
+	$(ECO_ORFS) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(CORNERS)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/apply.tcl \
 		RUN_LOG_NAME_STEM=7_2_apply ECO_INPUT=7_0_released.odb ECO_OUTPUT=7_2_apply.odb \
 		RELEASED_NETLIST=$(RESULTS)/1_2_yosys.v ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 		ADDED_NETLIST=$(ECO_RESULTS)/7_1_added_logic.v CHAINS_INPUT=$(RESULTS)/scan_chains.txt \
@@ -88,9 +89,9 @@ do-eco-markers:
 # marker rounds), and the list of the cells that the ECO added
 eco-repair: eco-apply
 	$(STAGE) eco_repair --inputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(SDC) $(SETUP) \
-		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
+		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(ECO_ROUND_SCRIPT) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
 		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl $(ECO_PATCHES)/added_cells.py \
-		--settings "$(DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" --outputs $(ECO_RESULTS)/5_4_eco.odb \
+		--settings "$(LATE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" --outputs $(ECO_RESULTS)/5_4_eco.odb \
 		-- $(MAKE) --no-print-directory do-eco-repair
 
 do-eco-repair:
@@ -101,7 +102,7 @@ do-eco-repair:
 
 eco-finish: eco-repair
 	$(STAGE) eco_finish --inputs $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.sdc $(SETUP) \
-		--settings "$(DONT_USE) $(CORNERS)" --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+		--settings "$(LATE_DONT_USE) $(CORNERS)" --outputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 		-- $(ECO_MAKE) do-finish
 
 eco-gds: eco-finish
@@ -156,7 +157,7 @@ eco-check-views:
 	$(ECO_MAKE) HANDOFF=$(ECO_HANDOFF) CHECKED_VIEWS=$(ECO_VIEWS) check-views
 
 eco-signoff-run: eco-copy
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(call variant_vars,$(ECO_FOLDER),1,$(ECO_VIEWS))
 
 eco-signoff-scripts:
 	$(ECO_MAKE) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) signoff-scripts

@@ -3,38 +3,38 @@
 # in the flow variant grade_1200mhz, beside the released ones, and start from the released layout, which
 # GRADE_BASE builds first.
 GRADE ?= grade_1200mhz
+GRADE_FOLDER := $(if $(VARIANT),$(VARIANT)_)$(GRADE)
 GRADE_PERIOD := 833
-GRADE_RESULTS := $(BUILD)/results/asap7/circle_lde/$(GRADE)
+GRADE_RESULTS := $(BUILD)/results/asap7/circle_lde/$(GRADE_FOLDER)
 GRADE_BUILD := build/grade_1200mhz
 GRADE_CONSTRAINTS := $(GRADE_BUILD)/constraints
 GRADE_SDC := $(GRADE_CONSTRAINTS)/func.sdc
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_CONFIG := signoff/circle_lde_1200mhz.toml
-GRADE_HANDOFF := $(CURDIR)/build/handoff_$(GRADE)
-GRADE_SIGNOFF_OUT := build/signoff/circle_lde_1200mhz
-GRADE_VIEWS := views/$(GRADE)
-GRADE_BASE ?= finish
+GRADE_HANDOFF := $(CURDIR)/build/handoff_$(GRADE_FOLDER)
+GRADE_SIGNOFF_OUT := build/signoff/circle_lde_1200mhz$(if $(VARIANT),_$(VARIANT))
+GRADE_VIEWS := $(VIEWS)/$(GRADE)
+
+# The released layout that the grade takes its outline, pins and scan chains from. The variant's grade reads them
+# from the placed and stitched database, which has the same pins and chains as the routed one, so that it need not
+# wait for the whole route.
+GRADE_BASE ?= $(if $(VARIANT),scan,finish)
+GRADE_REFERENCE := $(RESULTS)/$(if $(VARIANT),3_place.odb,6_final.odb)
 GRADE_SCAN_SCRIPT ?= flow/circle_lde/grade/scan_stitch.tcl
 
-# Clock tree: the root in the spine over the clock pin
-GRADE_TREE := CLOCK_ROOT_OVER_PIN=1
-
-# From the clock tree on, hold repair may use the delay cell HB4xp67, which the released list bars with every
-# other xp cell. It gives about twice the hold delay of a BUFx2 for its area at FF (31 ps in 0.102 um2 against
-# 11 ps in 0.073 um2), and repair picks the buffer with the most hold delay per area: on the grade's placement the
-# tree's hold repair took 202 um2 of HB4xp67 against 325 um2 of BUFx2 (run R19).
-GRADE_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
-	X*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* HB2xp*_ASAP7* HB3xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
-GRADE_LATE_MAKE = $(GRADE_MAKE) DONT_USE='$(GRADE_DONT_USE)'
+# Clock tree: the root in the spine over the clock pin (the variant's tree always has it), and hold repair on
+# HB4xp67 from the tree on
+GRADE_TREE := $(if $(VARIANT),,CLOCK_ROOT_OVER_PIN=1)
+GRADE_LATE_MAKE = $(GRADE_MAKE) DONT_USE='$(HOLD_DONT_USE)'
 
 # Sub-makes that run the released recipes on the variant, with the grade's SDC. FOOTPRINT_TCL places the pins
 # in the floorplan.
-GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE) RESULTS=$(GRADE_RESULTS) \
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=$(GRADE_FOLDER) RESULTS=$(GRADE_RESULTS) \
 	SDC_FILE=$(CURDIR)/$(GRADE_SDC) MODE_SDC_FILE=$(CURDIR)/$(GRADE_SDC) CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) \
-	OUTLINE_FILE=$(BUILD)/outline_$(GRADE).mk GRADE_PINS_FILE=$(GRADE_RESULTS)/reference_pins.txt \
-	GRADE_REFERENCE_ODB=$(RESULTS)/6_final.odb FOOTPRINT_TCL=$(CURDIR)/flow/circle_lde/grade/pins.tcl \
+	OUTLINE_FILE=$(BUILD)/outline_$(GRADE_FOLDER).mk GRADE_PINS_FILE=$(GRADE_RESULTS)/reference_pins.txt \
+	GRADE_REFERENCE_ODB=$(GRADE_REFERENCE) FOOTPRINT_TCL=$(CURDIR)/flow/circle_lde/grade/pins.tcl \
 	GRADE_REFERENCE_CHAINS=$(RESULTS)/scan_chains.txt $(GRADE_TREE)
-GRADE_ORFS = $(ORFS) FLOW_VARIANT=$(GRADE) SDC_FILE=$(CURDIR)/$(GRADE_SDC) MODE_SDC_FILE=$(CURDIR)/$(GRADE_SDC)
+GRADE_ORFS = $(ORFS) FLOW_VARIANT=$(GRADE_FOLDER) SDC_FILE=$(CURDIR)/$(GRADE_SDC) MODE_SDC_FILE=$(CURDIR)/$(GRADE_SDC)
 GRADE_INPUTS = $(GRADE_SDC) constraints/common.sdc constraints/shift.sdc $(SETUP)
 
 .PHONY: grade grade-constraints grade-synth grade-floorplan do-grade-floorplan grade-global-place grade-place \
@@ -75,7 +75,7 @@ grade-synth: $(GRADE_BASE) grade-constraints
 
 # The released floorplan recipe on release 1.2's die, core and pins, without the outline from synthesis
 grade-floorplan: grade-synth
-	$(STAGE) grade_floorplan --inputs $(GRADE_RESULTS)/1_synth.odb $(GRADE_RESULTS)/1_synth.sdc $(RESULTS)/6_final.odb \
+	$(STAGE) grade_floorplan --inputs $(GRADE_RESULTS)/1_synth.odb $(GRADE_RESULTS)/1_synth.sdc $(GRADE_REFERENCE) \
 		$(GRADE_INPUTS) $(BLOCK)/floorplan.mk flow/circle_lde/grade/outline.tcl flow/circle_lde/grade/pins.tcl \
 		$(BLOCK)/macros.tcl $(BLOCK)/pdn.tcl flow/lib/scan_swap.tcl --settings "$(DONT_USE)" \
 		--outputs $(GRADE_RESULTS)/2_floorplan.odb -- $(GRADE_MAKE) do-grade-floorplan
@@ -117,9 +117,9 @@ do-grade-scan:
 
 grade-report-place: grade-scan
 	$(STAGE) grade_report_place --inputs $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/3_place.sdc $(GRADE_INPUTS) \
-		flow/lib/report_place.tcl --outputs $(BUILD)/$(GRADE)_place_timing.txt $(BUILD)/$(GRADE)_place.png \
-		-- $(GRADE_MAKE) do-report-place-variant PLACE_REPORT=$(BUILD)/$(GRADE)_place_timing.txt \
-		PLACE_PICTURE=$(BUILD)/$(GRADE)_place.png
+		flow/lib/report_place.tcl --outputs $(BUILD)/$(GRADE_FOLDER)_place_timing.txt $(BUILD)/$(GRADE_FOLDER)_place.png \
+		-- $(GRADE_MAKE) do-report-place-variant PLACE_REPORT=$(BUILD)/$(GRADE_FOLDER)_place_timing.txt \
+		PLACE_PICTURE=$(BUILD)/$(GRADE_FOLDER)_place.png
 
 .PHONY: do-report-place-variant
 do-report-place-variant:
@@ -128,39 +128,40 @@ do-report-place-variant:
 
 grade-cts: grade-scan
 	$(STAGE) grade_cts --inputs $(GRADE_RESULTS)/3_place.odb $(GRADE_RESULTS)/3_place.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/cts.mk $(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl $(BLOCK)/shift_hold.tcl \
-		flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl --settings "$(GRADE_DONT_USE) $(CORNERS) $(GRADE_TREE)" \
+		$(BLOCK)/cts.mk $(TREE_SCRIPTS) $(BLOCK)/shift_hold.tcl flow/lib/mend_hold.tcl flow/lib/connect_supplies.tcl \
+		--settings "$(HOLD_DONT_USE) $(CORNERS) $(GRADE_TREE)$(TREE_SETTINGS)" \
 		--outputs $(GRADE_RESULTS)/4_cts.odb -- $(GRADE_LATE_MAKE) do-cts
 
 grade-report-cts: grade-cts
 	$(STAGE) grade_report_cts --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
-		--outputs $(BUILD)/$(GRADE)_cts_report.txt -- $(GRADE_MAKE) do-report-cts-variant
+		--outputs $(BUILD)/$(GRADE_FOLDER)_cts_report.txt -- $(GRADE_MAKE) do-report-cts-variant
 
 .PHONY: do-report-cts-variant
 do-report-cts-variant:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=4_2_report \
-		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/$(GRADE)_cts_report.txt
+		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/$(GRADE_FOLDER)_cts_report.txt
 
 grade-grt: grade-cts
 	$(STAGE) grade_grt --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc $(GRADE_INPUTS) \
 		$(BLOCK)/route.mk $(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
-		--settings "$(GRADE_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/5_1_grt.odb -- $(GRADE_LATE_MAKE) do-grt
+		--settings "$(HOLD_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/5_1_grt.odb -- $(GRADE_LATE_MAKE) do-grt
 
-grade-route: grade-grt
+# One detailed route at a time: each takes up to 24 GB at eight threads (R15), and the machine has 47 GB
+grade-route: grade-grt | route
 	$(STAGE) grade_route --inputs $(GRADE_RESULTS)/5_1_grt.odb $(GRADE_RESULTS)/5_1_grt.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/route.mk flow/lib/connect_supplies.tcl --settings "$(GRADE_DONT_USE) $(CORNERS)" \
+		$(BLOCK)/route.mk flow/lib/connect_supplies.tcl --settings "$(HOLD_DONT_USE) $(CORNERS)" \
 		--outputs $(GRADE_RESULTS)/5_route.odb -- $(GRADE_LATE_MAKE) do-route
 
 grade-eco: grade-route
 	$(STAGE) grade_eco --inputs $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_route.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(BLOCK)/eco_round.tcl flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
+		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(ECO_ROUND_SCRIPT) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
 		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl \
-		--settings "$(GRADE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
+		--settings "$(HOLD_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
 		--outputs $(GRADE_RESULTS)/5_4_eco.odb -- $(GRADE_LATE_MAKE) do-eco
 
 grade-finish: grade-eco
 	$(STAGE) grade_finish --inputs $(GRADE_RESULTS)/5_4_eco.odb $(GRADE_RESULTS)/5_route.sdc $(SETUP) \
-		--settings "$(GRADE_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
+		--settings "$(HOLD_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
 		-- $(GRADE_LATE_MAKE) do-finish
 
 grade-gds: grade-finish
@@ -170,14 +171,14 @@ grade-gds: grade-finish
 grade-report-route: grade-finish
 	$(STAGE) grade_report_route --inputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
 		flow/lib/report_tree.tcl flow/lib/route_picture.tcl \
-		--outputs $(BUILD)/$(GRADE)_route_report.txt $(BUILD)/$(GRADE)_route.png \
+		--outputs $(BUILD)/$(GRADE_FOLDER)_route_report.txt $(BUILD)/$(GRADE_FOLDER)_route.png \
 		-- $(MAKE) --no-print-directory do-grade-report-route
 
 .PHONY: do-grade-report-route
 do-grade-report-route:
-	$(GRADE_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/$(GRADE)_route_report.txt
+	$(GRADE_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/$(GRADE_FOLDER)_route_report.txt
 	$(GRADE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
-		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/$(GRADE)_route.png
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/$(GRADE_FOLDER)_route.png
 
 # Hand-off views by the released recipe, from the grade's SDC
 grade-handoff: grade-gds
@@ -195,23 +196,24 @@ grade-update-views: grade-handoff
 
 # The grade's whole build and its checks: the signoff command on the grade's configuration, and the project's
 # own scripts at the grade's period. The view check also holds the abstract's outline and pins to release 1.2's.
-grade-signoff: grade-handoff grade-report-route
+grade-signoff: grade-handoff grade-report-route finish
 	$(MAKE) --no-print-directory grade-checks
 
 grade-checks:
-	$(MAKE) --no-print-directory -k sim-checks grade-scan-check grade-check-views grade-signoff-run; \
+	$(MAKE) --no-print-directory -k sim-checks grade-scan-check grade-check-views grade-signoff-run \
+		SIM_DIR=build/sim_$(GRADE_FOLDER); \
 		status=$$?; $(MAKE) --no-print-directory grade-signoff-scripts && exit $$status
 
 grade-scan-check:
 	$(PYTHON) tb/scan_shift_check.py $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/scan_chains.txt \
-		--work $(BUILD)/$(GRADE)_scan_check --threads $(THREADS)
+		--work $(BUILD)/$(GRADE_FOLDER)_scan_check --threads $(THREADS)
 
 grade-check-views: grade-constraints
 	$(GRADE_MAKE) HANDOFF=$(GRADE_HANDOFF) CHECKED_VIEWS=$(GRADE_VIEWS) FUNC_SDC=$(GRADE_SDC) \
-		CHECK_VIEWS_FLAGS='--same-pins-as views/circle_lde.lef' check-views
+		CHECK_VIEWS_FLAGS='--same-pins-as $(REFERENCE_LEF)' check-views
 
 grade-signoff-run: grade-constraints
-	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(call variant_vars,$(GRADE_FOLDER),1,$(GRADE_VIEWS))
 
 grade-signoff-scripts: grade-constraints
 	$(GRADE_MAKE) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) CLOCK_TREE_FLAGS='--constraints $(GRADE_CONSTRAINTS)' \

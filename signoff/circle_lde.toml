@@ -2,10 +2,17 @@ include = "signoff/circle_lde.limits.toml"
 design = "design.json"
 patience = 4
 
+# Where the layout's files lie: a development variant of the flow passes its own folders with -D
+[vars]
+results = "build/flow/results/asap7/circle_lde/base"
+handoff = "build/handoff"
+views = "views"
+make = ""
+
 [files]
-synth = "build/flow/results/asap7/circle_lde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/circle_lde/base/6_final.odb"
-gds = "build/flow/results/asap7/circle_lde/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -79,64 +86,64 @@ reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the
 # power checks read the flow's SPEF, which holds the same parasitics as sign-off's with another divider.
 [[fault]]
 name = "scan_chain_skips_flop"
-build = "openroad -python -no_splash -exit tests/faults/scan_skip_flop.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/scan_chains.txt build/flow/results/asap7/circle_lde/base/6_final.odb"
-command = "make scan-check"
+build = "openroad -python -no_splash -exit tests/faults/scan_skip_flop.py $results/6_final.odb $results/scan_chains.txt $results/6_final.odb"
+command = "make scan-check $make"
 says = "scan shift check: FAIL"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/scan_chains.txt"]
+needs = ["$results/6_final.odb", "$results/scan_chains.txt"]
 
 [[fault]]
 name = "egress_count_reset_unknown"
 patch = "tests/faults/egress_count_reset_x.patch"
-command = "make sim-checks"
+command = "make sim-checks $make"
 says = "reset_x_check: FAIL"
 
 [[fault]]
 name = "clock_leaf_slow_buffer"
-build = "openroad -python -no_splash -exit tests/faults/clock_delay_slow.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
-command = "make check-clock-tree FINAL_SPEF=build/flow/results/asap7/circle_lde/base/6_final.spef"
+build = "openroad -python -no_splash -exit tests/faults/clock_delay_slow.py $results/6_final.odb $results/6_final.odb"
+command = "make check-clock-tree FINAL_SPEF=$results/6_final.spef $make"
 says = "FAIL clock_tree:"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 [[fault]]
 name = "egress_clock_gate_open"
-build = "openroad -python -no_splash -exit tests/faults/egress_gate_open.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
-command = "make check-idle-power FINAL_SPEF=build/flow/results/asap7/circle_lde/base/6_final.spef"
+build = "openroad -python -no_splash -exit tests/faults/egress_gate_open.py $results/6_final.odb $results/6_final.odb"
+command = "make check-idle-power FINAL_SPEF=$results/6_final.spef $make"
 says = "FAIL idle_power: wait/busy"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 [[fault]]
 name = "slvt_over_limit"
-build = "openroad -python -no_splash -exit tests/faults/vt_slvt_swap.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
-command = "make check-vt-mix"
+build = "openroad -python -no_splash -exit tests/faults/vt_slvt_swap.py $results/6_final.odb $results/6_final.odb"
+command = "make check-vt-mix $make"
 says = "FAIL vt_mix:"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb"]
+needs = ["$results/6_final.odb"]
 
 [[fault]]
 name = "core_outline_cut"
-build = "openroad -python -no_splash -exit tests/faults/core_outline_cut.py build/flow/results/asap7/circle_lde/base/6_final.odb build/flow/results/asap7/circle_lde/base/6_final.odb"
-command = "make check-utilization"
+build = "openroad -python -no_splash -exit tests/faults/core_outline_cut.py $results/6_final.odb $results/6_final.odb"
+command = "make check-utilization $make"
 says = "FAIL utilization:"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb"]
+needs = ["$results/6_final.odb"]
 
 [[fault]]
 name = "view_pin_moved"
-build = "python3 tests/faults/view_pin_moved.py views/circle_lde.lef views/circle_lde.lef"
-command = "make check-views"
+build = "python3 tests/faults/view_pin_moved.py $views/circle_lde.lef $views/circle_lde.lef"
+command = "make check-views $make"
 says = "MISS LEF: irq_done shapes"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 [[fault]]
 name = "view_early_arc_off"
-build = "python3 tests/faults/view_early_arc_off.py views/circle_lde_SS_early.lib views/circle_lde_SS_early.lib"
-command = "make check-views"
+build = "python3 tests/faults/view_early_arc_off.py $views/circle_lde_SS_early.lib $views/circle_lde_SS_early.lib"
+command = "make check-views $make"
 says = "MISS SS early: output m_axis_tvalid min rise on core_clk is"
-needs = ["build/flow/results/asap7/circle_lde/base/6_final.odb", "build/flow/results/asap7/circle_lde/base/6_final.spef"]
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 # Hand-off views, copied from the build by make update-views
 [[rebuilt]]
-committed = "views/circle_lde.lef"
-built = "build/handoff/circle_lde.lef"
+committed = "$views/circle_lde.lef"
+built = "$handoff/circle_lde.lef"
 
 [[rebuilt]]
-committed = "views/circle_lde_*.lib"
-built = "build/handoff/circle_lde_*.lib"
+committed = "$views/circle_lde_*.lib"
+built = "$handoff/circle_lde_*.lib"

@@ -3,15 +3,23 @@ include = "signoff/circle_lde_1200mhz.limits.toml"
 design = "build/grade_1200mhz/design.json"
 patience = 4
 
+# Where the layout's files lie: a development variant of the flow passes its own folders with -D
+[vars]
+results = "build/flow/results/asap7/circle_lde/grade_1200mhz"
+released = "build/flow/results/asap7/circle_lde/base"
+handoff = "build/handoff_grade_1200mhz"
+views = "views/grade_1200mhz"
+make = ""
+
 [files]
-synth = "build/flow/results/asap7/circle_lde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.odb"
-gds = "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.gds"
+synth = "$released/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Release 1.2's layout is the start: the grade takes its place on the chip, so ports, pins and outline stay, and
 # placement and the clock tree are new
 [frozen]
-start = "build/flow/results/asap7/circle_lde/base/6_final.odb"
+start = "$released/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade takes release 1.2's place on the chip: same die, same pins on the same layers, same macros"
 
@@ -85,16 +93,16 @@ reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the
 # database still have where they were, so only the comparison of the two abstracts can find it
 [[fault]]
 name = "reference_pin_moved"
-build = "python3 tests/faults/view_pin_moved.py views/circle_lde.lef views/circle_lde.lef"
-command = "make grade-check-views GRADE_BASE="
-says = "differ from views/circle_lde.lef's"
-needs = ["build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.odb", "build/flow/results/asap7/circle_lde/grade_1200mhz/6_final.spef"]
+build = "python3 tests/faults/view_pin_moved.py views/reference/circle_lde_release_1_2.lef views/reference/circle_lde_release_1_2.lef"
+command = "make grade-check-views GRADE_BASE= $make"
+says = "differ from views/reference/circle_lde_release_1_2.lef's"
+needs = ["$results/6_final.odb", "$results/6_final.spef"]
 
 # Hand-off views, copied from the build by make grade-update-views
 [[rebuilt]]
-committed = "views/grade_1200mhz/circle_lde.lef"
-built = "build/handoff_grade_1200mhz/circle_lde.lef"
+committed = "$views/circle_lde.lef"
+built = "$handoff/circle_lde.lef"
 
 [[rebuilt]]
-committed = "views/grade_1200mhz/circle_lde_*.lib"
-built = "build/handoff_grade_1200mhz/circle_lde_*.lib"
+committed = "$views/circle_lde_*.lib"
+built = "$handoff/circle_lde_*.lib"

@@ -3,15 +3,23 @@ include = "signoff/circle_lde.limits.toml"
 design = "build/eco/error_irq/design.json"
 patience = 4
 
+# Where the layout's files lie: a development variant of the flow passes its own folders with -D
+[vars]
+results = "build/flow/results/asap7/circle_lde/error_irq"
+released = "build/flow/results/asap7/circle_lde/base"
+handoff = "build/handoff_error_irq"
+views = "views/error_irq"
+make = ""
+
 [files]
-synth = "build/flow/results/asap7/circle_lde/error_irq/1_2_yosys.v"
-odb = "build/flow/results/asap7/circle_lde/error_irq/6_final.odb"
-gds = "build/flow/results/asap7/circle_lde/error_irq/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # The released layout is the start: ports, pins, outline and every placed cell stay, and only the two new
 # registers and the lockup latch that follows one of them join the clock tree
 [frozen]
-start = "build/flow/results/asap7/circle_lde/base/6_final.odb"
+start = "$released/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_apb_registers/irq_error$_SDFFE_PN0P_", "u_apb_registers/irq_error_enable$_SDFFE_PN0P_", "scan_lockup_11_0"]
 reason = "the error interrupt's registers (IRQ_STATUS.ERROR and IRQ_ENABLE.ERROR) are new sinks of the APB clock, and so is the lockup latch between IRQ_ENABLE.ERROR at the head of scan chain 11 and the chain's core flops"
@@ -97,9 +105,9 @@ reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the
 
 # Hand-off views of the ECO layout, copied from the build by make eco-update-views
 [[rebuilt]]
-committed = "views/error_irq/circle_lde.lef"
-built = "build/handoff_error_irq/circle_lde.lef"
+committed = "$views/circle_lde.lef"
+built = "$handoff/circle_lde.lef"
 
 [[rebuilt]]
-committed = "views/error_irq/circle_lde_*.lib"
-built = "build/handoff_error_irq/circle_lde_*.lib"
+committed = "$views/circle_lde_*.lib"
+built = "$handoff/circle_lde_*.lib"
