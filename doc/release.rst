@@ -5,6 +5,8 @@ Release 1.5 adds the 1.2 GHz speed grade, configuration ``circle_lde_1200mhz``, 
 The grade is release 1.2's design with ``core_clk`` at 833 ps in release 1.2's place on the chip, and its layout
 is run R23's (``runs/r23_grade_release.rst``), built from one clean checkout. The 1.125 GHz block of releases 1.2
 to 1.4 is unchanged: the same build rebuilt its layout and the error interrupt ECO of release 1.3 byte for byte.
+The grade has its own sign-off configuration, ``signoff/circle_lde_1200mhz.toml``, its own flow variant and its own
+make goal, ``make grade-signoff``.
 
 The grade
 ---------
@@ -61,6 +63,37 @@ differs only in its date line, the patched copy's resynthesized netlist only in 
 source attributes, and global route's ``5_1_grt.odb`` in one list of 2,477 entries against 2,476, which the
 detailed route does not carry into ``5_route.odb`` (``runs/r23_grade_release.rst``).
 
+Project checks
+--------------
+
+The project's own checks cover what the ``signoff`` command does not measure, and ``make signoff`` and ``make
+grade-signoff`` run them on every layout. Each exits non-zero on a miss or when it cannot run, and each has a
+``[[fault]]`` in ``signoff/circle_lde.toml`` that plants a bad input and must turn it from pass to fail. The grade's
+comparison of its abstract with release 1.2's has its fault, ``reference_pin_moved``, in
+``signoff/circle_lde_1200mhz.toml``.
+
+==================================================  ======================================  ============================
+Check                                               What it holds                           Bar
+==================================================  ======================================  ============================
+``tb/scan_shift_check.py``                          a shift through all 16 chains of the    every bit
+                                                    layout's netlist
+``tb/reset_x_check.py``                             no control output unknown after reset,  0 or 1
+                                                    four-state, Icarus
+``signoff/scripts/utilization.py``                  cells, taps and macros over the core    54% +- 2 points
+``signoff/scripts/vt_mix.py``                       SLVT share of the standard cells        at most 32%
+``signoff/scripts/clock_tree.py``                   insertion delay and skew per clock,     5% of the period (44.45 ps,
+                                                    mode and corner, port registers from    41.65 ps on the grade), 60
+                                                    the mean, slew at every tree pin        ps at TT
+``flow/lib/check_views.py`` (``make check-views``)  the LEF's pins against the floorplan,   planned edge and layer, 1
+                                                    and each late and early Liberty view's  ps, equal shapes
+                                                    port arcs against the routed timing of
+                                                    its corner, on the grade also the
+                                                    LEF's outline and pins against release
+                                                    1.2's
+``signoff/scripts/idle_power.py``                   standard-cell power of the workload's   at most 15%
+                                                    busy, wait and idle windows
+==================================================  ======================================  ============================
+
 Figures of the grade
 --------------------
 
@@ -104,6 +137,25 @@ Delivered views
 
 .. include:: release_views_grade_1200mhz.rst
 
+What the release holds
+----------------------
+
+Release 1.5 holds the specification, the reference model and the test cases, the RTL at full size with four
+units, frozen, and the benches. The constraints cover both modes, and shift mode holds both resets inactive, as the
+tester must. The flow runs from synthesis to GDS with content-stamped stages, and every repair before routing has a
+fanout bar of 48 loads and a slew margin of 37%. The clock tree is built by plan: a trunk from the port, a chain
+from the root to each gate, every tree net within 60 um of its driver and within a slew bar on the estimate, no tree
+buffer on a macro, branch balance, and port registers taken from the timing graph by name and balanced. Shift-mode
+hold is repaired after the tree, and hold is mended where ``repair_timing`` stops. The routed ECO is incremental at
+every corner of both modes. It repairs slew on the extracted parasitics and lists each net it finds. Its clock
+round routes every tree net over 50 ps at TT again with double spacing, on M6 and M7 over the macros, and its
+marker rounds end on a round without markers or with the markers of the round before.
+
+The release also holds the scan chains and their shift simulation, the hand-off views with late and early timing
+per corner and one SPEF, their check, these release notes, the analyses of throughput, latency and idle power, the
+project's own checks and their faults, and CI. The error interrupt of release 1.3 is a functional ECO with its own
+patches, script stage, sign-off configuration, views and release.
+
 Known limits
 ------------
 
@@ -111,13 +163,15 @@ Known limits
   170, because one table-write register, ``u_port_twiddle_fwd0/write_word[0]``, hangs below six reach repeaters
   stacked beside it across the macro columns. The forward select's ``word_lane`` registers arrive 206 ps after
   the twiddle registers that they feed, against 41.65 ps, below seven such repeaters, and their path into
-  ``twiddle[55]`` is the grade's worst setup path at +7.1 ps. R20's tree and R21's reach rule missed both, A
-  third attempt, a tree that crosses the columns over the macros on M6 and M7 (R22), met the spread on the
-  tree's estimate (112.5 ps) and left the word registers 44.7 ps late. It was not routed, and release 1.5 keeps
-  R20's tree. Both are
-  targets of the architecture, not limits of the specification, and sign-off passes without them.
+  ``twiddle[55]`` is the grade's worst setup path at +7.1 ps. R20's tree and R21's reach rule missed both, and
+  R23 has the same figures. A third attempt, a tree that crosses the columns over the macros on M6 and M7 (R22,
+  ``runs/r22_grade_tree_over_macros.rst``), met the spread on the tree's estimate (112.5 ps) and left the word
+  registers 44.7 ps late, 3 ps over the bar. It was judged at the tree and global route only, not routed, and its
+  scripts are not in release 1.5, which keeps R20's tree. Both are targets of the architecture, not limits of the
+  specification, and sign-off passes without them.
 * **Two make goals under -j.** ``make -j 2 grade-signoff signoff`` runs the synthesis stage twice at once and
-  fails, because ``signoff`` calls make again. Build ``finish`` first, or run the two goals one after the other.
+  fails, because ``signoff`` calls make again (R23's first try). Build ``finish`` first, or run the two goals one
+  after the other.
 * The known limits of release 1.4 hold for the grade too: the macros' timing is typical only, IR drop is fed at
   every M9 strap, the decks cover what release 1.4 lists, and a rebuild repeats at eight threads (R23's tree at
   eight threads gave R20's four-thread database byte for byte).
@@ -142,6 +196,10 @@ grade route report and picture   8.6 min
 grade views, checks, sign-off    20 min
 whole build                      5 h 40 min
 ===============================  ==========
+
+The grade's part of ``make grade-signoff`` took 3 h 26 min after release 1.2's build, beside ``make signoff``. R20,
+the development build of the same layout, ran alone: tree 34.5 min at four threads, global route 9.0 min, detailed
+route 31.2 min and routed ECO 24.7 min.
 
 
 Release 1.4
@@ -191,8 +249,9 @@ signoff/circle_lde.toml --release`` and ``signoff run signoff/circle_lde_eco_err
 
     SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
 
-**Release 1.4 is signed off.** The released configuration's faults now number eight: the new
-``view_early_arc_off`` adds 5 ps to one early arc and fails the view check, as the other seven fail theirs.
+**Release 1.4 is signed off.** The views that R17 built equal the committed ones. The released configuration's
+faults now number eight: the new ``view_early_arc_off`` adds 5 ps to one early arc and fails the view check, as
+the other seven fail theirs.
 
 Both layouts are byte for byte those of a build of commit 6148f4f, made beside R17 from another empty build
 folder: the final databases, netlists, DEF, scan chains, LEF and late Liberty views are equal, the SPEF differs
@@ -246,6 +305,9 @@ Known limits
   1.2. A build at another thread count, or on another machine, has not been compared.
 * **Utilization is at the edge of the project's bar.** The routed core is at 55.98% against the utilization
   check's 54% +- 2, so a later repair that adds cells must come with a larger outline.
+* **The marker rounds' repeat rule has acted only in a scratch trial.** On both layouts of R17 every pass's rounds
+  ended with no marker, so the rule did not act in the build. A trial on a copy of R16's layout showed it end the
+  rounds (``runs/r17_views_release.rst``).
 
 
 Stage times
@@ -276,6 +338,9 @@ ECO checks and sign-off run      36.6 min
 whole ``make signoff``           4 h 3 min
 ===============================  ==========
 
+The ECO's 40.0 min after release 1.2's route were resynthesis of the patched copy 1.4 min, apply 8.9 min, repair
+12.1 min, finish and GDS 1.2 min, views 3.1 min, and the route report and pictures 13.2 min beside other runs.
+
 
 Release 1.3
 ===========
@@ -283,9 +348,12 @@ Release 1.3
 Release 1.3 is the layout of run R16 (``runs/r16_error_irq_eco.rst``): release 1.2's signed-off layout with the
 error interrupt added as a functional ECO. IRQ_STATUS[1] ERROR is set at every job end that leaves the ERROR
 register not 0, IRQ_ENABLE[1] ERROR enables it onto ``irq_done``, and nothing else at the ports or registers
-changes (interface specification, section Interrupt). Release 1.2's RTL, bench, scripts and database are
-unchanged; the RTL and bench changes are patches in ``eco/error_irq/``, applied to a copy, and the ECO is a script
-stage on release 1.2's routed database. Its sign-off configuration is ``signoff/circle_lde_eco_error_irq.toml``.
+changes (interface specification, section Interrupt). It lets firmware take an interrupt on a failed job alone.
+Release 1.2's RTL, bench, scripts and database are unchanged; the RTL and bench changes are patches in
+``eco/error_irq/``, applied to a copy, and the ECO is a script stage on release 1.2's routed database. The script
+brings 31 cells of added logic, two registers and a lockup latch into that database, with every released cell in
+place. Its sign-off configuration is ``signoff/circle_lde_eco_error_irq.toml``, with the same locked limits and a
+``[frozen]`` table.
 
 Verdict of release 1.3
 ----------------------
@@ -314,11 +382,11 @@ printed
 ones, run on the ECO layout, and the released configuration's run in the same ``make signoff`` planted all seven of
 their faults and saw each one fail (7 of 7).
 
-The ECO's own goals were met: 37 cells added against at most 60, none moved or removed, and none resized. Its
-``[frozen]`` check held ports, pins, pin order, outline, placement and the clock tree to release 1.2's layout, with
-the two new registers and the lockup latch as the only new clock sinks. Equivalence held the ECO netlist to the
-resynthesized patched RTL, and the bench, coverage (100% of lines, 98.4% of branches) and mutants (29 of 30, 19 of
-20) ran on the patched copy.
+The ECO's own goals were met: 37 cells added against at most 60, none moved or removed, and none resized, and 132
+nets were routed again. Its ``[frozen]`` check held ports, pins, pin order, outline, placement and the clock tree to
+release 1.2's layout, with the two new registers and the lockup latch as the only new clock sinks. Equivalence held
+the ECO netlist to the resynthesized patched RTL, and the bench, coverage (100% of lines, 98.4% of branches) and
+mutants (29 of 30, 19 of 20) ran on the patched copy.
 
 ===========================================  ===================================  ===================================
 Figure                                       release 1.2 (R15 layout)             release 1.3 (R16 ECO layout)
@@ -347,6 +415,20 @@ What changed for the chip in release 1.3
   the added loads and a hold buffer on ``apb_paddr[1]``.
 * Scan chains 10 and 11 hold 392 flops and a lockup latch each; the integration notes give the chains.
 
+Known limits of release 1.3
+---------------------------
+
+None of these is a miss of the specification or of sign-off, and each still holds on R17.
+
+* **The ECO was built at eight threads only.** Tries at four threads on a copy of release 1.2's build gave the
+  same cells and slacks, but their databases were not compared with the clean build's.
+* **Utilization is 55.99%** against the utilization check's 56%. The ECO's 37 cells took 0.01 points, so a later
+  ECO that adds cells needs a larger outline, which the locked die area allows only up to 46,100 um2.
+* The worst hold at TT and FF is now an ECO path, ``apb_paddr[0]`` into IRQ_ENABLE.ERROR's register (+11.9 and
+  +5.3 ps), which the repair's 5 ps hold margin left alone.
+* The ECO's netlist is added logic on the released nets, not a copy of the resynthesized cones, so that no
+  released cell changes. Sign-off's equivalence check holds it to the resynthesized netlist.
+
 Release 1.3's views were those of commit 3cb0859: the LEF abstract and three late Liberty files under
 ``views/error_irq/``, and three SPEF copies under corner names.
 
@@ -361,6 +443,11 @@ to the last of the project's own checks in 2 h 41 min. Release 1.2 differs from 
 fanout bar of 48 loads before every slew repair, a slew margin of 37% before routing, and slew repair in the routed
 ECO on the extracted parasitics. These took apart the 145-load net whose far pins had failed sign-off's data slew
 in a build of the commit after release 1.1.
+
+In release 1.2's layout the shuffles and butterfly units fill the spine between the west and middle macro columns
+and the band along the south edge. The egress bank takes the north end of the spine and the top of the east
+channel, the twiddle selects the rest of the east channel and part of the spine, and the ingress bank the west
+edge.
 
 Verdict
 -------
@@ -382,18 +469,19 @@ The first is ``signoff run signoff/circle_lde.toml --record``, which wrote ``run
 and the second the release run, ``signoff run signoff/circle_lde.toml --release`` with ``signoff/pending`` empty,
 in the same clone at that commit. **Release 1.2 is signed off.** Every check of the specification's limits passed,
 the lock and the record among them, and so did every fault that shows one of the project's own checks turn from
-pass to fail (7 of 7).
+pass to fail (7 of 7). A second build of commit 48fdb2c from another empty build folder gave the same databases,
+netlists, DEF and views byte for byte, and the same GDS layout and SPEF apart from their dates of writing.
 
 
 Release 1.1 and 1.0
 -------------------
 
 Release 1.1 was run R14, signed off ("SIGNOFF PASS circle_lde: 31 passed" in its release run), but not built by
-one build: its stages up to the detailed route came from R13's build, and the tree step changed after it. A build
-of commit 5dc2869 from an empty build folder then failed sign-off's electrical group on 71 pins of data slew (372
-ps at worst, at FF), which led to R15. Release 1.0 was run R12, not signed off: 43 of its port registers stood
-more than 44.45 ps from the mean clock arrival, and 41 clock tree pins were over 60 ps of slew at TT. Each earlier
-release's views are those of its own commit (5d5a48b for 1.0, 25f3c4f for 1.1).
+one build. Its stages came from three builds, those up to the detailed route from R13's, and the tree step
+changed after it. A build of commit 5dc2869 from an empty build folder then failed sign-off's electrical group on
+71 pins of data slew (372 ps at worst, at FF), which led to R15. Release 1.0 was run R12, not signed off: 43 of
+its port registers stood more than 44.45 ps from the mean clock arrival, and 41 clock tree pins were over 60 ps of
+slew at TT. Each earlier release's views are those of its own commit (5d5a48b for 1.0, 25f3c4f for 1.1).
 
 
 What was checked
@@ -448,3 +536,25 @@ Delivered views
 own. The LEF abstract and the three Liberty files are also committed under ``views/``; sign-off rebuilds and
 compares them. The integration notes describe each view and how to use it. The table above lists release 1.3's
 files; release 1.2's are those of commit e8ca55d.
+
+
+Known limits of release 1.2
+---------------------------
+
+These hold on R15 and still so on R16 and R17.
+
+* **Utilization is 0.02 points inside the project's bar.** The routed core is at 55.98% against the utilization
+  check's 54% +- 2. The fanout bar and the slew margin added about 50 um2 of cells at placement (R14: 55.79%),
+  so any further repair that adds cells will fail the utilization check unless the outline grows, which the
+  locked die area allows only up to 46,100 um2.
+* **Setup at SS is +8.3 ps**, against R14's +24.8 ps. The worst path, from ``u_job_control/job_load`` through the
+  ingress into tile buffer C's macro, passes three of the buffers that the fanout bar added, and the routed ECO
+  mended the last 4 endpoints (-3.2 ps before it).
+* The routed ECO's ``repair_design`` finds its slew misses on the extracted parasitics but sizes its repeaters on
+  its own wire estimate (EST-0027). The parasitics source of the detailed route stops it with RSZ-0074 on a routed
+  database. The fanout bar in the ECO covers the nets where that estimate was furthest off, and on R15 the ECO
+  found no pin over the bar.
+* The global router writes no new guide on a routed database, so the marker rounds and the clock round route on
+  the detailed route's guides, which the clock round lifts to M6 and M7 by script over the macros.
+* The slowest registers arrive 140 ps after the mean at SS (654.4 against 514.0 ps), and the mean is 34 ps later
+  than R14's.
