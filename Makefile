@@ -60,13 +60,19 @@ HOLD_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7
 	X*xp*_ASAP7* HAxp*_ASAP7* HB1xp*_ASAP7* HB2xp*_ASAP7* HB3xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 LATE_DONT_USE = $(if $(VARIANT),$(HOLD_DONT_USE),$(DONT_USE))
 
-# Clock tree scripts, and the variant's tree as options of the tree stage
+# The variant's scripts: its tree, its repair after global routing and its report, which read the port budgets
+# afresh, and its marker rounds
 ifeq ($(VARIANT),)
 TREE_SCRIPTS := $(BLOCK)/clock_tree.tcl $(BLOCK)/repair_after_tree.tcl
+GROUTE_SCRIPT := $(BLOCK)/repair_after_groute.tcl
+REPORT_TREE_SCRIPT := flow/lib/report_tree.tcl
 TREE_SETTINGS :=
 else
 TREE_SCRIPTS := $(BLOCK)/clock_tree.tcl $(sort $(wildcard $(BLOCK)/tree/*.tcl))
-TREE_SETTINGS := PRE_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/before_tree.tcl POST_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/after_tree.tcl
+GROUTE_SCRIPT := $(BLOCK)/next/repair_after_groute.tcl
+REPORT_TREE_SCRIPT := $(BLOCK)/next/report_tree.tcl
+TREE_SETTINGS := PRE_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/before_tree.tcl POST_CTS_TCL=$(CURDIR)/$(BLOCK)/tree/after_tree.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(CURDIR)/$(GROUTE_SCRIPT)
 endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -121,12 +127,12 @@ cts: scan
 		-- $(MAKE) --no-print-directory do-cts
 
 report-cts: cts
-	$(STAGE) report_cts --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
+	$(STAGE) report_cts --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(REPORT_TREE_SCRIPT) \
 		--outputs $(BUILD)/cts_report.txt -- $(MAKE) --no-print-directory do-report-cts
 
 grt: cts
 	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
+		$(GROUTE_SCRIPT) flow/lib/mend_hold.tcl \
 		--settings "$(LATE_DONT_USE) $(CORNERS)" --outputs $(RESULTS)/5_1_grt.odb \
 		-- $(MAKE) --no-print-directory do-grt
 
@@ -154,7 +160,7 @@ gds: finish
 		-- $(ORFS) do-gds
 
 report-route: finish
-	$(STAGE) report_route --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/lib/report_tree.tcl \
+	$(STAGE) report_route --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(REPORT_TREE_SCRIPT) \
 		flow/lib/route_picture.tcl --outputs $(BUILD)/route_report.txt $(BUILD)/route.png \
 		-- $(MAKE) --no-print-directory do-report-route
 
@@ -196,9 +202,15 @@ do-cts:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 		SHIFT_INPUT=4_1_cts.odb SHIFT_OUTPUT=4_1_cts.odb
 	$(LATE) do-4_cts
+	$(if $(VARIANT),$(DROP_PORT_DELAYS))
+
+# The variant's tree stage leaves its port delays out of 4_cts.sdc, so that the global route's repair reads the
+# budgets afresh on its own parasitics. Every port delay counts from a reference register, which OpenSTA can
+# neither replace nor unset in a session.
+DROP_PORT_DELAYS = sed -i -e '/^set_input_delay /d' -e '/^set_output_delay /d' $(RESULTS)/4_cts.sdc
 
 do-report-cts:
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=4_2_report \
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=4_2_report \
 		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/cts_report.txt
 
 do-grt:
@@ -259,7 +271,7 @@ do-finish:
 	$(call orfs_in_order,$(LATE) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=,do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 do-report-route:
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=6_2_report \
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/route_report.txt
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
 		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/route.png

@@ -7,7 +7,8 @@ from a second reading of the plan, and R13 and R14 from a review of the RTL chan
 E1 to E5 come from a review of the error interrupt, the functional ECO of release 1.3, which read the interface
 change, the RTL patch, the added logic and the ECO script and worked cases through them. G1 to G5 come from a
 review of the 1.2 GHz grade, which read the grade's plan, its make recipes, scripts and configuration and worked
-cases through them. Every fix is part of the architecture specification, the interface or the integration notes,
+cases through them. RR1 to RR5 come from a review of the release 1.6 plan, which read the plan, its make parts, the
+sign-off configurations and the runs R15, R20, R22 and R23. Every fix is part of the architecture specification, the interface or the integration notes,
 and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
@@ -239,3 +240,51 @@ and the last column names the test or run that covers it. Whether that run passe
      - minor
      - The table gives 46.0 ps at TT and 30.4 ps at SS for release 1.2, and R19 has its record and its row.
      - ``make check-clock-tree`` on release 1.2's layout, which printed these figures, and the runs table
+   * - RR1
+     - The release build does not fit after the development in one session. R23's clean build of three layouts
+       took 5 h 40 min, and the tree has to be written again and routed on both grades. A target judged on the
+       tree's estimate does not hold: ``word_lane`` went from 140.1 ps at the tree (R19) to 206 ps routed (R20).
+     - serious
+     - Both layouts and the ECO are routed and checked on the variant in development builds first. The release
+       build starts within the first hour of a session, on a commit that is already routed, and an attempt at a
+       target counts only when routed.
+     - the release build's record, with its start time and commit
+   * - RR2
+     - A faster release build would run two detailed routes at once. If the grade starts after the released scan
+       stage, both detailed routes begin within minutes of each other. Each takes up to 24 GB at eight threads
+       (R15: 24.3 GB, R23's grade: 23.8 GB), and the machine has 47 GB. A ``-j 2`` test that passes synthesis
+       proves nothing about this.
+     - serious
+     - ``grade-route`` has the released ``route`` as an order-only prerequisite, so make starts the grade's
+       detailed route only once the released one has ended. The ECO rounds' detailed routes peak at about 11 GB.
+     - the release build under ``make -j 2``, with its peak memory recorded
+   * - RR3
+     - A landing in mid-job would break release 1.5 at the head. ``mend_hold.tcl`` and ``repair_after_tree.tcl``
+       are inputs of the released tree stage, and sign-off's rebuilt and record checks fail when the committed
+       views no longer match.
+     - serious
+     - Every change lives in files or settings that only the variant ``one_tree`` reads (``flow/circle_lde/tree/``,
+       ``flow/circle_lde/next/``, ``VARIANT``), and ``make/handoff.mk``, an input of the hand-off stage, is left as
+       it is.
+     - ``make -n signoff grade-signoff`` at each landing before the release, which prints ``inputs unchanged,
+       kept`` for every released stage
+   * - RR4
+     - The pins would be compared with themselves. The grade's view check and its fault compare with
+       ``views/circle_lde.lef``, and release 1.6 overwrites that file with its own abstract, so a moved pin would
+       pass every check.
+     - moderate
+     - Release 1.2's abstract is committed once as ``views/reference/circle_lde_release_1_2.lef`` (copied from
+       commit 9167a8e), and every view check's pin and outline comparison and the grade's ``reference_pin_moved``
+       fault point at it.
+     - the ``reference_pin_moved`` fault, which moves a pin in the reference and must fail the grade's view check
+   * - RR5
+     - An option on the released stages is not in their stamps. The tree stage is stamped on its do-not-use list
+       and corners only, so a tree option could leave a stage kept from the other tree. The ECO's apply stage and
+       the grade's reference both read ``base/6_final.odb``, so the ECO and the grade on the new tree would first
+       meet it in the release build.
+     - moderate
+     - The variant has its own results, stamp, hand-off, view and sign-off folders. Its scripts are stage inputs,
+       its options are in the tree stage's stamp settings, and the sign-off configurations take the variant's
+       folders through ``[vars]``. The ECO's apply stage and the grade's reference read the variant's layout.
+     - development sign-off runs of the ECO and the grade on the variant
+

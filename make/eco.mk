@@ -112,7 +112,7 @@ eco-gds: eco-finish
 # Timing and clock report, the layout picture, and a picture of the APB corner with the added cells marked
 eco-report-route: eco-finish
 	$(STAGE) eco_report_route --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
-		flow/lib/report_tree.tcl flow/lib/route_picture.tcl $(ECO_PATCHES)/picture.tcl \
+		$(REPORT_TREE_SCRIPT) flow/lib/route_picture.tcl $(ECO_PATCHES)/picture.tcl \
 		--outputs $(BUILD)/eco_route_report.txt $(BUILD)/eco_route.png $(BUILD)/eco_added_cells.png \
 		-- $(MAKE) --no-print-directory do-eco-report-route
 
@@ -125,7 +125,7 @@ do-eco-report-route:
 
 .PHONY: do-report-route-variant
 do-report-route-variant:
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=6_2_report \
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=6_2_report \
 		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(REPORT_OUT)
 
 # Hand-off views of the ECO layout, by the released recipe

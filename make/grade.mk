@@ -133,17 +133,17 @@ grade-cts: grade-scan
 		--outputs $(GRADE_RESULTS)/4_cts.odb -- $(GRADE_LATE_MAKE) do-cts
 
 grade-report-cts: grade-cts
-	$(STAGE) grade_report_cts --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc flow/lib/report_tree.tcl \
+	$(STAGE) grade_report_cts --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc $(REPORT_TREE_SCRIPT) \
 		--outputs $(BUILD)/$(GRADE_FOLDER)_cts_report.txt -- $(GRADE_MAKE) do-report-cts-variant
 
 .PHONY: do-report-cts-variant
 do-report-cts-variant:
-	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_tree.tcl RUN_LOG_NAME_STEM=4_2_report \
+	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=4_2_report \
 		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/$(GRADE_FOLDER)_cts_report.txt
 
 grade-grt: grade-cts
 	$(STAGE) grade_grt --inputs $(GRADE_RESULTS)/4_cts.odb $(GRADE_RESULTS)/4_cts.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/route.mk $(BLOCK)/repair_after_groute.tcl flow/lib/mend_hold.tcl \
+		$(BLOCK)/route.mk $(GROUTE_SCRIPT) flow/lib/mend_hold.tcl \
 		--settings "$(HOLD_DONT_USE) $(CORNERS)" --outputs $(GRADE_RESULTS)/5_1_grt.odb -- $(GRADE_LATE_MAKE) do-grt
 
 # One detailed route at a time: each takes up to 24 GB at eight threads (R15), and the machine has 47 GB
@@ -170,7 +170,7 @@ grade-gds: grade-finish
 
 grade-report-route: grade-finish
 	$(STAGE) grade_report_route --inputs $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final.spef \
-		flow/lib/report_tree.tcl flow/lib/route_picture.tcl \
+		$(REPORT_TREE_SCRIPT) flow/lib/route_picture.tcl \
 		--outputs $(BUILD)/$(GRADE_FOLDER)_route_report.txt $(BUILD)/$(GRADE_FOLDER)_route.png \
 		-- $(MAKE) --no-print-directory do-grade-report-route
 

@@ -22,7 +22,10 @@ set ::cross_master BUFx16f_ASAP7_75t_L
 set ::cross_count 0
 set ::crossing_nets {}
 
-# The obstacle that lies between two points along x and spans both their heights, nearest the second one
+# The obstacle that the straight run between two points at heights that it spans would cross for more than the
+# reach of a tap, nearest the second point. The builder leaves buffers inside a macro's halo: the datapath branch
+# buffer that fed the forward twiddle registers stood at x = 99.7 um, 2 um inside the middle column's halo box, and
+# its chain across was missed (try tg1).
 proc crossed_obstacle {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -31,7 +34,8 @@ proc crossed_obstacle {from to} {
   foreach obstacle $::obstacles {
     lassign $obstacle left bottom right top
     if {$y0 < $bottom || $y0 > $top || $y1 < $bottom || $y1 > $top} continue
-    if {!(($x0 < $left && $x1 > $right) || ($x1 < $left && $x0 > $right))} continue
+    set overlap [expr {min(max($x0, $x1), $right) - max(min($x0, $x1), $left)}]
+    if {$overlap < $::tap_span} continue
     set gap [expr {min(abs($x1 - $left), abs($x1 - $right))}]
     if {$found eq "" || $gap < $best} {
       set found $obstacle
@@ -47,7 +51,7 @@ proc cross_to {net cluster obstacle target} {
   lassign $obstacle left bottom right top
   lassign $target x1 y1
   set cell [[ord::get_db] findMaster $::cross_master]
-  set x [expr {[lindex $source 0] < $left ? $left - [$cell getWidth] - 500 : $right + 500}]
+  set x [expr {[lindex $source 0] < ($left + $right) / 2 ? $left - [$cell getWidth] - 500 : $right + 500}]
   set name "clock_cross_$::cross_count"
   incr ::cross_count
   set buffer [odb::dbInst_create $block $cell $name]
@@ -130,8 +134,9 @@ proc reach_net {net} {
     set driver_net $net
     # Each buffer is planned from where the one before it landed. The last stands at the cluster's centroid and
     # drives it; a single load is driven by the repeater before it instead, since a buffer beside it would add
-    # its delay and no reach. A repeater that the obstacles push back beside its own driver adds no reach either:
-    # it is taken out and the chain ends there.
+    # its delay and no reach. A repeater that the obstacles push back beside its own driver, or on to the cluster,
+    # adds no reach either: it is taken out and the chain ends there. Pushed on to the cluster in every pass, such
+    # repeaters stacked twelve deep at the east channel's twiddle registers (try tg1, 240 ps).
     set single [expr {[llength $cluster] == 1}]
     for {set k 1} {$k <= $steps - $single} {incr k} {
       set name "clock_reach_$::reach_count"
@@ -139,7 +144,8 @@ proc reach_net {net} {
       set left [expr {$steps - $k + 1}]
       set buffer [new_buffer $name $::reach_master [expr {$x0 + ($x1 - $x0) / $left}] \
         [expr {$y0 + ($y1 - $y0) / $left}] [list [list $x0 $y0] [list $x1 $y1]]]
-      if {[distance [$buffer getLocation] [list $x0 $y0]] < $::tap_near} {
+      if {[distance [$buffer getLocation] [list $x0 $y0]] < $::tap_near
+          || ($k < $steps && [distance [$buffer getLocation] [list $x1 $y1]] < $::tap_near)} {
         odb::dbInst_destroy $buffer
         break
       }
