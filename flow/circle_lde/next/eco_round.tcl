@@ -30,7 +30,8 @@ set empty [file join $::env(RESULTS_DIR) eco_empty.sdc]
 close [open $empty w]
 load_design $::env(ECO_DB) eco_empty.sdc
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] ../../lib/eco_hold.tcl]
+set round_directory [file dirname [info script]]
+source [file join $round_directory ../../lib/eco_hold.tcl]
 
 set ::routed_now {}
 foreach routed_file $::env(ECO_ROUTED) {
@@ -51,54 +52,30 @@ proc slow_tree_nets {bar label} {
   set ::env(EXTRACT_SPEF) $spef
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     [file join $::eco_lib_dir extract_spef.tcl] >@ stdout 2>@ stderr
-  if {[llength [sta::scenes]] != 1} {
-    error "A clock round reads one corner, not [llength [sta::scenes]]."
-  }
-  read_spef $spef
-  if {$label eq "before"} {
-    unset -nocomplain ::env(FLOW_FREE_TEST_PORTS)
-    set ::clock_tree_built 1
-    source [file join [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}] func.sdc]
-    set_propagated_clock [all_clocks]
-  }
 
-  # Every pin of the trees: the sinks, and the inputs of every buffer and gate up to the clock ports
-  set seen_pins {}
-  set seen_nets {}
+  # Slews in a session of their own
+  set slew_file [file join $::env(RESULTS_DIR) ${::stem}_$label.slew]
+  set ::env(TREE_SLEW_INPUT) $::env(ECO_DB)
+  set ::env(TREE_SLEW_SPEF) $spef
+  set ::env(TREE_SLEW_OUTPUT) $slew_file
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    [file join $::round_directory tree_slew.tcl] >@ stdout 2>@ stderr
+  set stream [open $slew_file]
+  set slews [read $stream]
+  close $stream
   set slow {}
   set worst 0
-  set todo [all_registers -clock_pins]
-  while {[llength $todo] > 0} {
-    set todo [lassign $todo pin]
-    set name [get_full_name $pin]
-    if {[dict exists $seen_pins $name]} continue
-    dict set seen_pins $name 1
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} continue
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  foreach {name slew net} $slews {
     set worst [expr {max($worst, $slew)}]
-    set db_net [sta::sta_to_db_net $net]
-    if {$bar ne "" && $slew > $bar && ![$db_net isSpecial]} {
-      dict set slow [$db_net getName] 1
-      utl::info FLW 981 [format "clock round: %s at %.1f ps on %s" $name $slew [$db_net getName]]
-    } elseif {$bar eq "" && [dict exists $::clock_round_nets [$db_net getName]]} {
-      utl::info FLW 983 [format "clock round %s: %s at %.1f ps on %s" $label $name $slew [$db_net getName]]
+    if {$bar ne "" && $slew > $bar && ![[$::block findNet $net] isSpecial]} {
+      dict set slow $net 1
+      utl::info FLW 981 [format "clock round: %s at %.1f ps on %s" $name $slew $net]
+    } elseif {$bar eq "" && [dict exists $::clock_round_nets $net]} {
+      utl::info FLW 983 [format "clock round %s: %s at %.1f ps on %s" $label $name $slew $net]
     }
-    if {[dict exists $seen_nets [get_full_name $net]]} continue
-    dict set seen_nets [get_full_name $net] 1
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
-        if {[get_property $input lib_pin_name] in {A CLK}} {
-          lappend todo $input
-        }
-      }
-    }
-  }
-  if {[dict size $seen_pins] == 0} {
-    error "The clock round found no tree pin."
   }
   utl::info FLW 982 [format "clock round %s: %d tree pins, worst slew %.1f ps, %d nets over %s ps" \
-    $label [dict size $seen_pins] $worst [dict size $slow] $bar]
+    $label [expr {[llength $slews] / 3}] $worst [dict size $slow] $bar]
 
   # Double spacing from M5 up, where the tree's long runs lie. Every layer's rule has the wire's own width:
   # wider wires break the kit's rectangles-only rule at each bend (a first round with double width left 173

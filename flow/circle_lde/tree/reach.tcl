@@ -14,8 +14,9 @@ set ::reach_count 0
 # beside its load, so the wire from the spine stayed 80 um long and the next pass added another repeater there:
 # six of them stood within 8 um of each other at the east channel's twiddle write leaf (R20). A cluster that a
 # macro block separates from its driver, with both at heights that the block spans, gets one BUFx16f on the near
-# side, level with the cluster, and one straight wire across. That wire's net drives tree buffers only: where
-# the cluster holds registers, gates or macros, one buffer at its centroid drives them. A net whose loads are all
+# side, level with the cluster, and one straight wire across to one buffer at the cluster's centroid, which drives
+# the cluster (a single tree buffer is driven by the crossing itself). Two crossings that drove their clusters
+# straight read 79 and 82 ps of estimated slew at TT on the variant's first tree. A net whose loads are all
 # buffers is routed as a clock net on M6 and M7, above the leaves, while a leaf net is routed as a signal net and
 # took M2 and M3 across the gap between the macro rows (R21). Later reach and slew passes leave these nets alone.
 set ::cross_master BUFx16f_ASAP7_75t_L
@@ -63,13 +64,7 @@ proc cross_to {net cluster obstacle target} {
   dict set ::crossing_nets [$crossing getName] 1
 
   set driver_net $crossing
-  set buffers_only 1
-  foreach entry $cluster {
-    if {![is_tree_cell [[lindex $entry 1] getInst]]} {
-      set buffers_only 0
-    }
-  }
-  if {!$buffers_only} {
+  if {[llength $cluster] > 1 || ![is_tree_cell [[lindex $cluster 0 1] getInst]]} {
     set far [new_buffer "${name}_far" $::reach_master $x1 $y1]
     set driver_net [new_clock_net "${name}_far_net"]
     [$far findITerm A] connect $crossing
