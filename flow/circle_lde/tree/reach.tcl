@@ -46,13 +46,33 @@ proc crossed_obstacle {from to} {
   return $found
 }
 
-proc cross_to {net cluster obstacle target} {
+# Returns 0, and changes nothing, where no load of the cluster lies beyond the obstacle. Loads on the near side
+# stay on the net for the next pass: with them in, a far buffer at the whole cluster's centroid could land back on
+# the near side, and every reach pass then crossed the same clusters again (nine more crossings a pass on the
+# variant's second tree).
+proc cross_to {net cluster obstacle} {
   set block [ord::get_db_block]
   set source [driver_point $net]
   lassign $obstacle left bottom right top
-  lassign $target x1 y1
+  set west [expr {[lindex $source 0] < ($left + $right) / 2}]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach entry $cluster {
+    lassign $entry away load x y
+    if {($west && $x > $right) || (!$west && $x < $left)} {
+      lappend far $entry
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $far] == 0} {
+    return 0
+  }
+  set x1 [expr {$sum_x / [llength $far]}]
+  set y1 [expr {$sum_y / [llength $far]}]
   set cell [[ord::get_db] findMaster $::cross_master]
-  set x [expr {[lindex $source 0] < ($left + $right) / 2 ? $left - [$cell getWidth] - 500 : $right + 500}]
+  set x [expr {$west ? $left - [$cell getWidth] - 500 : $right + 500}]
   set name "clock_cross_$::cross_count"
   incr ::cross_count
   set buffer [odb::dbInst_create $block $cell $name]
@@ -64,17 +84,18 @@ proc cross_to {net cluster obstacle target} {
   dict set ::crossing_nets [$crossing getName] 1
 
   set driver_net $crossing
-  if {[llength $cluster] > 1 || ![is_tree_cell [[lindex $cluster 0 1] getInst]]} {
-    set far [new_buffer "${name}_far" $::reach_master $x1 $y1]
+  if {[llength $far] > 1 || ![is_tree_cell [[lindex $far 0 1] getInst]]} {
+    set far_buffer [new_buffer "${name}_far" $::reach_master $x1 $y1]
     set driver_net [new_clock_net "${name}_far_net"]
-    [$far findITerm A] connect $crossing
-    [$far findITerm Y] connect $driver_net
+    [$far_buffer findITerm A] connect $crossing
+    [$far_buffer findITerm Y] connect $driver_net
   }
-  foreach entry $cluster {
+  foreach entry $far {
     set load [lindex $entry 1]
     $load disconnect
     $load connect $driver_net
   }
+  return 1
 }
 
 proc reach_net {net} {
@@ -119,8 +140,7 @@ proc reach_net {net} {
     incr chains
 
     set obstacle [crossed_obstacle $source [list $x1 $y1]]
-    if {$obstacle ne ""} {
-      cross_to $net $cluster $obstacle [list $x1 $y1]
+    if {$obstacle ne "" && [cross_to $net $cluster $obstacle]} {
       continue
     }
 
