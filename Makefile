@@ -145,7 +145,7 @@ route: grt
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl $(ECO_ROUND_SCRIPT) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
+		$(BLOCK)/eco.tcl $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
 		flow/lib/connect_supplies.tcl \
 		--settings "$(LATE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
@@ -234,8 +234,11 @@ ECO_RUN = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(ECO_CORNERS)'
 # rounds found 22, 7 and 4 markers. Markers that remain are listed in the log.
 # A marker round takes the markers of every net that the ECO has routed so far (the second argument names the
 # earlier steps' lists).
-# The variant's copy of the round prints the tree's slew as its new routes leave it
+# The variant's copy of the round reads the tree's slew in a session of its own before and after, since a second
+# read_spef in one session left some drivers' slews from the first (the grade's after figure repeated 76.3 ps where
+# a new session reads 50.6 ps)
 ECO_ROUND_SCRIPT := $(BLOCK)/$(if $(VARIANT),next/)eco_round.tcl
+ECO_ROUND_FILES := $(ECO_ROUND_SCRIPT) $(if $(VARIANT),$(BLOCK)/next/tree_slew.tcl)
 ECO_ROUND = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_SCRIPT)
 eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then last=; for round in 1 2 3 4 5; do \
 		$(ECO_ROUND) RUN_LOG_NAME_STEM=$(1)_round$$round ECO_DB=$(1).odb ECO_ROUTED='$(2) $(1)_routed.txt' \
