@@ -488,15 +488,20 @@ The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
 3. A branch that lies more than 30 um nearer its buffer's driver than the buffer itself moves to a sibling of
    the buffer at the branches' centroid, fed one level up. On release 1.5 the table write tree's east branch
    buffer stood 67 um north of its gate while four of its leaves sat beside the gate.
-4. Every net reaches its loads within 60 um. A cluster that a macro block separates from its driver, with both at
-   heights that the block spans, gets one BUFx16f on the near side at the cluster's height and one straight wire
-   across. The crossing net drives only buffers, so that it is routed as a clock net on M6 and M7 over the
-   macros, whose obstructions stop at M4. The tree's nets above the leaves are routed on M6 and M7, and the tree
-   is estimated with M6's RC.
+4. Every net reaches its loads within 60 um. Where a cluster lies across a macro block from its driver, with both
+   at heights that the block spans, its loads beyond the block get one BUFx16f on the near side at their height,
+   one straight wire across and one buffer at their centroid. The crossing net drives only that buffer, so that
+   it is routed as a clock net on M6 and M7 over the macros, whose obstructions stop at M4. The tree's nets above
+   the leaves are routed on M6 and M7, and the tree is estimated with M6's RC. A repeater that the macros push
+   on to its cluster or back beside its driver ends its chain, since it adds no reach.
 5. Taps on nets over 42 ps of estimated slew at TT, legalizing, then the group balance (every group within 10 ps
    of the latest at SS) and the branch balance, which now also looks below the balance's delay buffers.
 6. Port registers are brought within 15 ps of the mean, and then slew, setup at SS and hold at FF are repaired.
    Hold repair may use the delay cell HB4xp67 from the tree on, in both grades.
+7. Every later session that repairs or reports timing reads the port budgets afresh on its own parasitics, as
+   sign-off does. The tree stage's port delays count from the register nearest the mean on placement estimates,
+   and on the grade's routed layout that register came 3.2 ps before the mean, so the flow read 3.4 ps less hold
+   at SS than sign-off (R20).
 
 Both grades are judged on the routed layout with the project's own scripts, at SS unless named.
 
