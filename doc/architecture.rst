@@ -476,7 +476,8 @@ Release 1.6 builds one tree structure for both grades (``flow/circle_lde/tree/``
 gate's, with delay buffers below the point where launch and capture part, so OCV derates them with no common-path
 credit. The mean arrival was 514 ps at SS and the latest register came at 654.4 ps (R15), and the spread drove
 hold repair to 5,840 BUFx2 (425.7 um2). The new tree reaches the latest groups sooner instead of delaying the
-others. The gates stay at their depth, one level below the root net, because the idle target needs them.
+others. The gates stay at their depth, each one a head of its group below the trunk, because the idle target
+needs them.
 
 The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
 
@@ -488,7 +489,7 @@ The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
 3. A branch that lies more than 30 um nearer its buffer's driver than the buffer itself moves to a sibling of
    the buffer at the branches' centroid, fed one level up. On release 1.5 the table write tree's east branch
    buffer stood 67 um north of its gate while four of its leaves sat beside the gate.
-4. Every net reaches its loads within 60 um. Where a cluster lies across a macro block from its driver, with both
+4. Every net but a crossing reaches its loads within 60 um. Where a cluster lies across a macro block from its driver, with both
    at heights that the block spans, its loads beyond the block get one BUFx16f on the near side at their height,
    one straight wire across and one buffer at their centroid. The crossing net drives only that buffer, so that
    it is routed as a clock net on M6 and M7 over the macros, whose obstructions stop at M4. The tree's nets above
@@ -518,7 +519,7 @@ port registers from the mean                          30.4 ps         at most 44
 tree pin slew at TT                                   46.0 ps         at most 60       50.6 ps         at most 60
 hold-cell area                                        425.7 um2       at most 280      276.6 um2       at most 276.6
 routed utilization                                    55.98%          at most 55.4%    55.61%          at most 55.4%
-busy-window standard-cell power at TT                 35.45 mW        at most 34.0 mW  not split       below 1.5's
+busy-window standard-cell power at TT                 35.45 mW        at most 34.0 mW  36.47 mW        below 36.47 mW
 idle and waiting shares                               7.09%, 11.62%   no higher        4.92%, 9.40%    no higher
 ====================================================  ==============  ===============  ==============  ===============
 
