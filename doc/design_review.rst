@@ -8,7 +8,9 @@ E1 to E5 come from a review of the error interrupt, the functional ECO of releas
 change, the RTL patch, the added logic and the ECO script and worked cases through them. G1 to G5 come from a
 review of the 1.2 GHz grade, which read the grade's plan, its make recipes, scripts and configuration and worked
 cases through them. RR1 to RR5 come from a review of the release 1.6 plan, which read the plan, its make parts, the
-sign-off configurations and the runs R15, R20, R22 and R23. Every fix is part of the architecture specification, the interface or the integration notes,
+sign-off configurations and the runs R15, R20, R22 and R23. T1 to T8 come from a review of the release 1.6 tree
+plan and its scripts, which worked a gated group, port registers, a crossing net, shift mode's hold, the
+``apb_pclk`` tree and the idle window's clock power through the variant's first trees on placement estimates. Every fix is part of the architecture specification, the interface or the integration notes,
 and the last column names the test or run that covers it. Whether that run passes is recorded in the run records.
 
 .. list-table::
@@ -287,4 +289,62 @@ and the last column names the test or run that covers it. Whether that run passe
        its options are in the tree stage's stamp settings, and the sign-off configurations take the variant's
        folders through ``[vars]``. The ECO's apply stage and the grade's reference read the variant's layout.
      - development sign-off runs of the ECO and the grade on the variant
-
+   * - T1
+     - On the variant's 1.125 GHz tree that R24 routed, the tree stage's estimate puts the
+       ``m_axis`` registers ``u_egress/output_data[1]``, ``[3]`` and ``[4]`` lie +44.6 to +44.7 ps after the mean,
+       over the 44.45 ps bar. Twelve leaves were fed from the net above egress leaves 42 and 43, which were not on
+       the late list (at most 25 ps) and ended at +45.6 and +46.3 ps.
+     - serious
+     - Late port register leaves are fed in up to three rounds, every leaf measured again before each, at the
+       15 ps bar of the plan, and a leaf still late is named in a warning.
+     - the tree stage's port register table (FLW-0957, FLW-0964) and sign-off's port register check on both
+       grades
+   * - T2
+     - The near-branch rule looks one level down and runs once, before the reach pass. On the same tree egress
+       leaf 43 at (181.3, 188.7) um is 11 um from ``clock_reach_30`` but is fed 33 um south through three buffers
+       and back, 108 ps later.
+     - moderate
+     - None yet: the late port register feed of T1 takes such leaves from higher up where they hold port
+       registers. A rule against every ancestor is left for a later tree.
+     - the spread on the routed layout of both grades
+   * - T3
+     - The forward twiddle table 0's gate stands in the row gap between the east column's macros, inside the merged
+       obstacle box, so no crossing was made and ``clock_reach_9`` drives it over 82.1 um along the gap. Seven port
+       register feeds made after the last reach pass are 65.5 to 88.2 um long.
+     - moderate
+     - A load counts as beyond a macro block past the block's middle, so the gap's loads are crossed to. The
+       feeds' long wires are left to the slew passes and the routed ECO's clock round.
+     - the routed clock slew at TT (``clock_tree.py``) on both grades
+   * - T4
+     - The group balance takes its target once: egress ends 7.9 ps over the target after one BUFx2, and after the
+       stage the group means spread over 26.2 ps (393.9 to 420.1 ps) on the 1.125 GHz tree.
+     - moderate
+     - None yet. The register spread that the targets bound is 109.3 ps on that tree.
+     - the spread and hold on the routed layout of both grades
+   * - T5
+     - A port register feed takes the only load of a crossing's near buffer, which is left driving an empty net
+       (``clock_cross_1`` on both trials).
+     - minor
+     - The tree script's own buffers left without a load are removed with their nets after the port register
+       step (FLW-0938). The builder's clkload cells drive nothing by design and stay.
+     - the tree stage's log
+   * - T6
+     - The plan's table gave release 1.5's busy power as not split, though the grade's power run gives 36.47 mW
+       at TT, and its text put the gates one level below the root net and every net within 60 um.
+     - minor
+     - The table and text are corrected.
+     - none, a document change
+   * - T7
+     - A branch buffer of the builder stood at x = 99.7 um, inside the middle column's halo box, so no crossing was
+       made; twelve reach repeaters stacked at the east channel and the latest register came 241.6 ps after the
+       earliest (trial tg1).
+     - serious
+     - Crossings start from buffers inside a halo box, and a repeater pushed on to its cluster ends its chain.
+     - the variant's trees: register spread 109.3 ps on the 1.125 GHz tree's estimate
+   * - T8
+     - Two crossings that drove their clusters straight read 79.0 and 82.3 ps of estimated slew at TT, and the
+       next try added nine crossings in every reach pass (17, 26, 35 nets).
+     - moderate
+     - A crossing drives one buffer at the centroid of the cluster's loads beyond the block, and moves no load
+       on the near side.
+     - the variant's trees: five crossing nets at 35.0 to 37.2 ps of estimated slew at SS
