@@ -65,8 +65,14 @@ The release notes give each item in full under the known limits of its release.
   register below six reach repeaters puts the register spread at SS at 327.9 ps against 170 ps, and the forward
   twiddle select's word registers arrive 206 ps after the twiddle registers, on the grade's worst path (+7.1 ps).
   This holds on R20, R21 and R23. R22's tree over the macros was not routed, and its scripts are not in release 1.5.
-* **`make -j 2 grade-signoff signoff` fails**, because the `signoff` recipe calls make again and both goals ran
-  synthesis at once in one folder (R23's first try). Build `finish` first, or run the goals in turn.
+* **`make -j 2 grade-signoff signoff` from an empty build folder is not yet proven.** The `signoff` recipe used
+  to call make again without the routed block as a prerequisite, and both goals ran synthesis at once in one
+  folder (R23's first try). The recipes now list what their sub-makes build, and the grade's detailed route waits
+  for the released one, but the whole build under `-j 2` has run only on the development variant (R24), not from
+  empty. Until it has, build `finish` first or run the goals in turn.
+* **Release 1.6 is in development** as the flow variant `one_tree` (`make signoff grade-signoff VARIANT=one_tree`),
+  with one clock tree for both grades. Its first routed try is R24; the released stages keep their stamps, and
+  `make` without `VARIANT` still builds release 1.5.
 * The marker rounds' repeat rule (release 1.4) has acted only in a scratch trial, not in R17's build.
 * Utilization is 55.98% on release 1.2 and 55.99% on release 1.3, against the check's 54% +- 2, so a repair or
   ECO that adds cells needs a larger outline, which the locked die area allows only up to 46,100 um2.
