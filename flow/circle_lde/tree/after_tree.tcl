@@ -59,6 +59,7 @@ if {$moved > 0} {
 balance apb_pclk $core_target
 
 port_register_leaves
+remove_idle_tree_buffers
 
 # The balance's and the port register search's new cells are legalized before the tree's slew is read for the
 # last time

@@ -148,3 +148,34 @@ proc chain_to {source_net iterm} {
   $iterm connect $driver_net
   return $added
 }
+
+# Tree buffers left without a load
+# A port register feed can take the only load of a crossing's near buffer: on the variant's first trees
+# clock_cross_1 was left driving an empty net (review T5). Such buffers of this script go with their nets, until
+# none is left. The builder's clkload cells drive nothing by design, as load on their leaf nets, and stay.
+proc remove_idle_tree_buffers {} {
+  set removed {}
+  while {1} {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![is_tree_cell $inst] || ![string match clock_* [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      set output [output_net $inst]
+      if {$output eq "NULL" || [llength [loads $output]] == 0} {
+        lappend idle $inst
+      }
+    }
+    if {[llength $idle] == 0} break
+    foreach inst $idle {
+      set output [output_net $inst]
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        dict unset ::crossing_nets [$output getName]
+        odb::dbNet_destroy $output
+      }
+    }
+  }
+  utl::info FLW 938 "Removed [llength $removed] tree buffers without a load[expr {[llength $removed] ? ": [join $removed {, }]" : ""}]."
+}

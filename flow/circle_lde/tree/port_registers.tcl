@@ -37,7 +37,7 @@ proc port_registers {} {
 # Late port register leaves
 # The reach chains leave the leaves at the far end of a gated tree late: the egress east leaves, whose registers
 # drive m_axis, came 54 to 105 ps after the mean at SS (estimated after the tree, reach of 60 um). A leaf buffer
-# whose port registers land more than 25 ps after the mean is fed instead by a chain of its own from a net higher
+# whose port registers land more than 15 ps after the mean is fed instead by a chain of its own from a net higher
 # up its own branch, up to its gate's output: each such net is tried from the nearest up, and the leaf keeps the
 # one that brings its registers nearest the mean. Fed straight from their gate, the egress east leaves came up to
 # 101 ps early, and the gate's added load made the rest of its tree 70 ps late. Leaves that come early get delays
@@ -112,6 +112,21 @@ proc feed_best {leaf pins old_net nets first before} {
   return [list $best $best_index $added]
 }
 
+# Leaf buffers whose port registers land more than 15 ps after the mean, as a dict {leaf keys}
+proc late_port_leaves {groups mean} {
+  set late {}
+  dict for {key group} $groups {
+    set offset [expr {[group_mean [dict get $group pins]] - $mean}]
+    if {$offset > 15e-12} {
+      set leaf [driver_inst [[lindex [dict get $group iterms] 0] getNet]]
+      if {$leaf ne "" && [is_tree_cell $leaf]} {
+        dict lappend late [$leaf getName] $key
+      }
+    }
+  }
+  return $late
+}
+
 proc port_register_leaves {} {
   set block [ord::get_db_block]
   set port_register_insts [port_registers]
@@ -135,59 +150,53 @@ proc port_register_leaves {} {
       pins [lmap inst $insts {string cat [$inst getName] /CLK}] added 0 head {} first {} last {}]
   }
 
-  set late_leaves {}
-  dict for {key group} $groups {
-    set offset [expr {[group_mean [dict get $group pins]] - $mean}]
-    if {$offset > 25e-12} {
-      set leaf [driver_inst [[lindex [dict get $group iterms] 0] getNet]]
-      if {$leaf ne "" && [is_tree_cell $leaf]} {
-        dict lappend late_leaves [$leaf getName] $key
-      }
-    }
-  }
+  # Late leaves are fed in rounds, every port register leaf measured again before each, since each feed adds a pin
+  # to its source net and so makes the other leaves on that net later: on the variant's first 1.125 GHz tree, two
+  # egress leaves that were not late before twelve others were fed from their source net ended 45.6 and 46.3 ps
+  # after the mean, past the 44.45 ps bar. A leaf fed already is tried again from a net higher up.
   set ::port_mean $mean
-  set shortcuts {}
   set fed {}
-  dict for {name keys} $late_leaves {
-    set leaf [$block findInst $name]
-    set pins [concat {*}[lmap key $keys {dict get $groups $key pins}]]
-    set old_net [[$leaf findITerm A] getNet]
-    set nets [ancestor_nets $leaf]
-    set before [expr {[group_mean $pins] - $mean}]
-    lassign [feed_best $leaf $pins $old_net $nets 0 $before] best index added
-    if {$index < 0} {
-      lappend shortcuts [format "%s %+.1f ps: kept as it was" $name [expr {$before * 1e12}]]
-      continue
+  set lines {}
+  for {set round 0} {$round < 3} {incr round} {
+    set late_leaves [late_port_leaves $groups $mean]
+    if {[dict size $late_leaves] == 0} break
+    dict for {name keys} $late_leaves {
+      set leaf [$block findInst $name]
+      set pins [concat {*}[lmap key $keys {dict get $groups $key pins}]]
+      set now [expr {[group_mean $pins] - $mean}]
+      if {[dict exists $fed $name]} {
+        lassign [dict get $fed $name] old_net nets index added
+        if {$index + 1 >= [llength $nets]} continue
+        unfeed_leaf $leaf $old_net $added
+        set first [expr {$index + 1}]
+      } else {
+        set old_net [[$leaf findITerm A] getNet]
+        set nets [ancestor_nets $leaf]
+        set index -1
+        set first 0
+      }
+      lassign [feed_best $leaf $pins $old_net $nets $first $now] best new_index new_added
+      if {$new_index < 0 && $index >= 0} {
+        # Nothing higher up is nearer the mean: the leaf goes back on its earlier source
+        set new_index $index
+        set new_added [feed_leaf $leaf [lindex $nets $index]]
+        estimate_parasitics -placement
+        set best [expr {[group_mean $pins] - $mean}]
+      }
+      if {$new_index < 0} {
+        lappend lines [format "round %d %s %+.1f ps: kept as it was" $round $name [expr {$now * 1e12}]]
+        continue
+      }
+      dict set fed $name [list $old_net $nets $new_index $new_added]
+      lappend lines [format "round %d %s %+.1f ps to %+.1f ps, fed from %s with %d buffers" $round $name \
+        [expr {$now * 1e12}] [expr {$best * 1e12}] [[lindex $nets $new_index] getName] [llength $new_added]]
     }
-    dict set fed $name [list $pins $old_net $nets $index $added]
-    lappend shortcuts [format "%s %+.1f ps to %+.1f ps, fed from %s with %d buffers" $name \
-      [expr {$before * 1e12}] [expr {$best * 1e12}] [[lindex $nets $index] getName] [llength $added]]
   }
-  utl::info FLW 957 "Late port register leaves fed from higher up:\n[join $shortcuts \n]"
-
-  # Each leaf's feed adds a pin to its source net, so the leaves fed first from one net come later as the others
-  # join it: on R12's placement the egress east leaves were estimated at +17 to +23 ps each alone, and at +24 to
-  # +30 ps once all nine hung on one net. A leaf still over 15 ps late is fed again from a net higher up.
-  set refined {}
-  dict for {name entry} $fed {
-    lassign $entry pins old_net nets index added
-    set leaf [$block findInst $name]
-    set now [expr {[group_mean $pins] - $mean}]
-    if {$now <= 15e-12 || $index + 1 >= [llength $nets]} continue
-    unfeed_leaf $leaf $old_net $added
-    lassign [feed_best $leaf $pins $old_net $nets [expr {$index + 1}] $now] best new_index new_added
-    if {$new_index < 0} {
-      # Nothing higher up is nearer the mean: the leaf goes back on its first source
-      set new_index $index
-      set new_added [feed_leaf $leaf [lindex $nets $index]]
-      estimate_parasitics -placement
-      set best [expr {[group_mean $pins] - $mean}]
-    }
-    dict set fed $name [list $pins $old_net $nets $new_index $new_added]
-    lappend refined [format "%s %+.1f ps to %+.1f ps, fed from %s with %d buffers" $name [expr {$now * 1e12}] \
-      [expr {$best * 1e12}] [[lindex $nets $new_index] getName] [llength $new_added]]
+  utl::info FLW 957 "Late port register leaves fed from higher up:\n[join $lines \n]"
+  set left [late_port_leaves $groups $mean]
+  if {[dict size $left] > 0} {
+    utl::warn FLW 954 "[dict size $left] port register leaves stay over 15 ps after the mean:\n[join [dict keys $left] \n]"
   }
-  utl::info FLW 954 "Late port register leaves fed again:\n[join $refined \n]"
 
   set ::inserted 0
   for {set round 0} {$round < 10} {incr round} {

@@ -46,7 +46,9 @@ proc crossed_obstacle {from to} {
   return $found
 }
 
-# Returns 0, and changes nothing, where no load of the cluster lies beyond the obstacle. Loads on the near side
+# A load counts as beyond the obstacle past its middle: the forward twiddle table's gate stood in the row gap
+# between the east column's macros, inside the merged box, and was fed over 82 um along the gap instead (review
+# T3). Returns 0, and changes nothing, where no load of the cluster lies beyond the middle. Loads on the near side
 # stay on the net for the next pass: with them in, a far buffer at the whole cluster's centroid could land back on
 # the near side, and every reach pass then crossed the same clusters again (nine more crossings a pass on the
 # variant's second tree).
@@ -60,7 +62,7 @@ proc cross_to {net cluster obstacle} {
   set sum_y 0
   foreach entry $cluster {
     lassign $entry away load x y
-    if {($west && $x > $right) || (!$west && $x < $left)} {
+    if {($west && $x > ($left + $right) / 2) || (!$west && $x < ($left + $right) / 2)} {
       lappend far $entry
       incr sum_x $x
       incr sum_y $y
