@@ -18,6 +18,8 @@ ifneq ($(VARIANT),)
 export FLOW_VARIANT ?= $(VARIANT)
 endif
 VIEWS := views$(if $(VARIANT),/$(VARIANT))
+# The variant's reports and pictures beside the released ones in build/flow
+REPORT_PREFIX := $(if $(VARIANT),$(VARIANT)_)
 # A signoff configuration's folders for the variant, and the make variables of its faults' commands: arguments
 # are the results folder, whether the configuration reads the released layout too, and the views folder
 variant_vars = $(if $(VARIANT),-D results=build/flow/results/asap7/circle_lde/$(1) \
@@ -128,7 +130,7 @@ cts: scan
 
 report-cts: cts
 	$(STAGE) report_cts --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(REPORT_TREE_SCRIPT) \
-		--outputs $(BUILD)/cts_report.txt -- $(MAKE) --no-print-directory do-report-cts
+		--outputs $(BUILD)/$(REPORT_PREFIX)cts_report.txt -- $(MAKE) --no-print-directory do-report-cts
 
 grt: cts
 	$(STAGE) grt --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETUP) $(BLOCK)/route.mk \
@@ -161,12 +163,12 @@ gds: finish
 
 report-route: finish
 	$(STAGE) report_route --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(REPORT_TREE_SCRIPT) \
-		flow/lib/route_picture.tcl --outputs $(BUILD)/route_report.txt $(BUILD)/route.png \
+		flow/lib/route_picture.tcl --outputs $(BUILD)/$(REPORT_PREFIX)route_report.txt $(BUILD)/$(REPORT_PREFIX)route.png \
 		-- $(MAKE) --no-print-directory do-report-route
 
 report-place: scan
 	$(STAGE) report_place --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SETUP) flow/lib/report_place.tcl \
-		--outputs $(BUILD)/place_timing.txt $(BUILD)/place.png -- $(MAKE) --no-print-directory do-report-place
+		--outputs $(BUILD)/$(REPORT_PREFIX)place_timing.txt $(BUILD)/$(REPORT_PREFIX)place.png -- $(MAKE) --no-print-directory do-report-place
 
 do-synth:
 	$(call orfs_in_order,$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)',do-yosys-canonicalize do-yosys do-1_synth)
@@ -211,7 +213,7 @@ DROP_PORT_DELAYS = sed -i -e '/^set_input_delay /d' -e '/^set_output_delay /d' $
 
 do-report-cts:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=4_2_report \
-		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/cts_report.txt
+		REPORT_DB=4_cts.odb REPORT_SDC=4_cts.sdc REPORT_FILE=$(BUILD)/$(REPORT_PREFIX)cts_report.txt
 
 do-grt:
 	$(LATE) do-5_1_grt
@@ -275,15 +277,15 @@ do-finish:
 
 do-report-route:
 	$(LATE_RUN) RUN_SCRIPT=$(CURDIR)/$(REPORT_TREE_SCRIPT) RUN_LOG_NAME_STEM=6_2_report \
-		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/route_report.txt
+		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_PARASITICS=spef REPORT_FILE=$(BUILD)/$(REPORT_PREFIX)route_report.txt
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
-		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/route.png
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/$(REPORT_PREFIX)route.png
 
 do-report-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/report_place.tcl RUN_LOG_NAME_STEM=3_7_report \
-		REPORT_DB=3_place.odb TIMING_FILE=$(BUILD)/place_timing.txt PICTURE_FILE=$(BUILD)/place.png
+		REPORT_DB=3_place.odb TIMING_FILE=$(BUILD)/$(REPORT_PREFIX)place_timing.txt PICTURE_FILE=$(BUILD)/$(REPORT_PREFIX)place.png
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/count_cells.tcl RUN_LOG_NAME_STEM=3_8_count \
-		COUNT_DB=3_place.odb COUNT_FILE=$(BUILD)/place_cells.txt
+		COUNT_DB=3_place.odb COUNT_FILE=$(BUILD)/$(REPORT_PREFIX)place_cells.txt
 
 # Checks for CI
 # The flow through global placement fails on an unconstrained endpoint, a constraint that matches nothing, an
@@ -368,7 +370,7 @@ signoff-run:
 	signoff run signoff/circle_lde.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) $(SIGNOFF_VARS)
 
 scan-check:
-	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(RESULTS)/scan_chains.txt --work $(BUILD)/scan_check \
+	$(PYTHON) tb/scan_shift_check.py $(FINAL_ODB) $(RESULTS)/scan_chains.txt --work $(BUILD)/$(REPORT_PREFIX)scan_check \
 		--threads $(THREADS)
 
 check-utilization:

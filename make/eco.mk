@@ -113,15 +113,15 @@ eco-gds: eco-finish
 eco-report-route: eco-finish
 	$(STAGE) eco_report_route --inputs $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
 		$(REPORT_TREE_SCRIPT) flow/lib/route_picture.tcl $(ECO_PATCHES)/picture.tcl \
-		--outputs $(BUILD)/eco_route_report.txt $(BUILD)/eco_route.png $(BUILD)/eco_added_cells.png \
+		--outputs $(BUILD)/$(REPORT_PREFIX)eco_route_report.txt $(BUILD)/$(REPORT_PREFIX)eco_route.png $(BUILD)/$(REPORT_PREFIX)eco_added_cells.png \
 		-- $(MAKE) --no-print-directory do-eco-report-route
 
 do-eco-report-route:
-	$(ECO_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/eco_route_report.txt
+	$(ECO_MAKE) do-report-route-variant REPORT_OUT=$(BUILD)/$(REPORT_PREFIX)eco_route_report.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_picture.tcl RUN_LOG_NAME_STEM=6_3_picture \
-		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_route.png
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/$(REPORT_PREFIX)eco_route.png
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/picture.tcl RUN_LOG_NAME_STEM=6_4_added_cells \
-		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/eco_added_cells.png
+		PICTURE_DB=6_final.odb PICTURE_FILE=$(BUILD)/$(REPORT_PREFIX)eco_added_cells.png
 
 .PHONY: do-report-route-variant
 do-report-route-variant:
@@ -151,7 +151,7 @@ eco-sim-checks: eco-copy
 
 eco-scan-check:
 	$(PYTHON) tb/scan_shift_check.py $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/scan_chains.txt \
-		--work $(BUILD)/eco_scan_check --threads $(THREADS)
+		--work $(BUILD)/$(REPORT_PREFIX)eco_scan_check --threads $(THREADS)
 
 eco-check-views:
 	$(ECO_MAKE) HANDOFF=$(ECO_HANDOFF) CHECKED_VIEWS=$(ECO_VIEWS) check-views

@@ -81,7 +81,10 @@ proc slow_tree_nets {bar label} {
   # wider wires break the kit's rectangles-only rule at each bend (a first round with double width left 173
   # markers after nine passes, 72 of them on M5).
   if {[dict size $slow] > 0} {
-    create_ndr -name CLOCK_SPACED -spacing {M1:M4 *1 M5:M7 *2}
+    # The released layout's own clock round made the rule already where an ECO layout is built on it
+    if {[[ord::get_db_block] findNonDefaultRule CLOCK_SPACED] eq "NULL"} {
+      create_ndr -name CLOCK_SPACED -spacing {M1:M4 *1 M5:M7 *2}
+    }
     foreach name [dict keys $slow] {
       assign_ndr -ndr CLOCK_SPACED -net $name
     }
