@@ -46,6 +46,11 @@ R22  3158098     grade tree across the       +4.8 (GRT)     n/r       +13.4 GRT 
 R23  3158098     grade clean build with      +7.1 (SS)      0         +2.3       0         0 router, 0 deck    7,490  r23_grade_release
                  releases 1.2 and 1.3,
                  release 1.5
+R24  3158098     one_tree grade routed,      +13.7 (SS)     0         +5.9       0         0 router, 4 deck    7,433  r24_one_tree_routed
+                 signoff FAIL (port skew)
+R24  3158098     one_tree 1.125 GHz routed,  +6.5 (SS)      0         +1.6       0         0 router, 1 deck    7,413  r24_one_tree_routed
+                 signoff FAIL (port skew,
+                 tree slew), ECO stopped
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
