@@ -147,7 +147,7 @@ route: grt
 # three corners. Only the changed cells move, and only their nets and the nets on their pins are routed again.
 eco: route
 	$(STAGE) eco --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) $(SETUP) $(BLOCK)/route.mk \
-		$(BLOCK)/eco.tcl $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
+		$(ECO_FILES) $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl flow/lib/route_markers.tcl \
 		flow/lib/connect_supplies.tcl \
 		--settings "$(LATE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
 		--outputs $(RESULTS)/5_4_eco.odb -- $(MAKE) --no-print-directory do-eco
@@ -225,7 +225,7 @@ do-route:
 ECO_CORNERS := slow typical fast
 ROUTE_THREADS ?= $(THREADS)
 ECO_RUN = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(ECO_CORNERS)' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/eco.tcl
+	ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT)
 
 # The functional mode first, then shift mode's hold, and shift mode's timing is reported on the result. A second
 # functional pass, which repaired what the estimates of the first one missed once routed, added 5 cells on R10 and
@@ -240,6 +240,10 @@ ECO_RUN = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(ECO_CORNERS)'
 # read_spef in one session left some drivers' slews from the first (the grade's after figure repeated 76.3 ps where
 # a new session reads 50.6 ps)
 ECO_ROUND_SCRIPT := $(BLOCK)/$(if $(VARIANT),next/)eco_round.tcl
+# The variant's copy of the ECO repairs to release 1.6's setup and hold margins and mends the hold endpoints that
+# repair_timing leaves
+ECO_SCRIPT := $(BLOCK)/$(if $(VARIANT),next/)eco.tcl
+ECO_FILES := $(ECO_SCRIPT) $(if $(VARIANT),flow/lib/mend_hold.tcl)
 ECO_ROUND_FILES := $(ECO_ROUND_SCRIPT) $(if $(VARIANT),$(BLOCK)/next/tree_slew.tcl)
 ECO_ROUND = $(ORFS_RUN) DONT_USE_CELLS='$(LATE_DONT_USE)' ECO_ROUTE_THREADS=$(ROUTE_THREADS) RUN_SCRIPT=$(CURDIR)/$(ECO_ROUND_SCRIPT)
 eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then last=; for round in 1 2 3 4 5; do \
@@ -351,10 +355,10 @@ FINAL_SPEF := $(SIGNOFF_OUT)/parasitics/{corner}.spef
 
 .PHONY: signoff signoff-released signoff-eco signoff-run scan-check check-utilization check-vt-mix \
 	check-clock-tree check-idle-power signoff-scripts
-# Every layout that the sub-make checks is a prerequisite here, so that under make -j no other goal builds a stage
-# at the same time as the sub-make
-signoff: handoff report-route eco-handoff eco-report-route
-	$(MAKE) --no-print-directory -k signoff-released signoff-eco
+# Each layout's checks take that layout's stages as their own prerequisites, so that under make -j no other goal
+# builds a stage at the same time as their sub-makes, and under make -k a miss in the ECO's stages no longer keeps
+# the released layout's checks from running (R24)
+signoff: signoff-released signoff-eco
 
 signoff-released: handoff report-route
 	$(MAKE) --no-print-directory -k model-check sim-checks scan-check check-views signoff-run; \
@@ -382,8 +386,10 @@ check-vt-mix:
 check-clock-tree:
 	$(PYTHON) signoff/scripts/clock_tree.py --odb $(FINAL_ODB) --spef '$(FINAL_SPEF)' $(CLOCK_TREE_FLAGS)
 
+# A work folder for each layout: the grade's run failed while the 1.125 GHz layout's ran in the same one (R24)
 check-idle-power:
-	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF)) $(IDLE_POWER_FLAGS)
+	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF)) \
+		--build build/scripts/power_$(notdir $(SIGNOFF_OUT)) $(IDLE_POWER_FLAGS)
 
 signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power
 

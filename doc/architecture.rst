@@ -482,7 +482,9 @@ needs them.
 The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
 
 1. The builder's delay chains come out, each macro clock pin gets a BUFx12f beside its gate, and far leaves get
-   siblings, as in release 1.2.
+   siblings, as in release 1.2. The builder's dummy loads come out too: they only load the leaves, since the
+   tree balances its groups itself, and on the variant's first routed 1.125 GHz layout they were 309 cells of
+   42.9 um2, 0.32% of the core's free area, whose inputs switched with the clock (R24).
 2. The root buffer stands in the spine over the clock pin, at the height of the heads' weighted centroid, and a
    trunk of BUFx16f runs straight north to it. Heads within 20 um hang on the root net, farther ones get chains
    of their own from beside the root buffer.
@@ -494,7 +496,9 @@ The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
    one straight wire across and one buffer at their centroid. The crossing net drives only that buffer, so that
    it is routed as a clock net on M6 and M7 over the macros, whose obstructions stop at M4. The tree's nets above
    the leaves are routed on M6 and M7, and the tree is estimated with M6's RC. A repeater that the macros push
-   on to its cluster or back beside its driver ends its chain, since it adds no reach.
+   on to its cluster or back beside its driver ends its chain, since it adds no reach. A chain step that the
+   macros leave longer than 60 um is a crossing too: it gets the crossing's BUFx16f and no tap (R24's port
+   register feed ``clock_reach_244_net`` ran 85 um across the middle column from a BUFx12f).
 5. Taps on nets over 42 ps of estimated slew at TT, legalizing, then the group balance (every group within 10 ps
    of the latest at SS) and the branch balance, which now also looks below the balance's delay buffers.
 6. Port registers are brought within 15 ps of the mean, and then slew, setup at SS and hold at FF are repaired.

@@ -312,8 +312,13 @@ and the last column names the test or run that covers it. Whether that run passe
        obstacle box, so no crossing was made and ``clock_reach_9`` drives it over 82.1 um along the gap. Seven port
        register feeds made after the last reach pass are 65.5 to 88.2 um long.
      - moderate
-     - A load counts as beyond a macro block past the block's middle, so the gap's loads are crossed to. The
-       feeds' long wires are left to the slew passes and the routed ECO's clock round.
+     - A load counts as beyond a macro block past the block's middle, so the gap's loads are crossed to. On R24's
+       routed 1.125 GHz layout one such feed, ``clock_reach_244_net``, ran 85 um across the middle column from a
+       BUFx12f and read 58.2 ps at TT, and the ECO's clock round, routing it again with double spacing in its
+       one-cell guides on M6 among held wires, took it to 90.5 ps (its extracted resistance from 1.44 to
+       2.79 kohm). A chain step that the macros leave longer than 60 um now gets the crossing's BUFx16f and counts
+       as a crossing, and the clock round widens a net's runs over the macros on M6 and M7 by three routing cells
+       on each side, as it does for the runs that it lifts there.
      - the routed clock slew at TT (``clock_tree.py``) on both grades
    * - T4
      - The group balance takes its target once: egress ends 7.9 ps over the target after one BUFx2, and after the

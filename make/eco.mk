@@ -89,7 +89,7 @@ do-eco-markers:
 # marker rounds), and the list of the cells that the ECO added
 eco-repair: eco-apply
 	$(STAGE) eco_repair --inputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(SDC) $(SETUP) \
-		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
+		$(BLOCK)/route.mk $(ECO_FILES) $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
 		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl $(ECO_PATCHES)/added_cells.py \
 		--settings "$(LATE_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" --outputs $(ECO_RESULTS)/5_4_eco.odb \
 		-- $(MAKE) --no-print-directory do-eco-repair

@@ -154,7 +154,7 @@ grade-route: grade-grt | route
 
 grade-eco: grade-route
 	$(STAGE) grade_eco --inputs $(GRADE_RESULTS)/5_route.odb $(GRADE_RESULTS)/5_route.sdc $(GRADE_INPUTS) \
-		$(BLOCK)/route.mk $(BLOCK)/eco.tcl $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
+		$(BLOCK)/route.mk $(ECO_FILES) $(ECO_ROUND_FILES) flow/lib/eco_hold.tcl flow/lib/extract_spef.tcl \
 		flow/lib/route_markers.tcl flow/lib/connect_supplies.tcl \
 		--settings "$(HOLD_DONT_USE) $(ECO_CORNERS) $(ECO_CLOCK_SLEW)" \
 		--outputs $(GRADE_RESULTS)/5_4_eco.odb -- $(GRADE_LATE_MAKE) do-eco

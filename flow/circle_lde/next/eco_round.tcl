@@ -173,11 +173,24 @@ proc lift_guides {net} {
     expr {min($x2 - $x1, $y2 - $y1)}
   }]]
   set lifted 0
+  set widened 0
   set kept {}
   foreach guide $guides {
     lassign $guide layer x1 y1 x2 y2
     set level [$layer getRoutingLevel]
     set long [expr {max($x2 - $x1, $y2 - $y1) > 2 * $cell}]
+    # A run that lies on M6 or M7 already is widened by three routing cells on each side, as a lifted one is: with
+    # double spacing among the held wires in its one-cell guide, clock_reach_244_net's 85 um crossing of the middle
+    # column went from 58.2 to 90.5 ps at TT (the variant's first routed 1.125 GHz layout)
+    if {$level >= 6 && $long && [over_macros $x1 $y1 $x2 $y2]} {
+      set wide [expr {3 * $cell}]
+      lassign $guide layer x1 y1 x2 y2 via_layer congested to_term jumper
+      lappend kept [expr {$x2 - $x1 > $y2 - $y1
+        ? [list $layer $x1 [expr {$y1 - $wide}] $x2 [expr {$y2 + $wide}] $via_layer $congested $to_term $jumper]
+        : [list $layer [expr {$x1 - $wide}] $y1 [expr {$x2 + $wide}] $y2 $via_layer $congested $to_term $jumper]}]
+      incr widened
+      continue
+    }
     if {$level < 2 || $level > 5 || !$long || ![over_macros $x1 $y1 $x2 $y2]} {
       lappend kept $guide
       continue
@@ -209,7 +222,8 @@ proc lift_guides {net} {
     $made setIsConnectedToTerm $to_term
     $made setIsJumper $jumper
   }
-  utl::info FLW 984 "clock round: [$net getName] has $lifted of [llength $guides] guides lifted to M6 or M7."
+  utl::info FLW 984 "clock round: [$net getName] has $lifted of [llength $guides] guides lifted to M6 or M7\
+    and $widened widened there."
 }
 
 # A clock round leaves the global router out: a guide written after it had run stopped the session (signal 11

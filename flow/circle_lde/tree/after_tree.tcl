@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set ::delay_count 0
 
 remove_builder_delays
+remove_dummy_loads
 buffer_macro_clocks
 find_obstacles
 gates_to_tree_roots

@@ -21,6 +21,21 @@ proc remove_builder_delays {} {
   utl::info FLW 968 "Removed $removed delay buffers of the tree builder."
 }
 
+# The builder's dummy loads
+# The builder hangs cells that drive nothing on its leaf nets (clkload*), so that its leaves see equal loads. This
+# tree balances the groups itself, after the builder, so they only load the tree: on the variant's first routed
+# 1.125 GHz layout they were 309 cells of 42.9 um2, 0.32% of the core's free area, against a routed utilization of
+# 55.43% where release 1.6 aims at 55.4%, and each of their inputs switched with the clock.
+proc remove_dummy_loads {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkload* [$inst getName]] || [output_net $inst] ne "NULL"} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  utl::info FLW 936 "Removed $removed dummy loads of the tree builder."
+}
+
 # Macro clock pins
 # A gate drives its macro's clock pin alone, and an ICGx2 left 79 ps of slew there at TT against sign-off's
 # 60 ps: each macro clock pin gets a clock buffer beside its gate, before the groups are balanced.

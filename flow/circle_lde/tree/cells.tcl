@@ -146,13 +146,24 @@ proc chain_to {source_net iterm} {
     $iterm disconnect
   }
   $iterm connect $driver_net
+  # A step that a macro block kept longer than the reach is a crossing: it gets the crossing's driver and no tap.
+  # A port register feed made after the last reach pass ran 85 um across the middle column from a BUFx12f
+  # (clock_reach_244_net on the variant's first routed 1.125 GHz layout) and read 58.2 ps of routed slew at TT,
+  # where the builder's crossings from a BUFx16f read up to 66.5 ps before the clock round.
+  set ends [concat [lmap buffer [lrange $added 1 end] {pin_point [$buffer findITerm A]}] [list $target]]
+  foreach buffer $added end $ends {
+    if {[distance [driver_point [output_net $buffer]] $end] > $::reach} {
+      $buffer swapMaster [[ord::get_db] findMaster $::cross_master]
+      dict set ::crossing_nets [[output_net $buffer] getName] 1
+    }
+  }
   return $added
 }
 
 # Tree buffers left without a load
 # A port register feed can take the only load of a crossing's near buffer: on the variant's first trees
 # clock_cross_1 was left driving an empty net (review T5). Such buffers of this script go with their nets, until
-# none is left. The builder's clkload cells drive nothing by design, as load on their leaf nets, and stay.
+# none is left. The builder's dummy loads are removed before (builder.tcl).
 proc remove_idle_tree_buffers {} {
   set removed {}
   while {1} {
