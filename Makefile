@@ -259,7 +259,8 @@ eco_rounds = if [ -f $(RESULTS)/$(1)_routed.txt ]; then last=; for round in 1 2 
 # the specification's 60, get double spacing and are routed again, and the repairs then read the tree as it ends.
 ECO_CLOCK_SLEW := 50
 do-eco:
-	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left $(RESULTS)/5_4_eco_*.markers $(RESULTS)/5_4_eco_*.repeat
+	rm -f $(RESULTS)/5_4_eco_*_routed.txt $(RESULTS)/5_4_eco_*.left $(RESULTS)/5_4_eco_*.markers $(RESULTS)/5_4_eco_*.repeat \
+		$(RESULTS)/5_4_eco_*.partners
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_clock.odb
 	$(ECO_ROUND) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 		RUN_LOG_NAME_STEM=5_4_eco_clock ECO_DB=5_4_eco_clock.odb ECO_ROUTED=5_4_eco_clock_routed.txt \

@@ -498,7 +498,10 @@ The steps, in the order that ``tree/after_tree.tcl`` runs them, are these.
    the leaves are routed on M6 and M7, and the tree is estimated with M6's RC. A repeater that the macros push
    on to its cluster or back beside its driver ends its chain, since it adds no reach. A chain step that the
    macros leave longer than 60 um is a crossing too: it gets the crossing's BUFx16f and no tap (R24's port
-   register feed ``clock_reach_244_net`` ran 85 um across the middle column from a BUFx12f).
+   register feed ``clock_reach_244_net`` ran 85 um across the middle column from a BUFx12f). A chain's first
+   buffer stands at the free point nearest its source net's driver: planned against both ends of the chain, it
+   was pushed across a macro block towards its target wherever the driver stood inside the block's halo box,
+   and the source net then crossed the block to it (R25, 76.4 ps routed at TT).
 5. Taps on nets over 42 ps of estimated slew at TT, legalizing, then the group balance (every group within 10 ps
    of the latest at SS) and the branch balance, which now also looks below the balance's delay buffers.
 6. Port registers are brought within 15 ps of the mean, and then slew, setup at SS and hold at FF are repaired.

@@ -70,7 +70,7 @@ eco-apply: finish eco-synth eco-logic
 
 do-eco-apply:
 	rm -f $(ECO_RESULTS)/7_2_apply_routed.txt $(ECO_RESULTS)/7_2_apply_round*.left \
-		$(ECO_RESULTS)/7_2_apply_round*.markers $(ECO_RESULTS)/7_2_apply_round*.repeat
+		$(ECO_RESULTS)/7_2_apply_round*.markers $(ECO_RESULTS)/7_2_apply_round*.repeat $(ECO_RESULTS)/7_2_apply_round*.partners
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/7_0_released.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ECO_ORFS) DONT_USE_CELLS='$(LATE_DONT_USE)' CORNERS='$(CORNERS)' run RUN_SCRIPT=$(CURDIR)/$(ECO_PATCHES)/apply.tcl \

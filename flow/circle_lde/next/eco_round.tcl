@@ -114,7 +114,16 @@ if {$clock_round} {
     set stream [open [file join $::env(RESULTS_DIR) $::env(ECO_LAST_MARKERS)]]
     set last [read $stream]
     close $stream
-    if {$last eq $markers} {
+    # Found again, the markers' other nets are routed too, once: routed alone among the held wires, net6199 came
+    # back beside clock_tap_5_net's end on M4 in two rounds, and both markers reached sign-off (R25's 1.125 GHz
+    # layout). The router holds a held net to the LEF's spacing only through its special wires.
+    set last_partners [file join $::env(RESULTS_DIR) [file rootname $::env(ECO_LAST_MARKERS)].partners]
+    if {$last eq $markers && ![file exists $last_partners]} {
+      set names [lsort -unique [concat {*}[lmap marker $::round_markers {lindex $marker 0}]]]
+      utl::warn FLW 987 "$stem found the [llength $::round_markers] markers of $::env(ECO_LAST_MARKERS) again;\
+        every net of theirs is routed again: $names"
+      close [open [file join $::env(RESULTS_DIR) $stem.partners] w]
+    } elseif {$last eq $markers} {
       utl::warn FLW 986 "$stem found the [llength $::round_markers] markers of $::env(ECO_LAST_MARKERS) again;\
         the marker rounds end."
       close [open [file join $::env(RESULTS_DIR) $stem.repeat] w]

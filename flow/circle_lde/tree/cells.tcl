@@ -134,7 +134,12 @@ proc chain_to {source_net iterm} {
     set left [expr {$steps - $k + 1}]
     set x [expr {$k == 0 ? $x0 : $x0 + ($x1 - $x0) / $left}]
     set y [expr {$k == 0 ? $y0 : $y0 + ($y1 - $y0) / $left}]
-    set buffer [new_buffer $name $::reach_master $x $y [list [list $x0 $y0] $target]]
+    # The first buffer goes to the free point nearest the driver: planned against both ends, a driver inside a
+    # macro block's halo box had its first buffers pushed across the block towards their targets, so that its net
+    # ran 83 um over the middle column to one of them (clknet_2_3_0_datapath_clk, 76.4 ps routed at TT) or 39 um
+    # to eight of them stacked at the east edge (clknet_3_5__leaf_egress_clk) on R25's 1.125 GHz layout
+    set ends [expr {$k == 0 ? [list [list $x0 $y0]] : [list [list $x0 $y0] $target]}]
+    set buffer [new_buffer $name $::reach_master $x $y $ends]
     lassign [$buffer getLocation] x0 y0
     set output [new_clock_net "${name}_net"]
     [$buffer findITerm A] connect $driver_net
