@@ -51,6 +51,12 @@ R24  3158098     one_tree grade routed,      +13.7 (SS)     0         +5.9      
 R24  3158098     one_tree 1.125 GHz routed,  +6.5 (SS)      0         +1.6       0         0 router, 1 deck    7,413  r24_one_tree_routed
                  signoff FAIL (port skew,
                  tree slew), ECO stopped
+R25  3158098     one_tree grade routed,      +10.5 (SS)     0         +6.4       0         0 router, 0 deck    7,370  r25_one_tree_second_route
+                 signoff PASS (tree slew
+                 71.9 ps by own script)
+R25  3158098     one_tree 1.125 GHz and      +13.0 (SS)     0         +5.5       0         0 router, 4 deck    7,353  r25_one_tree_second_route
+     and ECO     ECO routed, signoff FAIL
+     patch       (deck, tree slew)
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and

@@ -71,7 +71,9 @@ The release notes give each item in full under the known limits of its release.
   for the released one, but the whole build under `-j 2` has run only on the development variant (R24), not from
   empty. Until it has, build `finish` first or run the goals in turn.
 * **Release 1.6 is in development** as the flow variant `one_tree` (`make signoff grade-signoff VARIANT=one_tree`),
-  with one clock tree for both grades. Its first routed try is R24; the released stages keep their stamps, and
+  with one clock tree for both grades. Its second routed try, R25, signed off the 1.2 GHz grade; the 1.125 GHz
+  layout and its ECO failed on four deck markers beside a clock net, and both grades missed the 60 ps tree slew
+  target. Fixes for both came after R25 and have not been routed. The released stages keep their stamps, and
   `make` without `VARIANT` still builds release 1.5.
 * The marker rounds' repeat rule (release 1.4) has acted only in a scratch trial, not in R17's build.
 * Utilization is 55.98% on release 1.2 and 55.99% on release 1.3, against the check's 54% +- 2, so a repair or
