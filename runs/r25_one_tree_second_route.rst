@@ -68,6 +68,7 @@ hold cells named ``hold*``                  1,555, 158.7 um2        1,558, 159.0
 standard-cell area (sign-off)               7,353.4 um2             7,357.3 um2             7,370.2 um2
 utilization                                 55.30%                  55.31%                  55.34%
 SLVT share of cells                         0.12%                   n/r                     0.16%
+static IR drop (sign-off)                   0.81%, 5.67 mV          n/r                     0.84%, 5.89 mV
 busy-window standard-cell power at TT       33.21 mW                n/r                     35.39 mW
 idle and waiting shares                     4.67%, 9.15%            n/r                     4.64%, 9.33%
 sign-off's workload power                   64.81 mW                64.73 mW                66.78 mW
