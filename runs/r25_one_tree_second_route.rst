@@ -144,8 +144,10 @@ What failed or went unchecked
   input of the released hand-off stage, so its fix waits for the release commit.
 * A first test of the marker round's fix was stopped by the kernel's out-of-memory killer. Its checker ran beside
   two sign-off runs and was the process killed. The test ran again once they had finished.
-* The ``word_lane`` figure (``make grade-classes``) was started on the grade but had not finished when this record
-  was written.
+* The grade's forward select ``word_lane`` registers come 50.5 to 51.3 ps after ``twiddle[55]`` (413.6 to
+  414.4 ps against 363.1 ps, midway latency at SS on the flow's extraction, ``make grade-classes VARIANT=one_tree``,
+  ``register_clock.tsv``), against 206 ps on R23 and the target's 41.65 ps: missed. The forward select's twiddle
+  registers themselves spread from 358.2 to 437.7 ps.
 * The tree stage's slew estimate (M6 RC) read 42 ps or less on ``clknet_2_3_0_datapath_clk``, which was routed at
   76.4 ps. Long nets over the macros are under-read, so the estimate alone does not judge them.
 * Review findings T2 (detour) and T4 (the group balance's overshoot) stay open.
