@@ -74,8 +74,13 @@ proc slow_tree_nets {bar label} {
       utl::info FLW 983 [format "clock round %s: %s at %.1f ps on %s" $label $name $slew $net]
     }
   }
-  utl::info FLW 982 [format "clock round %s: %d tree pins, worst slew %.1f ps, %d nets over %s ps" \
-    $label [expr {[llength $slews] / 3}] $worst [dict size $slow] $bar]
+  if {$bar ne ""} {
+    utl::info FLW 982 [format "clock round %s: %d tree pins, worst slew %.1f ps, %d nets over %s ps" \
+      $label [expr {[llength $slews] / 3}] $worst [dict size $slow] $bar]
+  } else {
+    utl::info FLW 982 [format "clock round %s: %d tree pins, worst slew %.1f ps" \
+      $label [expr {[llength $slews] / 3}] $worst]
+  }
 
   # Double spacing from M5 up, where the tree's long runs lie. Every layer's rule has the wire's own width:
   # wider wires break the kit's rectangles-only rule at each bend (a first round with double width left 173
@@ -152,7 +157,7 @@ if {[llength $names] == 0} {
 source $::env(FASTROUTE_TCL)
 
 # In a clock round, a guide on M2 to M5 that runs more than two routing cells over a macro or the gap between
-# two moves to M6 (horizontal) or M7 (vertical), with a guide on each layer between at both of its ends. Those
+# two, or more than 30 um anywhere, moves to M6 (horizontal) or M7 (vertical), with a guide on each layer between at both of its ends. Those
 # layers' wires have 0.6 of M5's resistance for each micron (the platform's layer RC). On R13's routed layout
 # the crossing to clock_reach_100 ran 76 um on M4 in the 4 um gap between the macro rows (1.28 kohm).
 proc over_macros {x1 y1 x2 y2} {
@@ -200,7 +205,11 @@ proc lift_guides {net} {
       incr widened
       continue
     }
-    if {$level < 2 || $level > 5 || !$long || ![over_macros $x1 $y1 $x2 $y2]} {
+    # A run longer than 30 um is lifted wherever it lies: clock_reach_2_net's 90.5 um on M5 up the spine between
+    # the west and middle columns, over no macro, read 94.2 ps at TT, and 67.3 ps after the round with double
+    # spacing (R26's 1.125 GHz layout)
+    set far [expr {max($x2 - $x1, $y2 - $y1) > $::lift_length}]
+    if {$level < 2 || $level > 5 || !$long || !($far || [over_macros $x1 $y1 $x2 $y2])} {
       lappend kept $guide
       continue
     }
@@ -241,6 +250,7 @@ if {!$clock_round} {
   global_route -allow_congestion
 } else {
   set gap [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
+  set ::lift_length [expr {30 * [$block getDbUnitsPerMicron]}]
   set ::macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
