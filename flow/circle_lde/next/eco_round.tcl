@@ -157,9 +157,10 @@ if {[llength $names] == 0} {
 source $::env(FASTROUTE_TCL)
 
 # In a clock round, a guide on M2 to M5 that runs more than two routing cells over a macro or the gap between
-# two, or more than 30 um anywhere, moves to M6 (horizontal) or M7 (vertical), with a guide on each layer between at both of its ends. Those
-# layers' wires have 0.6 of M5's resistance for each micron (the platform's layer RC). On R13's routed layout
-# the crossing to clock_reach_100 ran 76 um on M4 in the 4 um gap between the macro rows (1.28 kohm).
+# two, or more than 30 um anywhere, moves to M6 (horizontal) or M7 (vertical), with a guide on each layer between
+# at both of its ends. Those layers' wires have 0.6 of M5's resistance for each micron (the platform's layer RC).
+# On R13's routed layout the crossing to clock_reach_100 ran 76 um on M4 in the 4 um gap between the macro rows
+# (1.28 kohm).
 proc over_macros {x1 y1 x2 y2} {
   foreach box $::macro_boxes {
     lassign $box a b c d
@@ -193,11 +194,11 @@ proc lift_guides {net} {
     lassign $guide layer x1 y1 x2 y2
     set level [$layer getRoutingLevel]
     set long [expr {max($x2 - $x1, $y2 - $y1) > 2 * $cell}]
-    # A run that lies on M6 or M7 already is widened by three routing cells on each side, as a lifted one is: with
+    # A run that lies on M6 or M7 already is widened by ::widen_cells on each side, as a lifted one is: with
     # double spacing among the held wires in its one-cell guide, clock_reach_244_net's 85 um crossing of the middle
     # column went from 58.2 to 90.5 ps at TT (the variant's first routed 1.125 GHz layout)
     if {$level >= 6 && $long && [over_macros $x1 $y1 $x2 $y2]} {
-      set wide [expr {3 * $cell}]
+      set wide [expr {$::widen_cells * $cell}]
       lassign $guide layer x1 y1 x2 y2 via_layer congested to_term jumper
       lappend kept [expr {$x2 - $x1 > $y2 - $y1
         ? [list $layer $x1 [expr {$y1 - $wide}] $x2 [expr {$y2 + $wide}] $via_layer $congested $to_term $jumper]
@@ -215,10 +216,10 @@ proc lift_guides {net} {
     }
     # A guide names the layer that it leads to as its via layer: the next one up in a stack, its own for a run
     set top [expr {$x2 - $x1 > $y2 - $y1 ? 6 : 7}]
-    # The run is three routing cells wider on each side: in its own row, among the held wires, the router took M4
-    # again for 64 of clock_reach_100's 76 um (70.9 ps)
+    # The run is ::widen_cells routing cells wider on each side: in its own row, among the held wires, the router
+    # took M4 again for 64 of clock_reach_100's 76 um (70.9 ps)
     set top_layer [$tech findRoutingLayer $top]
-    set wide [expr {3 * $cell}]
+    set wide [expr {$::widen_cells * $cell}]
     lappend kept [expr {$top == 6
       ? [list $top_layer $x1 [expr {$y1 - $wide}] $x2 [expr {$y2 + $wide}] $top_layer 0 0 0]
       : [list $top_layer [expr {$x1 - $wide}] $y1 [expr {$x2 + $wide}] $y2 $top_layer 0 0 0]}]
@@ -251,6 +252,11 @@ if {!$clock_round} {
 } else {
   set gap [expr {int(2.5 * [$block getDbUnitsPerMicron])}]
   set ::lift_length [expr {30 * [$block getDbUnitsPerMicron]}]
+  # Ten routing cells on each side of a run on M6 or M7: with three, the grade's crossing clock_cross_0_net kept
+  # 68 um of its run on M4 in the gap between the macro rows, where 30 of the operand shuffle's and the forward
+  # twiddle select's buses cross the east column on M6 in 4 um, and read 69.8 ps at TT after the round; with ten
+  # it read 28.9 ps, and the 1.125 GHz layout's worst tree pin after the round 44.4 ps (R26's routed databases)
+  set ::widen_cells 10
   set ::macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
