@@ -69,11 +69,11 @@ as many columns as it can into one job.
 Backpressure
 ~~~~~~~~~~~~
 
-The output of a column leaves in two bursts, one per coset, each N/8 words long at one word per cycle during the
-last layer of its forward FFT. The egress holds five words, so a sink slower than that stops the datapath for the
-rest of the burst, and the compute does not overlap it. The input side has much more slack, because C is free for
-n - 1 layers before the next column needs it. The same bench was run with a slow sink (``+sink_every=K``, ready at
-one edge in K) and a slow source (``+source_every=K``, a new beat offered at one edge in K).
+Without backpressure the output of a column leaves in two bursts, one per coset, each N/8 words long at one word per
+cycle during the last layer of its forward FFT. The egress holds five words, so a sink slower than that stops the
+datapath for the rest of the burst, and the compute does not overlap it. The input side has much more slack, because C
+is free for n - 1 layers before the next column needs it. The same bench was run with a slow sink (``+sink_every=K``,
+ready at one edge in K) and a slow source (``+source_every=K``, a new beat offered at one edge in K).
 
 =============================  ================  =====================
 Stream                         2^11 column       Column times 4 units

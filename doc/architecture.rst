@@ -91,7 +91,7 @@ Stride                                 Word                       Lane
 N/8 (c = 4)                            N/8 - 1                    0 to 3
 N/4 (c = 2)                            N/8 - 1                    4 and 5
 N/2 (c = 1)                            N/8 - 1                    6
-unused, holds zero                     N/8 - 1                    7
+not used, its value is ignored         N/8 - 1                    7
 =====================================  =========================  ==============
 
 Stride 1 thus fills words 0 to N/16 - 1, stride 2 the next N/32 words, and so on, and the three widest strides

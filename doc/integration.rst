@@ -176,7 +176,7 @@ to the first synchronizer flop.
 that read without sign-off's SDC procedures. Each one holds the mean arrivals above as plain numbers per corner
 and picks them by the Tcl variable ``::circle_lde_corner``, which must be SS, TT or FF before the file is read.
 Every port delay is then counted from the edge at the block's clock pin. At SS, for example, the functional SDC
-sets the ``s_axis`` inputs to a maximum of 956.38 ps (466.38 + 490) and a minimum of 466.38 ps. The SDC leaves the
+sets the ``s_axis`` inputs to a maximum of 1,003.98 ps (513.98 + 490) and a minimum of 513.98 ps. The SDC leaves the
 clocks ideal, and the script that reads it propagates them. With the kit's SS libraries and the macro's Liberty
 read, a timing run of the block alone at SS continues like this:
 
@@ -273,9 +273,9 @@ A START, CONFIG write or COUNT write while BUSY is refused with PSLVERR, so the 
 
 Columns within one job follow each other with no gap, while each job boundary adds about 100 core cycles of
 handshake (99 at 2^11 and 107 at 2^4 in ``throughput_tb``). Software should therefore put as many columns into one
-job as it can. Each column's output leaves in two bursts of N/8 beats, and the bound of 10,000 cycles per 2^11
-column holds only while the hash engine takes at least one beat in three edges during a burst (``throughput_tb``
-with a slow sink).
+job as it can. Without backpressure each column's output leaves in two bursts of N/8 beats, and the bound of 10,000
+cycles per 2^11 column holds only while the hash engine takes at least one beat in three edges during a burst
+(``throughput_tb`` with a slow sink).
 
 
 Scan

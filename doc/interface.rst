@@ -84,7 +84,8 @@ N/4 to 3N/8 - 1        table F1 (coset 1), word b - N/4
 =====================  ====================================
 
 The twiddle layout within a table is given in the architecture specification, section Twiddle tables. Lane 7 of
-each table's last word is not used and should be 0.
+each table's last word is not used, and its value is ignored. Like every lane, it must still be canonical (see
+`Errors`_).
 
 Output
 ~~~~~~
@@ -108,7 +109,8 @@ Handshakes
 A beat moves at a ``core_clk`` edge at which ``tvalid`` and ``tready`` are both high. On ``m_axis`` the engine
 raises ``tvalid`` without waiting for ``tready``, and once ``tvalid`` is high it stays high, with ``tdata`` and
 ``tlast`` unchanged, until the beat is taken. Only a reset breaks that rule. ``m_axis_tvalid`` can be low between
-any two beats, and there is always a gap between a column's two cosets because they come from different transforms.
+any two beats. A sink tells a column's two cosets apart by the beat count, because an output stall can close the gap
+that usually separates them.
 
 A low ``m_axis_tready`` stalls the whole datapath. No word is lost, and the ingress goes on taking the next
 column's beats while buffer C is free.
@@ -142,9 +144,10 @@ Cycle    Master                            Engine
 3        PENABLE = 1                       PREADY = 1, with PRDATA and PSLVERR, and the access completes
 =======  ================================  =============================================================
 
-PREADY, PRDATA and PSLVERR come from flops. A write takes effect only if it completes with PSLVERR = 0, and a
-write's byte k is written only where PSTRB[k] = 1. PPROT is ignored. The one exception to the single wait state is
-an access close to the end of an APB reset (see `Resets`_).
+PREADY, PRDATA and PSLVERR come from flops. PRDATA and PSLVERR show the registers as they are in cycle 2, and a
+write acts at the edge that ends cycle 2, at which PREADY rises. A write takes effect only if it completes with
+PSLVERR = 0, and a write's byte k is written only where PSTRB[k] = 1. PPROT is ignored. The one exception to the
+single wait state is an access close to the end of an APB reset (see `Resets`_).
 
 Register map
 ~~~~~~~~~~~~
@@ -222,8 +225,11 @@ A load job takes 3N/8 beats into the three tables, replacing tables of any size.
 been written, and TABLE_LOG_SIZE then becomes LOG_SIZE.
 
 Every job end, with or without an error, updates BUSY, ERROR, STATUS.COLUMNS, STATUS.TABLE_LOG_SIZE and
-IRQ_STATUS.DONE together at one ``apb_pclk`` edge. Each accepted START gives exactly one job end, unless an APB
-reset comes first.
+IRQ_STATUS.DONE together at one ``apb_pclk`` edge. That edge comes within 3 ``core_clk`` cycles plus 4 ``apb_pclk``
+cycles of the ``core_clk`` edge that ends the job, which takes the last output beat, a load's last beat, or a bad
+beat with no column left to send. A SIZE job ends within 8 ``core_clk`` cycles plus 7 ``apb_pclk`` cycles of a
+START that completes while CORE_READY is 1. Each accepted START gives exactly one job end, unless an APB reset comes
+first.
 
 Errors
 ~~~~~~
@@ -272,7 +278,9 @@ Interrupt
 ``irq_done`` is a flop equal to (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR),
 at most one ``apb_pclk`` cycle behind the four fields. DONE is set at every job end whether or not it is enabled,
 so enabling it later raises ``irq_done`` at once. The host clears it by writing 1 to IRQ_STATUS[0]. A core reset
-does not clear DONE. An APB reset clears every field, and ``irq_done`` is low during it.
+does not clear DONE. An APB reset clears every field at the fourth ``apb_pclk`` edge that samples ``apb_presetn``
+low, and ``irq_done`` is low from that edge until an enabled field is set after the reset. A job end seen at one of
+the first two of those edges still sets DONE and can raise ``irq_done`` until then.
 
 The ERROR fields were added by the functional ECO of release 1.3. Firmware that serves several engines can enable
 ERROR alone and take an interrupt only for a failed job, without reading ERROR at every job end. IRQ_STATUS.ERROR
@@ -326,7 +334,7 @@ STATUS.CORE_READY                  0 while the APB side sees the core in reset  
 STATUS.TABLE_LOG_SIZE              0, one cycle after CORE_READY reads 0          0
 twiddle tables                     count as empty and must be loaded again        count as empty and must be loaded again
 ``apb_pready``                     not affected                                   low until the APB logic runs again
-``irq_done``                       follows DONE                                   low
+``irq_done``                       follows DONE                                   low from the fourth edge that samples it low
 =================================  =============================================  ===============================================
 
 Timing at the ports

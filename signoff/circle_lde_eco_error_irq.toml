@@ -101,7 +101,7 @@ reason = "job status held stable while job_done is high, taken by the APB side a
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where scan chain 10 passes from the apb_pclk flops to the core_clk flops; transparent only in shift"
+reason = "lockup latches where scan chain 10 passes from the apb_pclk flops to the core_clk flops and where chain 11 passes from IRQ_ENABLE.ERROR to its core_clk flops, transparent only in shift"
 
 # Hand-off views of the ECO layout, copied from the build by make eco-update-views
 [[rebuilt]]
