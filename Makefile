@@ -92,7 +92,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
 SETUP := $(BLOCK)/setup.mk flow/lib/layer_rc.tcl flow/lib/fanout_bar.tcl
 
-.PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets clean-flow eco \
+.PHONY: all synth floorplan global-place place report-place ci-place check-place check-targets check-chain-faults \
+	clean-flow eco \
 	model-check sim-checks ci
 all: place report-place
 
@@ -294,11 +295,14 @@ do-report-place:
 
 # Checks for CI
 # The flow through global placement fails on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply.
+# illegal macro or an unconnected supply. The placement and scan stages then run too, so that the chains are held
+# to their targets, and two damaged copies of the stitched database must fail that check.
 ci-place:
 	$(MAKE) --no-print-directory global-place
 	$(MAKE) --no-print-directory check-place
+	$(MAKE) --no-print-directory scan
 	$(MAKE) --no-print-directory check-targets
+	$(MAKE) --no-print-directory check-chain-faults
 
 check-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place_flow \
@@ -308,10 +312,30 @@ check-place:
 	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
 		CHECK_DB=3_3_place_gp.odb CHECK_UNLEGALIZED=1 CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_VIEW=signoff
 
+TARGETS_DB ?= $(RESULTS)/3_place.odb
+TARGETS_LOG ?= check_targets
 check-targets:
-	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/check_targets.tcl RUN_LOG_NAME_STEM=check_targets \
-		FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb \
-		$(if $(wildcard $(RESULTS)/3_place.odb),PLACED_DB=$(RESULTS)/3_place.odb,PLACED_DB=$(RESULTS)/3_3_place_gp.odb CHECK_UNLEGALIZED=1)
+	$(ORFS_RUN) RUN_SCRIPT=$(CURDIR)/$(BLOCK)/check_targets.tcl RUN_LOG_NAME_STEM=$(TARGETS_LOG) \
+		FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=$(TARGETS_DB) CHAIN_FILE=$(RESULTS)/scan_chains.txt
+
+# Faults of the chain check: a chain of 391 flops that skips one, so that it is two short of the longest, and two
+# flops stitched in swapped order
+CHAIN_FAULTS = $(BUILD)/chain_faults
+check-chain-faults:
+	mkdir -p $(CHAIN_FAULTS)
+	$(OPENROAD) -python -no_splash -exit tests/faults/scan_skip_flop.py $(RESULTS)/3_place.odb \
+		$(RESULTS)/scan_chains.txt $(CHAIN_FAULTS)/skip_flop.odb --chain 4
+	$(OPENROAD) -python -no_splash -exit tests/faults/scan_swap_order.py $(RESULTS)/3_place.odb \
+		$(RESULTS)/scan_chains.txt $(CHAIN_FAULTS)/swap_order.odb
+	for fault in skip_flop:scan_chains swap_order:scan_order; do \
+		name=$${fault%%:*}; check=$${fault##*:}; \
+		if $(MAKE) --no-print-directory check-targets TARGETS_DB=$(CHAIN_FAULTS)/$$name.odb \
+			TARGETS_LOG=check_targets_$$name > $(CHAIN_FAULTS)/$$name.log 2>&1; then \
+			echo "FAIL chain fault $$name: the target check passes on the damaged database"; exit 1; fi; \
+		grep "^FAIL $$check " $(CHAIN_FAULTS)/$$name.log || \
+			{ echo "FAIL chain fault $$name: no FAIL $$check line, see $(CHAIN_FAULTS)/$$name.log"; exit 1; }; \
+		echo "PASS chain fault $$name: caught"; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -389,7 +413,7 @@ check-clock-tree:
 
 # A work folder for each layout: the grade's run failed while the 1.125 GHz layout's ran in the same one (R24)
 check-idle-power:
-	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},TT,$(FINAL_SPEF)) \
+	$(PYTHON) signoff/scripts/idle_power.py --odb $(FINAL_ODB) --spef $(subst {corner},SS,$(FINAL_SPEF)) \
 		--build build/scripts/power_$(notdir $(SIGNOFF_OUT)) $(IDLE_POWER_FLAGS)
 
 signoff-scripts: check-utilization check-vt-mix check-clock-tree check-idle-power

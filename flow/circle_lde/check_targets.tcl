@@ -267,59 +267,76 @@ result [expr {[llength $plain_flops] == 0}] scan_flops \
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
 result [expr {$off_enable == 0}] scan_enable "$off_enable scan flops whose SE does not come from scan_en"
 
-set chains_open [expr {$looped == [llength $scan_flops]}]
-if {$chains_open} {
-  puts [format "%-4s %-16s %s" "OPEN" scan_chains "not checked: no chain is stitched yet (every SI loops back to its own QN)"]
-} else {
-  # Each chain is traced back from its scan_out port through the SI pins, buffers and lockup latches to a scan_in
-  # port; a chain that ends anywhere else counts as broken.
-  set lengths {}
-  set broken 0
-  set chained {}
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set length 0
-    while 1 {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "NULL"} {
-        if {![string match scan_in* [[lindex [concat [$net getBTerms] NULL] 0] getName]]} {
-          incr broken
-        }
-        break
-      }
-      set master [[$driver getMaster] getName]
-      if {[regexp {^SDF} $master] && [lsearch -exact $chained [$driver getName]] >= 0} {
-        incr broken
-        break
-      } elseif {[regexp {^SDF} $master]} {
-        incr length
-        lappend chained [$driver getName]
-        set net [[$driver findITerm SI] getNet]
-      } elseif {[regexp {^(BUF|HB)} $master]} {
-        set net [[$driver findITerm A] getNet]
-      } elseif {[regexp {^DLL} $master]} {
-        set net [[$driver findITerm D] getNet]
-      } else {
-        incr broken
-        break
+# Chains
+# Each chain is traced back from its scan_out port through the SI pins, buffers and lockup latches to its scan_in
+# port, and must hold exactly the flops and latches of its row in the chain plan, in the plan's order.
+set plan {}
+if {[info exists ::env(CHAIN_FILE)] && [file readable $::env(CHAIN_FILE)]} {
+  set stream [open $::env(CHAIN_FILE)]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line "\t"] chain position kind name clock
+    dict lappend plan $chain $name
+  }
+  close $stream
+}
+set lengths {}
+set broken {}
+set off_plan {}
+set chained {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set members {}
+  set length 0
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
-    lappend lengths $length
+    if {$driver eq "NULL"} {
+      set port [lindex [concat [$net getBTerms] NULL] 0]
+      if {$port eq "NULL" || [$port getName] ne "scan_in\[$chain\]"} {
+        lappend broken "$chain ends at [expr {$port eq {NULL} ? [$net getName] : [$port getName]}]"
+      }
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^SDF} $master] && [lsearch -exact $chained [$driver getName]] >= 0} {
+      lappend broken "$chain meets [$driver getName] twice"
+      break
+    } elseif {[regexp {^SDF} $master]} {
+      incr length
+      lappend chained [$driver getName]
+      set members [linsert $members 0 [$driver getName]]
+      set net [[$driver findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^DLL} $master]} {
+      set members [linsert $members 0 [$driver getName]]
+      set net [[$driver findITerm D] getNet]
+    } else {
+      lappend broken "$chain passes $master [$driver getName]"
+      break
+    }
   }
-  set lengths [lsort -integer $lengths]
-  set covered [llength [lsort -unique $chained]]
-  result [expr {[llength $lengths] == 16 && $broken == 0 && [lindex $lengths end] - [lindex $lengths 0] <= 1 &&
-      $covered == [llength $chained] && $covered == [llength $scan_flops]}] scan_chains \
-    "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops, $broken broken, $covered of [llength $scan_flops] flops on them (16 within one flop, all flops)"
+  lappend lengths $length
+  if {![dict exists $plan $chain] || [dict get $plan $chain] ne $members} {
+    lappend off_plan $chain
+  }
 }
+set lengths [lsort -integer $lengths]
+set covered [llength [lsort -unique $chained]]
+set looped_note [expr {$looped == [llength $scan_flops] ? ", none stitched (every SI on its own QN)" : ""}]
+result [expr {[llength $lengths] == 16 && [llength $broken] == 0 && [lindex $lengths end] - [lindex $lengths 0] <= 1 &&
+    $covered == [llength $chained] && $covered == [llength $scan_flops]}] scan_chains \
+  "[llength $lengths] chains of [lindex $lengths 0] to [lindex $lengths end] flops, [string trim "[llength $broken] broken [lrange $broken 0 2]"], $covered of [llength $scan_flops] flops on them$looped_note (16 within one flop, all flops)"
+result [expr {[dict size $plan] == 16 && [llength $off_plan] == 0}] scan_order \
+  "[string trim "[llength $off_plan] chains differ from the [dict size $plan] in the chain plan [lrange $off_plan 0 4]"] (every chain in the plan's order)"
 
 if {$failures > 0} {
   utl::error FLW 950 "$failures floorplan or scan targets missed in $::env(PLACED_DB)."
 }
-utl::info FLW 951 "Floorplan and scan targets met in $::env(PLACED_DB)[expr {$chains_open ? {, scan chains not checked} : {}}]."
+utl::info FLW 951 "Floorplan and scan targets met in $::env(PLACED_DB)."

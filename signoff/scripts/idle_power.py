@@ -168,7 +168,7 @@ openroad(SCRIPTS / "window_power.tcl", "window_power.log", POWER_DATABASE=str(da
          POWER_INSTANCES="1" if args.breakdown else "0")
 power = {}
 coverage = {}
-print(f"Standard-cell power of {database.name} at TT, 0.7 V, 25 C, netlist {netlist.name}")
+print(f"Standard-cell power of {database.name} at SS, 0.63 V, 100 C, netlist {netlist.name}")
 print(f"{'window':8} {'from ns':>8} {'to ns':>8} {'sequential':>11} {'combinational':>14} {'clock':>9} "
       f"{'cells mW':>9} {'macros mW':>10} {'annotated':>10}")
 for name, (start, end) in windows.items():

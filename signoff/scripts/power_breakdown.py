@@ -177,7 +177,7 @@ for window in args.windows:
 
 # Tables
 busy = sum(power[args.windows[0]][group][3] for group in ORDER)
-lines = [f"Power by role at TT, windows from {args.work}, netlist {args.netlist}",
+lines = [f"Power by role at SS, 0.63 V, 100 C, windows from {args.work}, netlist {args.netlist}",
          f"share: of the window's standard-cell total; of {args.windows[0]}: of the {args.windows[0]} window's "
          "standard-cell total", ""]
 for window in args.windows:

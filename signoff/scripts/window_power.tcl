@@ -1,15 +1,16 @@
-# Standard-cell power of each activity window at the typical corner (run by idle_power.py)
+# Standard-cell power of each activity window at SS, 0.63 V, 100 C (run by idle_power.py)
 
 read_db $::env(POWER_DATABASE)
 
-# Typical libraries
+# Slow libraries, where leakage is highest. The macro has a typical view only, and the macros are left out of the
+# figures.
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
-  read_liberty $libraries/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
-  read_liberty $libraries/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
-  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  read_liberty $libraries/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $libraries/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $libraries/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $libraries/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 read_liberty $libraries/fakeram7_256x256.lib
 
