@@ -142,10 +142,12 @@ a layer reads a tile before its previous layer's last write.
 Idle power
 ----------
 
-The workload run of the main testbench (``+test=workload``) gives the activity. It runs four 2^11 columns back to
-back, then a started job that waits 2.5 us for its second column, then 2.5 us with no job. ``idle_power.py``
-simulates that run on the layout's netlist, writes one activity file per window and has OpenSTA report the power
-at TT (0.7 V, 25 C) with the routed block's extracted parasitics.
+The specification sets its idle target at SS, 0.63 V, 100 C, where leakage is about ten times that at TT
+(DFFHQNx1_ASAP7_75t_L leaks 1,854 pW at TT and 20,582 pW at SS in the kit's Liberty). The workload run of the main
+testbench (``+test=workload``) gives the activity. It runs four 2^11 columns back to back, then a started job that
+waits 2.5 us for its second column, then 2.5 us with no job. ``idle_power.py`` simulates that run on the layout's
+netlist, writes one activity file per window and has OpenSTA report the power at SS with the kit's SS Liberty
+files and the routed block's extracted parasitics.
 
 ======  ================================================================  ==================
 Window  Span                                                              Activity
@@ -158,63 +160,60 @@ idle    2.5 us from 200 ns after that job has ended                       no job
 
 ``make analyses-power`` runs ``signoff/scripts/idle_power.py --breakdown`` on the routed ``6_final.odb`` with
 the flow's ``6_final.spef`` and writes ``build/analyses/idle_power.log`` and ``build/analyses/power_breakdown.txt``.
-It builds the layout first where the build folder has none. The flow's SPEF holds the same extraction as
-sign-off's TT parasitics: on R16's build of release 1.2's layout, the script gave 7.09% idle and 11.62% wait with
-either file. The table below is R14's run, which read sign-off's file. Every pin in every window had simulated
-activity.
+It builds the layout first where the build folder has none. ASAP7 has one set of extraction rules, so the flow's
+SPEF holds the same parasitics as sign-off's SS file. The tables below are the script's run on release 1.2's
+layout from R27's build. Every pin in every window had simulated activity.
 
 ======  ==================  ==================  =============  ============
 Window  From, to (ns)       Standard cells      Macros         Of busy
 ======  ==================  ==================  =============  ============
-busy    17,187 to 32,814    35.73 mW            6.72 mW
-wait    41,466 to 43,966    4.17 mW             0.77 mW        11.67%
-idle    52,476 to 54,976    2.63 mW             0.77 mW        7.36%
+busy    17,187 to 32,814    29.45 mW            6.72 mW
+wait    41,466 to 43,966    4.23 mW             0.77 mW        14.38%
+idle    52,476 to 54,976    2.93 mW             0.77 mW        9.96%
 ======  ==================  ==================  =============  ============
 
-These are R14's figures and match the project's own check (R08: 34.18, 3.29 and 1.78 mW, 9.61% and 5.21%). The
-breakdown sorts every cell by its role and, for registers and clock buffers, by the clock that reaches it, traced up
-through buffers to a clock gate or a port. Input port buffers are the buffers and hold buffers that lie between a
-data input port and the first logic.
+At TT the same layout gave 11.62% wait and 7.09% idle (R15, R16). At SS the busy window draws less, because the
+switching energy falls with the supply, while leakage grows to a third of the idle window. The
+breakdown sorts every cell by its role and, for registers and clock buffers, by the clock that reaches it, traced
+up through buffers to a clock gate or a port. Input port buffers are the buffers and hold buffers that lie between
+a data input port and the first logic.
 
-======================================  ========  =========  =========  =========
-Role (R14, mW at TT)                    Cells     Busy       Wait       Idle
-======================================  ========  =========  =========  =========
-clock buffers on the ``core_clk`` root  180       1.121      1.121      1.121
-clock buffers on the ``apb_pclk`` root  39        0.014      0.014      0.014
-clock gates                             10        0.013      0.009      0.004
-clock buffers behind gates              888       5.276      0.344      0.008
-free-running core registers             222       0.318      0.314      0.314
-``apb_pclk`` registers                  98        0.013      0.013      0.013
-registers behind the datapath gate      4,167     9.978      0.012      0.012
-registers behind the egress gate        1,244     0.137      0.004      0.004
-registers behind the ingress gate       258       0.063      0.822      0.080
-registers behind the table write gate   272       0.002      0.078      0.001
-input port buffers                      2,829     0.647      0.988      0.992
-other logic                             45,327    18.150     0.451      0.069
-standard cells                          55,534    35.732     4.169      2.632
-macros, clock pins and leakage          6         6.724      0.773      0.773
-======================================  ========  =========  =========  =========
+======================================  ========  =========  =========  =========  ===========
+Role (R27, mW at SS)                    Cells     Busy       Wait       Idle       Idle leakage
+======================================  ========  =========  =========  =========  ===========
+clock buffers on the ``core_clk`` root  182       0.910      0.910      0.910      0.004
+clock buffers on the ``apb_pclk`` root  40        0.012      0.012      0.012      0.001
+clock gates                             10        0.011      0.008      0.005      0.000
+clock buffers behind gates              889       4.197      0.337      0.066      0.066
+free-running core registers             222       0.267      0.264      0.264      0.005
+``apb_pclk`` registers                  98        0.012      0.012      0.012      0.002
+registers behind the datapath gate      4,167     8.202      0.111      0.110      0.110
+registers behind the egress gate        1,244     0.143      0.033      0.033      0.033
+registers behind the ingress gate       258       0.057      0.648      0.070      0.007
+registers behind the table write gate   272       0.009      0.070      0.008      0.008
+input port buffers                      2,684     0.503      0.740      0.743      0.050
+other logic                             45,905    15.126     1.089      0.701      0.701
+standard cells                          55,971    29.447     4.234      2.933      0.987
+macros, clock pins and leakage          6         6.724      0.773      0.773      0.773
+======================================  ========  =========  =========  =========  ===========
 
-The breakdown also lists 100,858 fill, tap and decap cells, at no power. With no job, three items make up 92% of
-the standard-cell power. The free-running root of ``core_clk`` takes 1.12 mW (43%): the trunk, the chains from the
-root to each gate and the repeaters and delay buffers that balance each gated group, all ahead of the gates (180
-cells; R08 had 142 and 0.67 mW). The input port buffers take 0.99 mW (38%): 2,829 buffers and hold buffers between
-the data inputs and the first logic (R08: 1,891 and 0.59 mW; on R08, 1,453 of them sat on ``s_axis_tdata``). They
-toggle because the testbench drives new random data on ``s_axis_tdata`` at every edge while ``s_axis_tvalid`` is
-low, which is a pessimistic source. The 222 free-running core registers take 0.31 mW (12%). Everything behind a
-closed gate is down to leakage, apart from the data pins of the capture bank, which see the same bus (0.08 mW).
-The six macros leak 0.77 mW in every window, which the ratio leaves out.
+The breakdown also lists 100,583 fill, tap and decap cells, at no power. With no job, four roles make up 89% of
+the standard-cell power. The free-running root of ``core_clk`` takes 0.91 mW (31%): the trunk, the chains from
+the root to each gate and the repeaters and delay buffers that balance each gated group, all ahead of the gates.
+The input port buffers take 0.74 mW (25%). They toggle because the testbench drives new random data on
+``s_axis_tdata`` at every edge while ``s_axis_tvalid`` is low, which is a pessimistic source. The other logic
+leaks 0.70 mW (24%), and the 222 free-running core registers take 0.26 mW (9%). Leakage over every role is
+0.99 mW (34%). The six macros leak 0.77 mW in every window, which the ratio leaves out.
 
 The wait window adds the ingress capture bank, whose gate is open while ``s_axis_tready`` is high, so it samples
-the random bus at every edge (0.82 mW), and the logic that checks the registered beat.
+the random bus at every edge (0.65 mW), and the logic that checks the registered beat. At 14.38% it is the share
+closest to the 15% bar.
 
-Idle power would drop most by moving the balancing delay of each group below its gate, where it stops with the
-gate, and by gating the free-running sequencer and egress flops while no job is issued, which would remove part of
-the root's 1.12 mW and of the registers' 0.31 mW. A source that holds ``s_axis_tdata`` while it has nothing to
-send, or a capture bank clocked early enough in the tree to need fewer hold buffers, would remove most of the
-input port buffers' 0.99 mW. Without the bus toggling, idle would be about 1.56 mW or 4.4% of busy on R14 (1.11 mW
-and 3.3% on R08), an estimate made by taking the input port buffers and the capture bank's power out of the idle
-window.
+Idle and wait power would drop most by moving the balancing delay of each group below its gate, where it stops
+with the gate, and by gating the free-running sequencer and egress flops while no job is issued, which would
+remove part of the root's 0.91 mW and of the registers' 0.26 mW. A source that holds ``s_axis_tdata`` while it
+has nothing to send, or a capture bank clocked early enough in the tree to need fewer hold buffers, would remove
+most of the input port buffers' 0.74 mW. Leakage at SS would fall only with fewer or higher-threshold cells.
 
 The macro figures rest on the kit's typical-only view of fakeram7_256x256 and are estimates, and the clock root
 net between the ``core_clk`` port and its first buffer counts in no cell.

@@ -53,20 +53,21 @@ Supplies, power and IR drop
 core, in pairs every 10.8 um starting with ``VSS`` at x = 3.36 um (R08). The chip's grid connects to them from
 above.
 
-The bench's workload run gives the activity for three windows, and ``make analyses-power`` reports them at TT
-(0.7 V, 25 C) on R08's netlist with sign-off's TT parasitics. The analyses define the windows.
+The bench's workload run gives the activity for three windows, and ``make analyses-power`` reports them at SS
+(0.63 V, 100 C), the corner of the specification's idle target, on release 1.2's netlist with the SS parasitics.
+The analyses define the windows.
 
 =====================================================  ==============  =======  ====================
-Window (R08, TT)                                       Standard cells  Of busy  Macros (estimate)
+Window (R27, SS)                                       Standard cells  Of busy  Macros (estimate)
 =====================================================  ==============  =======  ====================
-busy, 2^11 columns back to back                        34.18 mW                 6.72 mW
-wait, a started job with ``s_axis_tready`` high        3.285 mW        9.61%    0.77 mW
-idle, no job                                           1.782 mW        5.21%    0.77 mW
+busy, 2^11 columns back to back                        29.45 mW                 6.72 mW
+wait, a started job with ``s_axis_tready`` high        4.23 mW         14.38%   0.77 mW
+idle, no job                                           2.93 mW         9.96%    0.77 mW
 =====================================================  ==============  =======  ====================
 
 The testbench changes ``s_axis_tdata`` at every edge while ``s_axis_tvalid`` is low, which keeps the input
-buffers and the capture bank busy in the wait and idle windows. With a trace fabric that holds the bus while it has
-nothing to send, idle would fall to about 1.11 mW, 3.3% of busy (an estimate from R08's breakdown by role).
+buffers and the capture bank busy in the wait and idle windows (0.74 mW of input port buffers in the idle window).
+Leakage is about a third of the idle window at SS.
 Sign-off's power check counts 65.6 mW over the whole workload run at TT, 36.1 mW of it the macros' estimate (R08).
 
 =====  ==================  ============

@@ -70,11 +70,10 @@ The release notes give each item in full under the known limits of its release.
   folder (R23's first try). The recipes now list what their sub-makes build, and the grade's detailed route waits
   for the released one, but the whole build under `-j 2` has run only on the development variant (R24), not from
   empty. Until it has, build `finish` first or run the goals in turn.
-* **Release 1.6 is in development** as the flow variant `one_tree` (`make signoff grade-signoff VARIANT=one_tree`),
-  with one clock tree for both grades. Its second routed try, R25, signed off the 1.2 GHz grade; the 1.125 GHz
-  layout and its ECO failed on four deck markers beside a clock net, and both grades missed the 60 ps tree slew
-  target. Fixes for both came after R25 and have not been routed. The released stages keep their stamps, and
-  `make` without `VARIANT` still builds release 1.5.
+* **The flow variant `one_tree`**, planned as release 1.6 with one clock tree for both grades (`make signoff
+  grade-signoff VARIANT=one_tree`), is not released. Its second routed try, R25, signed off the 1.2 GHz grade;
+  the 1.125 GHz layout and its ECO failed on four deck markers beside a clock net, and both grades missed the 60 ps
+  tree slew target. The released stages keep their stamps, and `make` without `VARIANT` builds release 1.5.1.
 * The marker rounds' repeat rule (release 1.4) has acted only in a scratch trial, not in R17's build.
 * Utilization is 55.98% on release 1.2 and 55.99% on release 1.3, against the check's 54% +- 2, so a repair or
   ECO that adds cells needs a larger outline, which the locked die area allows only up to 46,100 um2.
@@ -96,7 +95,7 @@ which `.ci/run` calls on every landing.
 
 | Command | What it does | Time on this machine |
 | --- | --- | --- |
-| `make ci` | the test command: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, the bench at the 1.2 GHz grade's period, and the flow through global placement under `-j 2` | 17 min 31 s from a clean clone of commit 025ca8a with an empty HOME, beside the release build (R23); 21 min 11 s at 10d5223; 10 min 54 s at 841a3d5 without the grade's bench |
+| `make ci` | the test command: the bench, coverage and mutants on the released RTL and on the ECO's patched copy, the bench at the 1.2 GHz grade's period, and the flow through placement and the scan stitch under `-j 2`, with the floorplan and scan targets held on the stitched database and two damaged copies of it that must fail the chain check | 15 min 11 s from a clean clone of commit c4c6a5b with an empty HOME, beside the release build (R27); 17 min 31 s at 025ca8a without the scan stitch (R23) |
 | `make model-check` | the reference model against direct evaluation | 1 s |
 | `make sim-checks` | the macro model's directed test and the four-state reset simulation (Icarus) | 10 s |
 | `make place report-place THREADS=8` | synthesis through placement | synthesis 1.4 min, floorplan 0.5 min, global placement 4.5 min, placement 1.1 min (R17) |
