@@ -253,13 +253,13 @@ cycles per 2^11 column                 8,789                        8,789
 time per 2^11 column                   7.813 us                     7.321 us
 columns per second, back to back       128,000                      136,600
 workload power, sign-off               66.8 mW                      67.7 mW
-idle window, no job                    7.09% of busy                4.92% of busy
-waiting window, job started            11.62% of busy               9.40% of busy
+idle window, no job, SS (R27)          9.96% of busy                7.57% of busy
+waiting window, job started, SS (R27)  14.38% of busy               11.95% of busy
 static IR drop per rail                0.79% (5.54 mV)              0.85% (5.93 mV)
 SLVT share                             0.51%                        0.50%
 =====================================  ===========================  ===========================
 
-The standard-cell power that the idle and waiting shares count from is the busy window's, and both shares fell
-by about 2 points on the grade. The grade's tree is shorter, holds fewer delay and hold cells, and its layout is
+The standard-cell power that the idle and waiting shares count from is the busy window's, and both shares are
+about 2.4 points lower on the grade (at TT, R15 and R20: 7.09% and 11.62% against 4.92% and 9.40%). The grade's tree is shorter, holds fewer delay and hold cells, and its layout is
 new, and R20 did not split the change among these. Power and drop rest on the macros' stated 5 mW and on their
 typical-only view, so they are estimates.

@@ -1,5 +1,74 @@
-circle_lde release 1.5
-======================
+circle_lde release 1.5.1
+========================
+
+Release 1.5.1 holds the layouts of release 1.5 and restores two of the project's checks to what the
+specification asks. The idle power check now measures at SS, 0.63 V, 100 C with the SS parasitics, the corner at
+which the specification sets its idle target, and CI now holds the stitched scan chains to their targets. The
+interface, the integration notes and the analyses were also corrected in seven places. No RTL, constraint or flow
+stage changed, and run R27 rebuilt all three layouts from one clean checkout.
+
+What changes
+------------
+
+* **Idle power at SS.** ``signoff/scripts/idle_power.py`` reads the kit's SS Liberty files and sign-off's SS
+  parasitics, and reports the busy, wait and idle windows at SS, 0.63 V, 100 C. It read the TT files before. The
+  bar stays 15% of busy for the idle and the wait window, and the fault ``egress_clock_gate_open`` still turns the
+  check from pass to fail.
+
+  =====================  ==========  ==========  ==================
+  Layout (R27, SS)       Wait        Idle        At TT (wait, idle)
+  =====================  ==========  ==========  ==================
+  release 1.2            14.38%      9.96%       11.62%, 7.09%
+  error interrupt ECO    14.38%      9.96%       11.62%, 7.09%
+  1.2 GHz grade          11.95%      7.57%       9.40%, 4.92%
+  =====================  ==========  ==========  ==================
+
+* **Scan chains in CI.** ``make ci`` now runs the placement and scan stitch stages and holds the stitched
+  database to its targets. The chain check traces each of the 16 chains from its ``scan_out`` port to its
+  ``scan_in`` port, and fails unless the chains are balanced within one flop, cover every scan flop and hold
+  exactly the flops and lockup latches of the chain plan in its order. An unstitched database fails it. Two
+  damaged copies of the stitched database must fail it in CI: a chain of 391 flops that skips one, and two
+  neighbouring flops stitched in swapped order.
+* **Documents.** The interface now says that an output stall can join a column's two cosets into one burst, at
+  which edge an APB read samples the registers and a write acts, how ``irq_done`` behaves in the first edges of an
+  APB reset, that lane 7 of each twiddle table's last word is ignored, and within how many cycles a job end reaches
+  the APB side. The integration notes quote the released ``core_clk`` arrival in their SDC example, and the ECO's
+  lockup latch waiver names both of its latches.
+
+Verdict
+-------
+
+A fresh clone of commit c4c6a5b with an empty build folder and the specification's locked limits beside it ran
+``make -j 2 -k signoff grade-signoff THREADS=8 SIGNOFF_FLAGS=--release`` once (run R27, 5 h 45 min, make status 0),
+with ``signoff/pending`` empty. Its three sign-off runs, each at the release bars, printed
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+    SIGNOFF PASS circle_lde_1200mhz: 32 passed; not applicable: antenna, levels
+
+and every project check passed on the three layouts. Every recorded figure equals ``runs/signoff.csv`` and every
+hand-off view equals the committed one. **Release 1.5.1 is signed off.** The build also shows that ``make -j 2``
+builds both goals from an empty folder, which release 1.5 listed as unproven.
+
+Known limits
+------------
+
+The known limits of release 1.5 hold. The CI chain check runs on the 1.125 GHz block's placement only. The ECO
+and the grade stitch their chains in their own stages and are held to them by the scan shift simulation of ``make
+signoff`` and ``make grade-signoff``.
+
+Stage times
+-----------
+
+The whole build took 5 h 44 min 51 s on this machine (15 cores) at eight threads under ``make -j 2``, with CI
+beside it for its first 15 min. Its largest process took 24.4 GB, and the two detailed routes ran one after the
+other.
+
+
+Release 1.5
+===========
 
 Release 1.5 adds the 1.2 GHz speed grade, configuration ``circle_lde_1200mhz``, for the accelerator's faster bin.
 The grade is release 1.2's design with ``core_clk`` at 833 ps in release 1.2's place on the chip, and its layout

@@ -24,11 +24,12 @@ column is sign-off's on release 1.2, with R14's figures on release 1.1 in parent
 sign-off's on release 1.3's ECO layout from the same `make signoff` as a rebuilt R15. Release 1.4's build R17 rebuilt
 both layouts byte for byte, and its sign-off runs gave every one of these figures again. The R23 column is
 sign-off's on release 1.5 at the grade's limits (833 ps), on a layout byte for byte R20's, with utilization, idle
-power, port registers and tree slew from the project's own scripts.
+power, port registers and tree slew from the project's own scripts. Idle power is at SS from release 1.5.1's
+build R27, which rebuilt all three layouts from one clean checkout and signed each off at the release bars.
 
 | Target (the specification's) | Limit | 1.125 GHz block, release 1.2 (R15) | Error interrupt ECO, release 1.3 (R16, R17) | 1.2 GHz grade, release 1.5 (R23) | Runs |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS circle_lde, 31 passed | SIGNOFF PASS circle_lde_eco_error_irq, 31 passed | SIGNOFF PASS circle_lde_1200mhz, 32 passed | release runs of R15, R16, R17 and R23 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS circle_lde, 31 passed | SIGNOFF PASS circle_lde_eco_error_irq, 31 passed | SIGNOFF PASS circle_lde_1200mhz, 32 passed | release runs of R15, R16, R17, R23 and R27 |
 | Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | the same, on the patched RTL and its netlists | the locked bench passes at 833 ps on the RTL, the synthesized and the final netlist | R04, R15 and R16 bench and gatesim |
 | Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156, every size at its schedule back to back | 8,789 x 4 | 8,789 x 4 = 35,156 (136,600 columns per second, against 128,000 at 889 ps) | R04, R12, `throughput_tb`, R15 and R16 bench |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | unchanged | 12, release 1.2's RTL | R04, `latency_tb` |
@@ -44,7 +45,7 @@ power, port registers and tree slew from the project's own scripts.
 | Core aspect, utilization | 1.2, 54% | 191.2 x 229.5 um (1.200), 55.98% routed | 55.99% | release 1.2's core, 55.61% routed | R03, R15, R16 |
 | Die area (outline fixed at RTL freeze) | 45,300 to 46,100 um2 | 45,720 um2 | 45,720 um2 | 45,720 um2, release 1.2's die (195.534 x 233.820 um), held by the grade's goals | R15, R16 |
 | SLVT share | at most 32% | 0.51% | 0.51% | 0.50% | R15, R16 |
-| Idle to full-load standard-cell power | at most 15% | 7.09% idle, 11.62% with a job waiting (R14: 7.36%, 11.67%) | 7.09%, 11.62% | 4.92% idle, 9.40% with a job waiting | R15, R16 |
+| Idle to full-load standard-cell power at SS, 0.63 V, 100 C | at most 15% | 9.96% idle, 14.38% with a job waiting (7.09%, 11.62% at TT) | 9.96%, 14.38% | 7.57% idle, 11.95% with a job waiting (4.92%, 9.40% at TT) | R27 |
 | Static IR drop per rail | at most 3% | 0.79% (5.54 mV), fed over every M9 strap | 0.79% (5.54 mV) | 0.85% (5.93 mV) | R15, R16 |
 | DRC, LVS, routing | clean | 0 deck and 0 router markers, LVS passes | the same | 0 deck and 0 router markers, LVS passes | R15, R16 |
 | Scan chains | 16, balanced within one flop | 16 of 391 or 392 flops, shift simulation passes | 16 of 391 or 392 flops (6,262), passes | release 1.2's 16 ports and lengths, shift simulation passes | R15, R16 |
@@ -65,11 +66,9 @@ The release notes give each item in full under the known limits of its release.
   register below six reach repeaters puts the register spread at SS at 327.9 ps against 170 ps, and the forward
   twiddle select's word registers arrive 206 ps after the twiddle registers, on the grade's worst path (+7.1 ps).
   This holds on R20, R21 and R23. R22's tree over the macros was not routed, and its scripts are not in release 1.5.
-* **`make -j 2 grade-signoff signoff` from an empty build folder is not yet proven.** The `signoff` recipe used
-  to call make again without the routed block as a prerequisite, and both goals ran synthesis at once in one
-  folder (R23's first try). The recipes now list what their sub-makes build, and the grade's detailed route waits
-  for the released one, but the whole build under `-j 2` has run only on the development variant (R24), not from
-  empty. Until it has, build `finish` first or run the goals in turn.
+* **The wait window's idle share at SS is 14.38%** on release 1.2 and its ECO, 0.62 points under the 15% bar
+  (R27). Leakage is a third of the idle window at SS, and the input port buffers toggle with the testbench's
+  random bus while no beat is offered.
 * **The flow variant `one_tree`**, planned as release 1.6 with one clock tree for both grades (`make signoff
   grade-signoff VARIANT=one_tree`), is not released. Its second routed try, R25, signed off the 1.2 GHz grade;
   the 1.125 GHz layout and its ECO failed on four deck markers beside a clock net, and both grades missed the 60 ps
@@ -116,7 +115,7 @@ sets each tool's threads, so `-j 2` with `THREADS=8` asks for up to 16 cores. CI
 The project's own checks (scan shift, four-state reset, utilization, Vt mix, clock tree, view check and idle power)
 cover what the signoff command does not measure. Each exits non-zero on a miss or when it cannot run, and each has
 a fault in the sign-off configuration that must turn it from pass to fail. The release notes, section Project
-checks of release 1.5, give each check with its bar.
+checks of release 1.5, give each check with its bar, and release 1.5.1 measures idle power at SS.
 
 ## Documents and folders
 
