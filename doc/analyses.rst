@@ -9,18 +9,15 @@ of at most 15% of full load.
 
 The bench figures come from simulation of the RTL at commit 3158098 in Verilator 5.046, built and run as sign-off
 builds its bench (``--timing``, ``--x-initial unique``, ``+verilator+seed+1``, ``+period_ns=0.889``), with the
-project's models of the macro and the clock gate. The power breakdown comes from the routed layout of run R14,
-release 1.1 (R08's, the first routed layout, are kept beside it). On R15, release 1.2, ``make analyses-power``
-gave 35.45 mW busy, 4.12 mW waiting and 2.51 mW idle (11.62% and 7.09%), with the ``core_clk`` root at 1.13 mW and
-2,684 input port buffers at 0.87 mW of the idle window; the tables below stay R14's.
+project's models of the macro and the clock gate. The power figures and their breakdown come from release 1.2's
+routed layout as run R27 built it, at SS, 0.63 V, 100 C, the corner of the specification's idle power target.
 
 =======================  ============================  ===================================================
 Target                   Limit                         Measured
 =======================  ============================  ===================================================
 cycles per 2^11 column   10,000 (40,000 / 4 units)     8,789, so 35,156 for four units (``throughput_tb``)
 read-to-write latency    13 cycles                     12, and 11 at strides 1, 2 and 4 (``latency_tb``)
-idle power               15% of the busy window        7.09% with no job, 11.62% with a job waiting (R15; R14:
-                                                       7.36% and 11.67%)
+idle power               15% of the busy window        9.96% with no job, 14.38% with a job waiting (R27, at SS)
 =======================  ============================  ===================================================
 
 

@@ -278,9 +278,10 @@ Interrupt
 ``irq_done`` is a flop equal to (IRQ_STATUS.DONE AND IRQ_ENABLE.DONE) OR (IRQ_STATUS.ERROR AND IRQ_ENABLE.ERROR),
 at most one ``apb_pclk`` cycle behind the four fields. DONE is set at every job end whether or not it is enabled,
 so enabling it later raises ``irq_done`` at once. The host clears it by writing 1 to IRQ_STATUS[0]. A core reset
-does not clear DONE. An APB reset clears every field at the fourth ``apb_pclk`` edge that samples ``apb_presetn``
-low, and ``irq_done`` is low from that edge until an enabled field is set after the reset. A job end seen at one of
-the first two of those edges still sets DONE and can raise ``irq_done`` until then.
+does not clear DONE. An APB reset clears every field at the fourth ``apb_pclk`` edge counted from the first that
+samples ``apb_presetn`` low (A4 in the architecture specification, section Resets), and ``irq_done`` is low from
+that edge until an enabled field is set after the reset. A job end seen at the first or second edge of that count
+still sets DONE and can raise ``irq_done`` until then.
 
 The ERROR fields were added by the functional ECO of release 1.3. Firmware that serves several engines can enable
 ERROR alone and take an interrupt only for a failed job, without reading ERROR at every job end. IRQ_STATUS.ERROR
@@ -334,7 +335,8 @@ STATUS.CORE_READY                  0 while the APB side sees the core in reset  
 STATUS.TABLE_LOG_SIZE              0, one cycle after CORE_READY reads 0          0
 twiddle tables                     count as empty and must be loaded again        count as empty and must be loaded again
 ``apb_pready``                     not affected                                   low until the APB logic runs again
-``irq_done``                       follows DONE                                   low from the fourth edge that samples it low
+``irq_done``                       follows DONE                                   low from the fourth edge counted from the first
+                                                                                  that samples it low
 =================================  =============================================  ===============================================
 
 Timing at the ports
@@ -342,10 +344,11 @@ Timing at the ports
 
 A reset input that falls is first sampled at the next edge of its clock, or one edge later if it falls inside that
 edge's setup window. The domain's handshake outputs (``s_axis_tready`` and ``m_axis_tvalid`` for the core,
-``apb_pready`` for APB) fall just after the third edge that samples it low. A transfer can still complete at that
-edge, and the logic takes it before the reset clears it. No transfer completes after it while the logic is in
-reset. For the core, an APB reset arrives through the APB side's ready flop and a core synchronizer, so the core's
-handshakes fall within about 4 ``apb_pclk`` and 4 ``core_clk`` periods of ``apb_presetn`` falling.
+``apb_pready`` for APB) fall just after the third edge counted from the first that samples it low. A transfer can
+still complete at that edge, and the logic takes it before the reset clears it. No transfer completes after it
+while the logic is in reset. For the core, an APB reset arrives through the APB side's ready flop and a core
+synchronizer, so the core's handshakes fall within about 4 ``apb_pclk`` and 4 ``core_clk`` periods of
+``apb_presetn`` falling.
 
 After a reset input rises, the logic runs from the fourth edge of its clock that samples it high, which is the
 fourth or fifth edge after the rise. An APB access that is open then, or starts right after the release, gets
@@ -370,8 +373,8 @@ yet seen it                                                       with CORE_RESE
                                                                   reset, with exactly one job end either way
 core reset while the core is raising the job end                  order free, the job ends once with its own
                                                                   outcome or with CORE_RESET
-START, CONFIG or COUNT write whose access completes at the edge   order free, either PSLVERR = 1 and no effect or
-at which the job end is seen                                      PSLVERR = 0 and the write takes effect
+START, CONFIG or COUNT write that acts at the edge at which the    refused: PSLVERR = 1 and no effect, since BUSY is
+job end is seen                                                   still 1 in its cycle 2
 IRQ_STATUS.DONE cleared at the edge at which DONE is set          the set wins, DONE stays 1
 IRQ_STATUS.ERROR cleared at the edge at which ERROR is set        the set wins, ERROR stays 1 (release 1.3)
 IRQ_ENABLE written at the edge at which DONE is set               both take effect, ``irq_done`` follows the result
