@@ -1,5 +1,48 @@
-circle_lde release 1.5.1
+circle_lde release 1.5.2
 ========================
+
+Release 1.5.2 holds the layouts of release 1.5 and corrects three passages of the documents that release 1.5.1
+left in conflict with the design or with each other. No RTL, test, script, constraint or flow stage changed, and
+run R28 rebuilt all three layouts from one clean checkout.
+
+What changes
+------------
+
+* **A write at the job end.** In the interface's table Where requests meet, a START, CONFIG or COUNT write that
+  acts at the edge at which the job end is seen is refused (PSLVERR = 1, no effect), since BUSY is still 1 in its
+  cycle 2. The table allowed either outcome, against the section's own APB timing.
+* **APB reset edges.** The interface counts the edges of an APB reset from the first edge that samples
+  ``apb_presetn`` low, as the architecture specification's A1 to A4 do: the handshakes fall after the third and the
+  interrupt fields and ``irq_done`` clear at the fourth. It counted edges that sample the input low, which a reset
+  of the minimum length does not have.
+* **Idle power in the analyses.** The analyses' targets table and opening give R27's figures at SS, 9.96% with no
+  job and 14.38% with a job waiting, as their section Idle power does. They gave the TT figures of R15.
+
+Verdict
+-------
+
+A fresh clone of commit d30c93e with an empty build folder and the specification's locked limits beside it ran
+``make -j 2 -k signoff grade-signoff THREADS=8 SIGNOFF_FLAGS=--release`` once (run R28, 5 h 15 min, make status
+0), with ``signoff/pending`` empty. Its three sign-off runs, each at the release bars, printed
+
+    SIGNOFF PASS circle_lde: 31 passed; not applicable: frozen, antenna, levels
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 31 passed; not applicable: antenna, levels, faults
+
+    SIGNOFF PASS circle_lde_1200mhz: 32 passed; not applicable: antenna, levels
+
+and every project check passed on the three layouts. Every recorded figure equals ``runs/signoff.csv`` and every
+hand-off view equals the committed one. The routed databases of all three layouts equal R27's byte for byte, and
+the GDS files differ from R27's only in their date stamps. **Release 1.5.2 is signed off.**
+
+Known limits
+------------
+
+The known limits of release 1.5.1 hold.
+
+
+Release 1.5.1
+=============
 
 Release 1.5.1 holds the layouts of release 1.5 and restores two of the project's checks to what the
 specification asks. The idle power check now measures at SS, 0.63 V, 100 C with the SS parasitics, the corner at

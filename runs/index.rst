@@ -60,6 +60,9 @@ R25  3158098     one_tree 1.125 GHz and      +13.0 (SS)     0         +5.5      
 R27  3158098     release 1.5.1 clean build,  +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r27_release_1_5_1
                  three layouts, idle power
                  at SS, signoff PASS x3
+R28  3158098     release 1.5.2 clean build,  +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r28_release_1_5_2
+                 layouts equal to R27's,
+                 signoff PASS x3
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and
