@@ -527,7 +527,7 @@ tree pin slew at TT                                   46.0 ps         at most 60
 hold-cell area                                        425.7 um2       at most 280      276.6 um2       at most 276.6
 routed utilization                                    55.98%          at most 55.4%    55.61%          at most 55.4%
 busy-window standard-cell power at TT                 35.45 mW        at most 34.0 mW  36.47 mW        below 36.47 mW
-idle and waiting shares                               7.09%, 11.62%   no higher        4.92%, 9.40%    no higher
+idle and waiting shares at TT                         7.09%, 11.62%   no higher        4.92%, 9.40%    no higher
 ====================================================  ==============  ===============  ==============  ===============
 
 The area that the shorter tree recovers is kept free, as room for the spare cells of a later ECO. The error

@@ -527,7 +527,7 @@ hold slack, func and shift                      +2.3 / +11.1 / +4.5 ps at SS / T
 port registers from the mean clock arrival      36.9 / 24.2 / 24.9 ps at SS / TT / FF against 41.65 ps
 clock slew at TT                                every tree pin within 50.6 ps (``clock_tree.py``)
 power, busy window at 833 ps                    67.7 mW with the macros at 5 mW each (an estimate)
-idle and waiting windows                        4.92% and 9.40% of the busy standard-cell power
+idle and waiting windows                        7.57% and 11.95% of the busy standard-cell power at SS (R27)
 static IR drop                                  0.85% (5.93 mV)
 routing, DRC and LVS                            0 router and 0 deck markers, LVS clean
 ==============================================  =============================================================
