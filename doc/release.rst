@@ -1,5 +1,46 @@
-circle_lde release 1.5.2
+circle_lde release 1.5.3
 ========================
+
+Release 1.5.3 holds the layouts of release 1.5 and names the corner of two idle power rows that read as SS. No
+RTL, test, script, constraint or flow stage changed, and run R29 rebuilt all three layouts from one clean
+checkout.
+
+What changes
+------------
+
+* **Idle power in the integration notes.** The table Figures of the grade gives the grade's idle and waiting
+  shares at SS, 7.57% and 11.95% of the busy standard-cell power (R27), as the README does. It gave R23's TT
+  figures, 4.92% and 9.40%, with no corner named.
+* **Idle power in the release 1.6 plan.** The architecture specification's target table for the clock tree of
+  release 1.6 names TT in its row of idle and waiting shares (7.09%, 11.62% and 4.92%, 9.40%), which the
+  section's rule "at SS unless named" read as SS.
+
+Verdict
+-------
+
+A fresh clone of commit f9e3ccd with an empty build folder ran ``make -j 2 -k signoff grade-signoff THREADS=8
+SIGNOFF_FLAGS=--release`` once (run R29, 4 h 56 min, make status 0), with ``signoff/pending`` empty. Its three
+sign-off runs, each at the release bars, printed
+
+    SIGNOFF PASS circle_lde: 30 passed; not applicable: lock, frozen, antenna, levels
+
+    SIGNOFF PASS circle_lde_eco_error_irq: 30 passed; not applicable: lock, antenna, levels, faults
+
+    SIGNOFF PASS circle_lde_1200mhz: 31 passed; not applicable: lock, antenna, levels
+
+and every project check passed on the three layouts. The lock check found no locked limits beside that clone; run
+alone on it afterwards with the limits beside it, it passed for all three. The routed databases equal R28's byte
+for byte, and the GDS files differ from R28's only in their date stamps. **Release 1.5.3 is signed off**, with
+the lock check run apart from the whole run.
+
+Known limits
+------------
+
+The known limits of release 1.5.1 hold.
+
+
+Release 1.5.2
+=============
 
 Release 1.5.2 holds the layouts of release 1.5 and corrects three passages of the documents that release 1.5.1
 left in conflict with the design or with each other. No RTL, test, script, constraint or flow stage changed, and

@@ -63,6 +63,10 @@ R27  3158098     release 1.5.1 clean build,  +8.3 (SS)      0         +5.9      
 R28  3158098     release 1.5.2 clean build,  +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r28_release_1_5_2
                  layouts equal to R27's,
                  signoff PASS x3
+R29  3158098     release 1.5.3 clean build,  +8.3 (SS)      0         +5.9       0         0 router, 0 deck    7,654  r29_release_1_5_3
+                 layouts equal to R28's,
+                 signoff PASS x3 (lock
+                 run apart)
 ===  ==========  ==========================  =============  ========  =========  ========  ==================  =====  =============================
 
 Area is standard-cell area in um2 without taps. "n/r" means not run at that stage. From R05 on, WNS, TNS and

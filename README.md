@@ -26,11 +26,11 @@ both layouts byte for byte, and its sign-off runs gave every one of these figure
 sign-off's on release 1.5 at the grade's limits (833 ps), on a layout byte for byte R20's, with utilization, idle
 power, port registers and tree slew from the project's own scripts. Idle power is at SS from release 1.5.1's
 build R27, which rebuilt all three layouts from one clean checkout and signed each off at the release bars.
-Release 1.5.2's build R28 rebuilt them byte for byte and signed each off again.
+Release 1.5.2's build R28 and release 1.5.3's build R29 rebuilt them byte for byte and signed each off again.
 
 | Target (the specification's) | Limit | 1.125 GHz block, release 1.2 (R15) | Error interrupt ECO, release 1.3 (R16, R17) | 1.2 GHz grade, release 1.5 (R23) | Runs |
 | --- | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS circle_lde, 31 passed | SIGNOFF PASS circle_lde_eco_error_irq, 31 passed | SIGNOFF PASS circle_lde_1200mhz, 32 passed | release runs of R15, R16, R17, R23, R27 and R28 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS circle_lde, 31 passed | SIGNOFF PASS circle_lde_eco_error_irq, 31 passed | SIGNOFF PASS circle_lde_1200mhz, 32 passed | release runs of R15, R16, R17, R23, R27, R28 and R29 |
 | Bit-exact on every size 2^4 to 2^11, both cosets | all | all pass on the RTL, the synthesized and the final netlist | the same, on the patched RTL and its netlists | the locked bench passes at 833 ps on the RTL, the synthesized and the final netlist | R04, R15 and R16 bench and gatesim |
 | Cycles per 2^11 column times units | at most 40,000 | 8,789 x 4 = 35,156, every size at its schedule back to back | 8,789 x 4 | 8,789 x 4 = 35,156 (136,600 columns per second, against 128,000 at 889 ps) | R04, R12, `throughput_tb`, R15 and R16 bench |
 | Read-to-write latency | at most 13 | 12 (11 for strides 1, 2, 4) | unchanged | 12, release 1.2's RTL | R04, `latency_tb` |
@@ -73,7 +73,7 @@ The release notes give each item in full under the known limits of its release.
 * **The flow variant `one_tree`**, planned as release 1.6 with one clock tree for both grades (`make signoff
   grade-signoff VARIANT=one_tree`), is not released. Its second routed try, R25, signed off the 1.2 GHz grade;
   the 1.125 GHz layout and its ECO failed on four deck markers beside a clock net, and both grades missed the 60 ps
-  tree slew target. The released stages keep their stamps, and `make` without `VARIANT` builds release 1.5.2.
+  tree slew target. The released stages keep their stamps, and `make` without `VARIANT` builds release 1.5.3.
 * The marker rounds' repeat rule (release 1.4) has acted only in a scratch trial, not in R17's build.
 * Utilization is 55.98% on release 1.2 and 55.99% on release 1.3, against the check's 54% +- 2, so a repair or
   ECO that adds cells needs a larger outline, which the locked die area allows only up to 46,100 um2.
