@@ -45,3 +45,12 @@ CI
 --
 
 ``.ci/run`` on a clean clone of f9e3ccd with an empty HOME passed in 15 min 59 s (rc 0), beside R29's first stages.
+
+Runs with the locked limits beside the clone
+--------------------------------------------
+
+Whole release runs (``--release``) on R29's build, with the locked limits beside the clone and their own
+``--out``, were started for all three configurations side by side. The grade's printed ``SIGNOFF PASS
+circle_lde_1200mhz: 32 passed; not applicable: antenna, levels``, its lock check included. The runs for release
+1.2 and its ECO stopped without a verdict about three minutes in, after 9 and 8 checks had passed, and left no
+error in their logs; why was not found, and they were not run again.
