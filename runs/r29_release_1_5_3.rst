@@ -53,4 +53,5 @@ Whole release runs (``--release``) on R29's build, with the locked limits beside
 ``--out``, were started for all three configurations side by side. The grade's printed ``SIGNOFF PASS
 circle_lde_1200mhz: 32 passed; not applicable: antenna, levels``, its lock check included. The runs for release
 1.2 and its ECO stopped without a verdict about three minutes in, after 9 and 8 checks had passed, and left no
-error in their logs; why was not found, and they were not run again.
+error in their logs; why was not found. Run again alone, release 1.2's printed ``SIGNOFF PASS circle_lde: 31
+passed; not applicable: frozen, antenna, levels``, its lock check included.
