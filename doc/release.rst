@@ -28,10 +28,10 @@ sign-off runs, each at the release bars, printed
 
     SIGNOFF PASS circle_lde_1200mhz: 31 passed; not applicable: lock, antenna, levels
 
-and every project check passed on the three layouts. The lock check found no locked limits beside that clone; run
-alone on it afterwards with the limits beside it, it passed for all three. The routed databases equal R28's byte
-for byte, and the GDS files differ from R28's only in their date stamps. **Release 1.5.3 is signed off**, with
-the lock check run apart from the whole run.
+and every project check passed on the three layouts. The lock check found no locked limits beside that clone. Whole
+release runs on the same build with the limits beside it then printed SIGNOFF PASS for all three, with 31, 31
+and 32 passed, their lock checks included. The routed databases equal R28's byte
+for byte, and the GDS files differ from R28's only in their date stamps. **Release 1.5.3 is signed off.**
 
 Known limits
 ------------

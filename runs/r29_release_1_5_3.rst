@@ -53,5 +53,7 @@ Whole release runs (``--release``) on R29's build, with the locked limits beside
 ``--out``, were started for all three configurations side by side. The grade's printed ``SIGNOFF PASS
 circle_lde_1200mhz: 32 passed; not applicable: antenna, levels``, its lock check included. The runs for release
 1.2 and its ECO stopped without a verdict about three minutes in, after 9 and 8 checks had passed, and left no
-error in their logs; why was not found. Run again alone, release 1.2's printed ``SIGNOFF PASS circle_lde: 31
-passed; not applicable: frozen, antenna, levels``, its lock check included.
+error in their logs; why was not found. Run again one at a time, release 1.2's printed ``SIGNOFF PASS circle_lde: 31
+passed; not applicable: frozen, antenna, levels`` and the ECO's ``SIGNOFF PASS circle_lde_eco_error_irq: 31
+passed; not applicable: antenna, levels, faults``, each with its lock check. All three layouts of release 1.5.3
+thus have a whole release run that includes the lock comparison.
